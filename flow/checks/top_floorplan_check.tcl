@@ -1,0 +1,176 @@
+# Top floorplan check
+
+set channel_limit 12.0
+set top_layer_limit 7
+set south_ports {clk ring_clk rst_n ring_rst_n scan_en scan_in* south_* ring_in_*}
+set north_ports {north_* ring_out_* scan_out*}
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# Read the kit's views, the engine's abstract and the placed top
+set platform $::env(PLATFORM_DIR)
+set engine_lef $::env(ENGINE_VIEWS)/esc_engine.lef
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $engine_lef] {
+  if {![file readable $file]} {
+    puts "FAIL input: cannot read $file"
+    exit 1
+  }
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $engine_lef
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set die [$block getDieArea]
+puts "Checking [$block getName] from $::env(CHECK_DEF)"
+
+# Collect the engines by pair and side
+set engines [dict create]
+set strays {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "esc_engine"} {
+    continue
+  }
+  if {[regexp {^u_p([0-3])([we])$} [$inst getName] -> pair side]} {
+    dict set engines $pair $side $inst
+  } else {
+    lappend strays [$inst getName]
+  }
+}
+set count 0
+dict for {pair sides} $engines {
+  incr count [dict size $sides]
+}
+check engines [expr {$count == 8 && [llength $strays] == 0}] \
+  "$count engines in pairs, others: [llength $strays] $strays"
+if {$count != 8} {
+  puts "$passed passed, $failed failed"
+  exit 1
+}
+
+# Check orientations and sides of the spine
+set wrong {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west [dict get $engines $pair w]
+  set east [dict get $engines $pair e]
+  if {[$west getOrient] ne "MY"} {
+    lappend wrong "[$west getName] [$west getOrient]"
+  }
+  if {[$east getOrient] ne "R0"} {
+    lappend wrong "[$east getName] [$east getOrient]"
+  }
+  if {[[$west getBBox] xMax] >= [[$east getBBox] xMin]} {
+    lappend wrong "[$west getName] not west of [$east getName]"
+  }
+  if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+    lappend wrong "pair $pair not level"
+  }
+}
+check orientation [expr {[llength $wrong] == 0}] "west copies MY, east R0, pairs level: [join $wrong {, }]"
+
+# Check the channels between pairs
+set channels {}
+set channels_ok 1
+for {set pair 0} {$pair < 3} {incr pair} {
+  set below [[dict get $engines $pair w] getBBox]
+  set above [[dict get $engines [expr {$pair + 1}] w] getBBox]
+  set channel [expr {double([$above yMin] - [$below yMax]) / $units}]
+  lappend channels [format %.2f $channel]
+  if {$channel <= 0 || $channel > $channel_limit} {
+    set channels_ok 0
+  }
+}
+check channels $channels_ok "channels [join $channels {, }] um, limit $channel_limit um"
+
+# Check that every signal pin is on its own edge
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set edge none
+  foreach pattern $south_ports {
+    if {[string match $pattern $name]} {
+      set edge south
+    }
+  }
+  foreach pattern $north_ports {
+    if {[string match $pattern $name]} {
+      set edge north
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  foreach pin $pins {
+    foreach shape [$pin getBoxes] {
+      incr pin_count
+      set on_south [expr {[$shape yMin] == [$die yMin]}]
+      set on_north [expr {[$shape yMax] == [$die yMax]}]
+      if {!(($edge eq "south" && $on_south) || ($edge eq "north" && $on_north))} {
+        lappend misplaced "$name ($edge)"
+      }
+    }
+  }
+}
+check pins [expr {[llength $misplaced] == 0 && $pin_count > 0}] \
+  "$pin_count pin shapes, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+# Check the routing layers in the settings and on signal wires and pins
+set stream [open $::env(CHECK_CONFIG)]
+set settings [read $stream]
+close $stream
+set levels {}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER} {
+  if {[regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*M(\\d+)\\s*\$" $settings -> level]} {
+    lappend levels $level
+  }
+}
+set stream [open $::env(CHECK_DEF)]
+set def [read $stream]
+close $stream
+set highest 0
+set nets_start [string first "\nNETS " $def]
+if {$nets_start >= 0} {
+  set nets [string range $def $nets_start [string first "\nEND NETS" $def $nets_start]]
+  foreach {match level} [regexp -all -inline {(?:ROUTED|NEW) M(\d+)} $nets] {
+    set highest [expr {max($highest, $level)}]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set highest [expr {max($highest, [[$shape getTechLayer] getRoutingLevel])}]
+    }
+  }
+}
+set settings_ok [expr {[llength $levels] >= 2 && [tcl::mathfunc::min {*}$levels] >= 1
+  && [tcl::mathfunc::max {*}$levels] <= $top_layer_limit}]
+check layers [expr {$settings_ok && $highest <= $top_layer_limit}] \
+  "settings use M[join $levels { M}], signal wires and pins reach M$highest, limit M$top_layer_limit"
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}

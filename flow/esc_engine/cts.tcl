@@ -1,0 +1,91 @@
+# Engine clock tree
+
+# Sourced before and after the tree is built. The tree builder would give the
+# SRAMs a macro tree of their own, clocked well before the flops, which costs
+# hold buffers on every SRAM input. Their clock pins therefore leave the clock
+# net before the tree and join the nearest leaf of the register tree after it.
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net before the tree
+if {![info exists ::sram_clock_pins]} {
+    set ::sram_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[string match fakeram7_* [[$inst getMaster] getName]]} {
+            set pin [$inst findITerm clk]
+            lappend ::sram_clock_pins [list $pin [$pin getNet]]
+            $pin disconnect
+        }
+    }
+    puts "Clock: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
+    return
+}
+
+# Find the tree's root net above a net, through its buffers
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Find the leaf nets of the tree: nets driven by a clock buffer that reach
+# flop clock pins
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set flop_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr flop_sinks
+        }
+    }
+    if {$driver ne "" && $flop_sinks > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves [list $net [$driver getLocation] [clock_root $net]]
+    }
+}
+
+# Hang each SRAM clock pin on the leaf whose buffer is nearest, among the
+# leaves of the net it came from
+foreach item $::sram_clock_pins {
+    lassign $item pin root
+    lassign [[$pin getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net place leaf_root
+        if {$leaf_root ne $root} {
+            continue
+        }
+        lassign $place leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        set best $root
+    }
+    $pin connect $best
+    puts "Clock: [[$pin getInst] getName] on [$best getName]"
+}
+
+# Read the constraints again, so that port delays follow the tree
+set ::clock_tree_built 1
+source $::env(ENGINE_SDC)
+estimate_parasitics -placement
+
+# Repair timing and legalize
+repair_timing_helper
+detailed_placement

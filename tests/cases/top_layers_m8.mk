@@ -1,0 +1,5 @@
+# Top settings that route signals on M8
+
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M8
