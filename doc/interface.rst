@@ -306,9 +306,9 @@ loader:
    After a ring reset, wait for drained as in step 1.
 
 Two NODE or LEAF frames for one pair must be spaced so that the header of
-the second arrives at least 4 ring cycles after the last word of the first.
+the second arrives at least 6 ring cycles after the last word of the first.
 Frames closer than this are dropped by both engines of the pair, which set
-their error bits. Two BOUND frames must likewise be at least 4 ring cycles
+their error bits. Two BOUND frames must likewise be at least 6 ring cycles
 apart, or the second is dropped and the south node's error bit is set. At
 the minimum spacing every write lands.
 
@@ -358,13 +358,15 @@ A core reset alone (``rst_n``) returns the core to its idle state: every
 document in flight is lost without a record, both lists are emptied, both
 tags become free, BOUND returns to 0x7FFFFF and the core's copy of load
 enable is set until the ring's value has been synchronized again. The SRAM
-contents are kept. A ring write handed to the core while the core is in
-reset is not written. The ring domain keeps running, and its error bits and
+contents are kept. A row that the ring domain hands to the core while the
+core is in reset is written when the reset ends, unless a later row for that
+pair has replaced it first. The ring domain keeps running, and its error bits and
 load enable are kept. After the reset you must restart each query with new
 documents, because a query that was open is forgotten.
 
 A ring reset alone (``ring_rst_n``) empties every ring node, discards any
-frame in progress, clears every error bit and sets load enable. Documents
+frame in progress, clears every error bit and sets load enable. A row whose
+hand-off to the core had begun is written whole or not at all. Documents
 already taken continue and their lists stream as usual, but no new document
 is taken until the loader clears load enable again. The SRAM contents and
 BOUND are kept.

@@ -63,7 +63,7 @@ streams out on the north edge, best first.
 Engine
 ------
 
-Each engine has ``LANES`` lanes (4), one tree pointer, three node SRAMs
+Each engine has ``LANES`` lanes (5), one tree pointer, three node SRAMs
 (``fakeram7_64x28``) and four leaf SRAMs (``fakeram7_64x256``). A row of
 each SRAM holds one tree: a node row holds two levels (a 6-bit feature index
 and an 8-bit threshold each), and the four leaf rows together hold the tree's
@@ -128,8 +128,12 @@ later step by the same amount.
 
 The new document's beat 0 can be written at the end of cycle 67, in the same
 edge that copies the old features to the exit buffer, so a lane takes a
-document every 67 cycles. A pair of 2 x 4 lanes then takes one document every
-67 / 8 = 8.375 cycles, against the requirement of 68 / 8 = 8.5.
+document every 67 cycles. A pair of 2 x 5 lanes then takes one document every
+67 / 10 = 6.7 cycles, against the requirement of 8.5.
+
+``LANES`` is 5 because the first synthesis gave 22,469 cells an engine at five
+lanes and 19,323 at four, and five is nearer the plan's 27,000. Three lanes
+would take one document every 67 / 6 = 11.2 cycles and are never used.
 
 Early credit
 ~~~~~~~~~~~~
@@ -196,9 +200,9 @@ score from its copy until its exit test has been answered and, for a
 survivor, its four beats have left. Without contention it is held from its
 reservation in cycle 59 until its last beat leaves the hand-off output
 register in cycle 78, which is 20 cycles. An engine finishes one document
-every 67 / 4 = 16.75 cycles under sustained load, so 20 / 16.75 = 1.2 buffers
-are busy on average, and two buffers (``EXITS`` = 2) leave a margin of 13.5
-cycles a buffer for waits on the next pair. A survivor that finds no credit
+every 67 / 5 = 13.4 cycles under sustained load, so 20 / 13.4 = 1.5 buffers
+are busy on average, and two buffers (``EXITS`` = 2) leave a margin of
+2 x 13.4 - 20 = 6.8 cycles a buffer for waits on the next pair. A survivor that finds no credit
 for the next pair waits in its buffer, and the lanes of that engine then wait
 for a buffer in turn. This is the back-pressure that reaches the south edge.
 
@@ -348,20 +352,25 @@ from the core. It stamps each write frame as accepted or rejected before any
 engine sees it, so both engines of a pair always take the same decision.
 
 An engine's ring node assembles a whole row in ring-domain registers and
-hands it to the core by toggling a request. The core synchronizes the request
-in two stages, writes the row in the next cycle and returns the request as
-its acknowledge, which the ring side synchronizes in two stages. The row
-registers do not change until the next row of that pair is assembled, which
-the spacing rule holds off for at least four ring cycles (20 ns), while the
-core needs at most 5 ``clk`` cycles (5 ns) to write it. The acknowledge is back
-within 4 ring cycles, and the engine asserts this. The spacing rule is
-checked by counting ring cycles, not by the acknowledge, so both engines of a
-pair drop the same frames.
+hands it to the core by a four-phase handshake. The ring side raises a
+request when the row is complete. The core synchronizes it in two stages,
+writes the row in the next cycle and raises its acknowledge, which the ring
+side synchronizes in two stages before it drops the request. The core then
+drops the acknowledge, and the hand-off is at rest once the ring side has
+seen that. The whole exchange takes at most 5 ring cycles after the request
+rises, while the core writes the row within 4 ``clk`` cycles (4 ns). The row
+registers do not change until the next row of that pair is assembled, and
+the spacing rule of 6 ring cycles (30 ns) holds that off until the hand-off is
+at rest. The spacing rule is checked by counting ring cycles, not by the
+acknowledge, so both engines of a pair drop the same frames.
 
-During a reset, each side of the hand-off copies the other side's
-synchronized value into its own toggle, and the core writes nothing. A ring
-reset therefore starts no write, and a core reset loses only a row handed off
-while it was asserted. BOUND frames reach the core in the same way through
+A ring reset drops the request and a core reset drops the acknowledge, so
+both start from a known state. A ring reset can therefore start no write,
+and a row whose request the core has seen is written whole. A request that is
+still raised when a core reset ends is written again, which rewrites the
+same row with the same data.
+
+BOUND frames reach the core in the same way through
 the south node, and then travel north as a write message that each station
 takes for its own block.
 

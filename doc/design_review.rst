@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by
+reviewers who had no part in it and who had only the requirements and the
+plan. Each row below is a case that was worked through the plan as first
+written and failed. The specification carries the fix. The last column names
+the testbench run (``+test=NAME``) or the layout run that covers the case;
+"planned" marks a check that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane that returns its credit only when it is free leaves 4 to 9
+       cycles idle per document, so a pair takes one document every 8.9 to
+       9.6 cycles. Returned early without a reservation, a credit can bring a
+       beat to a lane that still holds a document while both exit buffers
+       are full, and the document is lost.
+     - serious
+     - The lane reserves an exit buffer and returns its credit 8 cycles
+       before its last select. Two exit buffers, derived from their
+       occupancy (specification, Exit buffers).
+     - ``workload`` (doc_interval), ``exits``
+   * - R2
+     - A tag held only while its list streams lets a new query with the same
+       tag in while the old one is closing, and its documents enter the old
+       list.
+     - serious
+     - A tag is busy from its last document until the list's tag-free pulse.
+     - ``tags``
+   * - R3
+     - Choosing the lane count nearest 27,000 cells can pick three lanes,
+       which gives 11.3 cycles a document.
+     - serious
+     - LANES is 4 or 5 only.
+     - First synthesis counts in runs/; ``workload``
+   * - R4
+     - Memories written while documents are in flight score a document with
+       a mix of old and new blocks. A load enable cleared in the spine can
+       reach the core while the last write is still on the ring, so one
+       engine of a pair takes it and the other does not.
+     - serious
+     - Writes are taken only while drained, checked once at the south node
+       for both engines of a pair. Load enable is cleared at the north node.
+     - ``load``
+   * - R5
+     - Two writes to one pair on consecutive ring words overrun the row held
+       for the core.
+     - serious
+     - Rows are assembled in the ring domain. A write closer than 6 ring
+       cycles to the previous one for that pair is dropped by both engines
+       and sets their error bits.
+     - ``spacing``
+   * - R6
+     - A core reset alone opened load enable in mid-load. BOUND reset to 0
+       dropped documents that belonged in a list, and a reset value of
+       0x7FFFFF wrapped in a 24-bit sum.
+     - serious
+     - Either reset alone keeps the SRAMs. The core's copy of load enable
+       resets to set. BOUND resets to 0x7FFFFF, and the exit test's sum is
+       25 bits wide.
+     - ``resets``
+   * - R7
+     - Holding a document at the port made ``south_ready`` depend on
+       ``south_tag`` in the same cycle, which leaves -30 ps for the path.
+     - serious
+     - ``south_ready`` is a register output. The first beat waits in the
+       input stage while its tag is busy.
+     - Timing of the south ports in sign-off; ``ports``
+   * - R8
+     - The hand-off was counted to station b+1's dispatch register, one
+       cycle short of the next pair's input register.
+     - serious
+     - Beats go from the engine's output register straight to station
+       b+1's dispatch register: 4 cycles from the test.
+     - Latencies on the final netlist (planned)
+   * - R9
+     - A mesh fed at one point a rail every 50 um reads about 2.7% at the
+       leaf SRAMs' density, above the top's first share of 2%.
+     - serious
+     - The 3% limit is shared as 2.5% for the top and 0.5% in the engine.
+     - Sign-off ir at both levels (planned)
+   * - m1
+     - Registers behind a clock gate whose enable is low in reset see no
+       edge and stay unknown.
+     - minor
+     - The reset forces every gate's enable.
+     - Four-state run (planned)
+   * - m2
+     - A document taken in the first cycle after reset reached pair 0 before
+       its engine had left reset.
+     - minor
+     - ``south_ready`` stays low for 16 cycles after the south band leaves
+       reset.
+     - ``resets``
+   * - m3
+     - The first engine outline reads 53 to 56% with realistic cell area and
+       scan flops.
+     - minor
+     - Engine 193 x 116 um, top 426 x 554 um, measured on the placed engine.
+     - Floorplan check on the placed engine
+   * - m4
+     - The plan's text and its cycle table disagreed on the cycles to the
+       first exit test.
+     - minor
+     - Corrected; the specification has one table.
+     - None needed
+   * - m5
+     - After its last document a tag is busy for about 360 cycles, so
+       sustained traffic with short queries stalls.
+     - minor
+     - The throughput figure uses queries of at least 64 documents.
+     - ``workload``
+   * - S1
+     - Load enable set between two beats of a document, or while a first
+       beat waits on a busy tag, holds ``south_ready`` low for the rest of
+       the document. The input stage never empties, drained never rises and
+       the loader waits forever.
+     - serious
+     - Load enable holds ``south_ready`` low only when the next beat would
+       be a first beat.
+     - ``load``
+   * - S2
+     - One credit lead in the shared engine master suits either pair 0
+       (loop of about 4) or pairs 1 to 3 (about 9). With the longer lead,
+       pair 0 writes a new document over one that is still selecting; with
+       the shorter one, pairs 1 to 3 idle 5 cycles a document.
+     - serious
+     - The lead is 8 cycles, and the south band delays pair 0's credits by
+       three registers, so the loop is exactly 8 at every pair.
+     - ``workload``, ``exits``; the engine's assertion on a beat written to
+       a selecting lane
+   * - S3
+     - A document's increment is still travelling to the list when the
+       input stage has emptied, so drained reads true with a document in
+       pair 0 and the loader's writes are rejected.
+     - serious
+     - The empty status travels north with the increments through the same
+       registers, and drained also needs load enable set for 16 cycles.
+     - ``load``
+   * - S4
+     - A core reset in the middle of a document restarts the beat count while
+       the source, not reset, continues the document, so every later
+       document is offset by two beats.
+     - serious
+     - ``south_first`` marks beat 0. A beat without it is discarded while
+       the block expects a first beat.
+     - ``resets``
+   * - S5
+     - A tag-free status sent as a level is still high when the next one-
+       document query on that tag arrives a few cycles later, so two queries
+       share one list.
+     - serious
+     - Tag free is a one-cycle pulse sent when a list has streamed, and only
+       it or a core reset clears busy.
+     - ``tags``
+   * - S6
+     - The top's share of 2.5% is below the 2.7% that the plan quotes for a
+       mesh fed at one point a rail, and the engine's M5 straps could be
+       frozen before the top's drop is known.
+     - serious
+     - The top's M8 and M9 straps and via stacks are sized for less than
+       2.5%, and the top's drop is run before the engine's strap pattern is
+       frozen.
+     - Sign-off ir at the top (planned)

@@ -1,0 +1,114 @@
+include = "signoff/esc_engine.limits.toml"
+design = "designs/esc_engine.json"
+
+[files]
+synth = "build/esc_engine/synth/esc_engine.v"
+def = "build/esc_engine/final/esc_engine.def"
+gds = "build/esc_engine/final/esc_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/esc_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/esc_engine.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow"
+
+# Port budgets of the engine, derived in the engine's constraints
+[[timing.port]]
+name = "exit_result_*"
+modes = ["func"]
+input_ns = [0.03, 0.2]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_ns = [0.03, 0.2]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.03, 0.2]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.03, 0.2]
+
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.03, 0.2]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "idle"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "exit_*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "hand_*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12
