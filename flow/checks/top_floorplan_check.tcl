@@ -21,7 +21,7 @@ proc check {name ok detail} {
 # Read the kit's views, the engine's abstract and the placed top
 set platform $::env(PLATFORM_DIR)
 set engine_lef $::env(ENGINE_VIEWS)/esc_engine.lef
-foreach file [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $engine_lef] {
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_SOURCES) $engine_lef] {
   if {![file readable $file]} {
     puts "FAIL input: cannot read $file"
     exit 1
@@ -169,6 +169,42 @@ set settings_ok [expr {[llength $levels] >= 2 && [tcl::mathfunc::min {*}$levels]
   && [tcl::mathfunc::max {*}$levels] <= $top_layer_limit}]
 check layers [expr {$settings_ok && $highest <= $top_layer_limit}] \
   "settings use M[join $levels { M}], signal wires and pins reach M$highest, limit M$top_layer_limit"
+
+# Check that every feed point lies on an M9 strap of its net
+set stream [open $::env(CHECK_SOURCES)]
+set sources [read $stream]
+close $stream
+set feeds 0
+set astray {}
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  regexp "sources\\.$net = (\\\[\[^\n\]*)" $sources -> points
+  foreach {match x y} [regexp -all -inline {\["M9", ([\d.]+), ([\d.]+)\]} $points] {
+    incr feeds
+    set x [expr {round($x * $units)}]
+    set y [expr {round($y * $units)}]
+    set on 0
+    foreach strap $straps {
+      lassign $strap x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        set on 1
+        break
+      }
+    }
+    if {!$on} {
+      lappend astray "$net [expr {double($x) / $units}] [expr {double($y) / $units}]"
+    }
+  }
+}
+check feeds [expr {$feeds > 0 && [llength $astray] == 0}] \
+  "$feeds feed points, [llength $astray] off their net's M9 straps [lrange $astray 0 2]"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

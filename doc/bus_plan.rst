@@ -1,0 +1,291 @@
+Powassan-ESC bus plan
+=====================
+
+Every long bus of Powassan-ESC runs in the spine column between the four
+pairs of engines, or from the spine to the engines' pins on the spine edge.
+Each bus is registered at both ends and covers one hop in one cycle, and no
+hop can gain a register without breaking a cycle count of the specification.
+This page gives you each hop's length, layers and repeater rule, and the
+wire and repeater figures behind them. The lengths follow from the first-cut
+floorplan below, and you redo them when the outline is reset from the
+synthesized cell count. Figures that rest on estimated wires are estimates.
+
+Floorplan
+---------
+
+The top is built from the engine's size by ``flow/powassan_esc/floorplan.tcl``.
+Pair origins lie on multiples of 2.16 um (8 rows, 45 M4 tracks), so that the
+engines' M4 pins land on the top's tracks in both orientations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Engine, as placed
+     - 195.264 x 116.64 um
+   * - Spine column
+     - 40.18 um, centred at x = 215.35 um
+   * - Pair pitch and channel between pairs
+     - 127.44 um and 10.80 um
+   * - South band and north band
+     - 21.60 um and 41.04 um
+   * - Top outline
+     - 430.704 x 561.600 um
+   * - Station fence
+     - the spine column over the middle half of its pair (58.32 um)
+   * - List fence
+     - the north band over at least 120 um, centred on the spine
+
+An engine's 482 signal pins lie on its spine edge on M4, 0.192 um apart,
+from 12.2 um to 104.5 um above the pair's origin. From south to north they
+carry the dispatch beat (12.2 to 45.6 um), credits and idle, the exit
+message, the exit result (up to 56.1 um), the hand-off beat (56.3 to
+89.9 um), the ring in and out, scan, and the reset and clocks. Both copies
+of a pair see the same order, and the station's register banks follow it,
+so that no wire from the spine to either engine crosses another.
+
+Wires and repeaters
+-------------------
+
+The layer figures are the platform's estimates in
+``$FLOW_HOME/platforms/asap7/setRC.tcl``, which the flow uses for placement,
+checked against the extraction rules in ``rcx_patterns.rules`` for a wire
+with neighbours at the least spacing on both sides.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Layer
+     - r, setRC (ohm/um)
+     - c, setRC (fF/um)
+     - r, extraction (ohm/um)
+     - c, extraction (fF/um)
+     - Optimum spacing (um)
+     - Repeater pays above (um)
+     - Delay at optimum (ps/um)
+   * - M4
+     - 20.3
+     - 0.189
+     - 18.0
+     - 0.224
+     - 116
+     - 163
+     - 0.77
+   * - M5
+     - 19.3
+     - 0.172
+     - 19.0
+     - 0.227
+     - 124
+     - 176
+     - 0.71
+   * - M6
+     - 11.9
+     - 0.176
+     - 11.9
+     - 0.22
+     - 156
+     - 221
+     - 0.62
+   * - M7
+     - 12.5
+     - 0.147
+     - 12.5
+     - 0.24
+     - 167
+     - 236
+     - 0.56
+
+The repeater is BUFx4f_ASAP7_75t_R at SS (RVT, 0.63 V, 100 C). Its Liberty
+table at 20 ps input slew gives an intrinsic delay t0 of 24.1 ps, a drive
+resistance R of 1.62 kOhm (the slope of delay against load) and an input
+capacitance C of 0.95 fF. A segment of length L with wire resistance r and
+capacitance c per um then takes, by Elmore's sum::
+
+    T(L) = t0 + R (c L + C) + r L (c L / 2 + C)
+
+T(L) / L is least at the optimum spacing::
+
+    L_opt = sqrt(2 (t0 + R C) / (r c))
+
+Worked for M5: t0 + R C = 24.1 + 1.62 x 0.95 = 25.6 ps, and r c = 19.3 x
+0.172 = 3.32e-3 ps/um2, so L_opt = sqrt(51.3 / 3.32e-3) = 124 um. One such
+segment takes 88 ps, or 0.71 ps/um. A wire gains from one repeater only when
+T(L) > 2 T(L/2), that is when r c L^2 / 4 > t0 + R C, which gives
+L > 1.41 L_opt = 176 um. With the extraction rules' larger capacitance the
+optimum on M5 falls to 109 um and the limit to 154 um.
+
+The spine's hops are mostly shorter than that. A 127 um hop on M5 behind a
+driver of this size takes 90 ps, and a 206 um hop 157 ps unbuffered or
+148 ps with one repeater, against a period of 1,000 ps. Repeaters are
+therefore needed only on the longest hops, and you place them at about
+L_opt once a wire passes 170 um on M4 and M5. ``flow/powassan_esc/buses.tcl``
+applies that bound with ``repair_design -max_wire_length 170`` after global
+placement.
+
+Layers
+------
+
+The top routes M2 to M7, and the engines' abstracts obstruct M1 to M5, so
+that wires cross an engine only on M6 and M7. M8 and M9 carry the power mesh
+alone. Vertical buses in the spine take M5 and M7, and the connections from
+the spine to the engines' pins take M4 (the pin layer) and M6. M2 and M3 are
+kept for the stations' own wiring, so ``buses.tcl`` holds back half of their
+capacity in global routing, against the platform's quarter. Placement estimates
+signal wires as the average of M4 to M7 (``flow/powassan_esc/parasitics.tcl``),
+since the platform's average over M2 to M7 would double the resistance of
+these long nets.
+
+The spine column is 40.18 um wide, which gives 837 M5 and 628 M7 tracks.
+Between two pairs about 500 wires run vertically: two hand-off beats (352),
+the southbound state (54), the northbound control (38), the credit forward
+(8), the reset, the ring (34) and the scan chains that pass. They take about
+40% of M5 and M7 after the power straps.
+
+Buses
+-----
+
+Hop lengths are Manhattan distances between the fences and pins above,
+station fence to engine pin or fence to fence. Bus b belongs to pair b.
+
+.. list-table:: Spine buses
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Path
+     - Registers
+     - Hop length
+     - Layers
+     - Repeaters
+   * - Dispatch b
+     - 176: beat 128, ID 16, score 24, tag, lane 3, beat index 2, a valid
+       for each engine
+     - station b to both engines of pair b
+     - station dispatch register, engine dispatch input register
+     - 40 to 90 um
+     - M4 and M6 across the spine, M5 along it
+     - none
+   * - Exit message b
+     - 2 x 43: valid, buffer, score 24, ID 16, tag
+     - each engine to station b
+     - engine exit output register, station exit input register
+     - 20 to 35 um
+     - M4 and M6
+     - none
+   * - Exit result b
+     - 2 x 7
+     - station b to each engine
+     - station result register, engine exit result input register
+     - 20 to 35 um
+     - M4 and M6
+     - none
+   * - Credit b
+     - 2 x 5: valid, lane 3, idle
+     - each engine to station b
+     - engine credit output register, station credit input register
+     - 20 to 35 um
+     - M4 and M6
+     - none
+   * - Hand-off b (b = 0 to 2)
+     - 2 x 176
+     - each engine of pair b to station b+1
+     - engine hand-off output register, station b+1 dispatch register
+     - 90 to 180 um, 130 um typical
+     - M4 out of the pin, then M5 and M7
+     - one at mid-hop on the few nets over 170 um
+   * - Southbound state
+     - 54: thresholds 2 x 24, full 2, tag free 2, load enable, drained
+     - lists to station 2, then stations 1 and 0
+     - list registers, one register at each station
+     - 210 um to station 2, then 127 um
+     - M5 and M7
+     - one at mid-hop to station 2, none after
+   * - Northbound control
+     - 38: increment 3, empty, drops 6, idle, BOUND write 27
+     - south band to station 0, on to station 3, then the lists
+     - one register at each station
+     - 70 um, 127 um, 80 um into the lists
+     - M5 and M7
+     - none
+   * - Final score
+     - 41: score 24, ID 16, tag
+     - station 3's queue to the lists
+     - station 3 queue, list entries
+     - 80 um
+     - M5 and M7
+     - none
+   * - Credit forward
+     - 8
+     - station k to station k-1, station 0 to the south band
+     - station credit forward register
+     - 127 um, 70 um
+     - M5 and M7
+     - none
+   * - Ring
+     - 34: valid, data 32, ring reset
+     - south node, P0W, P0E, P1W to P3E, north node
+     - a register in every node
+     - 120 um into P0W, 40 to 55 um across the spine, 155 to 170 um up to
+       the next pair, 20 to 120 um into the north node
+     - M4 and M6 across, M5 and M7 along
+     - none, at 200 MHz
+
+Engine leaf row
+---------------
+
+Inside each engine the four leaf SRAMs stand on the far side in two columns
+whose pin edges face a channel about 30 um wide, and a corridor 22.9 um tall
+separates the south and north SRAMs of each column. The leaf row is
+registered beside each SRAM's pins and feeds the 64-to-1 leaf select of all
+five lanes.
+
+.. list-table:: Engine buses
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Path
+     - Registers
+     - Hop length
+     - Layers
+     - Repeaters
+   * - Leaf row
+     - 1,024, five loads each
+     - leaf row register to the five lanes' first select stage, in the
+       channel
+     - leaf row register (gated), lane leaf register
+     - under 30 um
+     - M3 and M4
+     - none
+   * - Partial leaves
+     - 5 lanes x 4 SRAMs x 16
+     - first select stage beside each SRAM to the last stage at the corridor
+     - none between them
+     - under 60 um
+     - M3 and M5
+     - none
+   * - Leaf index and leaf
+     - 5 x 6 and 5 x 16
+     - lanes near the spine edge to the channel and back, through the
+       corridor
+     - lane leaf index register, lane leaf register
+     - about 100 um
+     - M4, with M2 for local wiring
+     - none
+
+The row's 1,024 wires stay in the channel this way, and only 110 wires cross
+the corridor, which holds 477 M4 tracks. The select path (index register,
+100 um, six mux levels, leaf register) fits one cycle with room for the
+wire, about 75 ps of it.
+
+Checking the plan
+-----------------
+
+``buses.tcl`` prints each bus's net count and its longest and mean pin box
+after global placement, so you can hold a run against the lengths above.
+Note that global placement buffers long nets for timing before the report,
+so a bus can show shorter segments than its hop. The placed timing at SS
+(``make top_timing``) shows whether each hop fits its cycle. The latencies of
+the specification are measured on the final netlist, not here.
