@@ -1,0 +1,79 @@
+# Top-level testbench runs
+
+FLOW_HOME ?= /opt/orfs/flow
+VERILATOR ?= verilator
+POPPY ?= poppy
+BENCH_THREADS ?= 4
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 1
+
+BENCH_BUILD = $(CURDIR)/build/bench
+BENCH_TOP = powassan_esc_tb
+BENCH_RTL = $(sort $(wildcard $(CURDIR)/rtl/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/macros/*.sv))
+BENCH_FILES = $(addprefix $(CURDIR)/, model/esc_model.sv tb/esc_bench_if.sv tb/esc_bench_pkg.sv tb/powassan_esc_tb.sv)
+# One word a run, its plusargs joined by %
+BENCH_RUNS ?= +test=workload,random,tags,exits +test=resets,handoff +test=ports,load,spacing +test=random,exits%+seed=2
+BENCH_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS = $(BENCH_BUILD)/kit_cells.v
+
+.PHONY: bench-verilator bench-poppy
+
+# Take the clock-gate cell and its latch primitive from the kit at run time.
+# The cell's function reads copies of its pins that only its timing checks
+# drive, and simulators that skip the checks leave the gate shut, so the
+# copies are replaced by the pins themselves.
+$(BENCH_CELLS): $(BENCH_KIT)
+	mkdir -p $(BENCH_BUILD)
+	awk '/^primitive altos_latch \(/ { keep = 1 } keep { print } keep && /^endprimitive/ { exit }' $< > $@
+	awk '/^module ICGx1_ASAP7_75t_R / { keep = 1 } keep && /specify/ { skip = 1 } \
+	  keep && !skip && !/wire delayed_/ { print } keep && /endspecify/ { skip = 0 } keep && /^endmodule/ { exit }' $< \
+	  | sed 's/delayed_//g' >> $@
+
+$(BENCH_BUILD)/verilator/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_CELLS)
+	@echo "bench-verilator: building $(BENCH_TOP)"
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_BUILD)/verilator -o bench \
+	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(BENCH_BUILD)/verilator.log; exit 1; }
+
+$(BENCH_BUILD)/poppy/files.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_CELLS)
+	mkdir -p $(BENCH_BUILD)/poppy
+	printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) > $@
+
+# Run every run from the project root and stop on any run without BENCH PASS at its end
+bench-verilator: $(BENCH_BUILD)/verilator/bench
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '%' ' '); \
+	  log=$(BENCH_BUILD)/verilator/$$(echo $$run | tr -d '+' | tr '=,%' '___').log; \
+	  echo "bench-verilator: $$args"; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BUILD)/verilator/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep 'BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    failed=1; echo "  FAIL after $$seconds s, $$log"; grep -m 3 'MISMATCH\|Error' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "  PASS in $$seconds s"; grep '^FIGURE' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "bench-verilator: $$total s for all runs"; \
+	exit $$failed
+
+bench-poppy: $(BENCH_BUILD)/poppy/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '%' ' '); \
+	  log=$(BENCH_BUILD)/poppy/$$(echo $$run | tr -d '+' | tr '=,%' '___').log; \
+	  echo "bench-poppy: $$args"; \
+	  start=$$(date +%s.%N); \
+	  $(POPPY) sim -f $(BENCH_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	    $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep 'BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    failed=1; echo "  FAIL after $$seconds s, $$log"; grep -m 3 'MISMATCH' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "  PASS in $$seconds s"; \
+	  fi; \
+	done; \
+	exit $$failed
