@@ -26,7 +26,7 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Core reset, asynchronous, active low. Hold it low for at least
-       16 ``clk`` cycles.
+       100 ``clk`` cycles.
    * - ``ring_rst_n``
      - in
      - Ring reset, asynchronous, active low. Hold it low for at least
@@ -47,7 +47,9 @@ Clocks and resets
 
 Both resets are synchronized inside the block, so either edge may come at
 any time. A reset of one domain alone leaves the other domain running, as
-described under `Resets`_.
+described under `Resets`_. When both are asserted together, as at power-up,
+``ring_rst_n`` must fall no later than ``rst_n``, so that load enable is set
+in the north node before the core copies it.
 
 Documents (south edge)
 ----------------------
@@ -194,7 +196,9 @@ word with ``ring_in_valid`` high is taken in every cycle.
 Each word passes ten ring nodes in order: the south node, the engines P0W,
 P0E, P1W, P1E, P2W, P2E, P3W, P3E, and the north node. Each node holds it
 for one ``ring_clk`` cycle, so a word leaves on ``ring_out`` exactly ten
-cycles after it entered, and in the same order. Nodes change only the words
+cycles after it entered, and in the same order. After ``ring_rst_n`` rises,
+the ring takes words from the fourth ring cycle on. Words in the first three
+cycles can be lost while the south node leaves reset. Nodes change only the words
 named below. A frame is a header word followed by its data words in the next
 cycles; invalid cycles may not fall inside a frame.
 
@@ -365,7 +369,8 @@ load enable are kept. After the reset you must restart each query with new
 documents, because a query that was open is forgotten.
 
 A ring reset alone (``ring_rst_n``) empties every ring node, discards any
-frame in progress, clears every error bit and sets load enable. A row whose
+frame in progress, clears every error bit and sets load enable within 16
+ring cycles of ``ring_rst_n`` falling. A row whose
 hand-off to the core had begun is written whole or not at all. Documents
 already taken continue and their lists stream as usual, but no new document
 is taken until the loader clears load enable again. The SRAM contents and

@@ -407,10 +407,14 @@ The ring reset follows the ring: each node registers it and passes it on.
 ``south_ready`` stays low for 16 cycles after the south band leaves reset,
 which covers the deepest reset stage.
 
-The minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 4
-``ring_clk`` cycles for ``ring_rst_n``. These cover the two synchronizer
-stages, the distribution registers and the two-stage synchronizers of every
-request and acknowledge that the reset must settle.
+The minimum reset lengths are 100 ``clk`` cycles for ``rst_n`` and 4
+``ring_clk`` cycles for ``ring_rst_n``. Four ring cycles cover the two
+synchronizer stages and every request and acknowledge that a ring reset must
+settle. The ring reset then reaches the north node through ten nodes, 12 ring
+cycles (60 ns) after ``ring_rst_n`` falls. A core reset of 100 cycles that
+starts no earlier outlasts that, so the core's copy of load enable, which the
+core reset sets, is next taken from a north node that the ring reset has
+already set.
 
 Clock gates are ICGx1 cells behind the ``esc_clock_gate`` wrapper, with the
 test enable on ``scan_en``. The wrapper forces the enable while its domain's
