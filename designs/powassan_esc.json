@@ -1,0 +1,83 @@
+{
+  "top": "powassan_esc",
+  "files": [
+    "rtl/esc_sync.sv",
+    "rtl/esc_clock_gate.sv",
+    "rtl/esc_sram_64x28.sv",
+    "rtl/esc_sram_64x256.sv",
+    "rtl/esc_lane.sv",
+    "rtl/esc_exit_buffer.sv",
+    "rtl/esc_engine_ring.sv",
+    "rtl/esc_engine.sv",
+    "rtl/esc_spine_south.sv",
+    "rtl/esc_station.sv",
+    "rtl/esc_topk.sv",
+    "rtl/esc_spine_north.sv",
+    "rtl/powassan_esc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "powassan_esc_tb",
+    "files": [
+      "model/esc_model.sv",
+      "tb/esc_bench_if.sv",
+      "tb/esc_bench_pkg.sv",
+      "tb/powassan_esc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload,random,tags,exits",
+      "+test=resets,handoff",
+      "+test=ports,load,spacing",
+      "+test=random,exits +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/esc_model.sv",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_64x256",
+    "esc_engine"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/powassan_esc/config.mk",
+    "sdc": [
+      "flow/constraints/powassan_esc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_doc_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
