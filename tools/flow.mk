@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
+EQCHECK ?= eqcheck
 FLOW_THREADS ?= 8
 SYNTH_THREADS ?= 4
 
@@ -13,11 +14,13 @@ SYNTH_THREADS ?= 4
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Engine
-ENGINE_BUILD = $(CURDIR)/build/flow_engine
+ENGINE_BUILD = $(CURDIR)/build/esc_engine
 ENGINE_SYNTH = $(ENGINE_BUILD)/synth
 ENGINE_NETLIST = $(ENGINE_SYNTH)/esc_engine.v
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/esc_engine/base
+ENGINE_LOGS = $(ENGINE_BUILD)/logs/asap7/esc_engine/base
 ENGINE_CONFIG = $(CURDIR)/flow/esc_engine/config.mk
+ENGINE_SCRIPTS = $(CURDIR)/flow/esc_engine
 ENGINE_SDC = $(CURDIR)/flow/constraints/esc_engine.sdc
 ENGINE_RTL = $(addprefix $(CURDIR)/rtl/, \
   esc_engine.sv esc_lane.sv esc_engine_ring.sv esc_exit_buffer.sv \
@@ -26,6 +29,7 @@ ENGINE_PARAMETERS ?=
 
 ENGINE_FLOW = cd $(ENGINE_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ENGINE_CONFIG) \
+  WORK_HOME=$(ENGINE_BUILD) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(ENGINE_NETLIST) \
@@ -44,13 +48,16 @@ TOP_RTL = $(addprefix $(CURDIR)/rtl/, \
   esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv)
 TOP_BLOCK_LIBS ?=
 
-.PHONY: engine_synth engine_place engine_place_clean engine_place_timing engine_place_check engine_picture top_synth
+.PHONY: engine_synth engine_global_place engine_place engine_cts engine_grt engine_route \
+  engine_final engine_views engine_timing engine_place_check engine_pictures engine_drop \
+  engine_equiv_placed engine_equiv_final engine_ci top_synth
 
 # Synthesize the engine
 engine_synth: $(ENGINE_NETLIST)
 
 $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(CURDIR)/tools/synth.tcl
 	mkdir -p $(ENGINE_SYNTH)
+	rm -rf $(ENGINE_SYNTH)/stages
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_TOP=esc_engine \
 	SYNTH_RTL="$(ENGINE_RTL)" \
@@ -62,6 +69,7 @@ $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(CURDIR)/tools/synth.tcl
 	SYNTH_EFFORT=medium \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_REPORTS=$(ENGINE_SYNTH) \
+	SYNTH_STAGES=$(ENGINE_SYNTH)/stages \
 	SYNTH_OUTPUT=$@ \
 	$(GATESYN) $(CURDIR)/tools/synth.tcl > $(ENGINE_SYNTH)/synth.log 2>&1 \
 	|| (tail -20 $(ENGINE_SYNTH)/synth.log; exit 1)
@@ -70,44 +78,175 @@ $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(CURDIR)/tools/synth.tcl
 # Hand the netlist to the flow, dropping every later stage of an older one
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 	mkdir -p $(ENGINE_RESULTS)
-	rm -f $(ENGINE_RESULTS)/*.odb $(ENGINE_RESULTS)/*.sdc
+	rm -f $(ENGINE_RESULTS)/*.odb $(ENGINE_RESULTS)/*.sdc $(ENGINE_RESULTS)/*.def \
+	  $(ENGINE_RESULTS)/*.gds $(ENGINE_RESULTS)/*.spef $(ENGINE_RESULTS)/6_final.v
 	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
 	cp $(ENGINE_NETLIST) $@
 
-# Place the engine, from the floorplan through detailed placement
-engine_place: $(ENGINE_RESULTS)/1_2_yosys.v
+# Run the layout flow stage by stage. Each stage keeps its database, and a
+# stage that exists is not run again, so after a change to the settings or a
+# hook, drop the stage it belongs to and every later one, for example
+# make engine_drop FROM=cts. The stock Makefile does not see the hooks.
+engine_global_place: $(ENGINE_RESULTS)/1_2_yosys.v
+	$(ENGINE_FLOW) $(ENGINE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(ENGINE_BUILD)/placed
+	test $(ENGINE_BUILD)/placed/esc_engine.def -nt $(ENGINE_RESULTS)/3_3_place_gp.odb \
+	|| DEF_ODB=$(ENGINE_RESULTS)/3_3_place_gp.odb DEF_FILE=$(ENGINE_BUILD)/placed/esc_engine.def \
+	  $(LAYPNR) -threads $(SYNTH_THREADS) -exit $(ENGINE_SCRIPTS)/write_def.tcl > $(ENGINE_BUILD)/placed/write_def.log 2>&1 \
+	|| (tail -20 $(ENGINE_BUILD)/placed/write_def.log; exit 1)
+
+engine_place: engine_global_place
 	$(ENGINE_FLOW) place
-	echo 'read_db $(ENGINE_RESULTS)/3_place.odb; write_def $(ENGINE_BUILD)/esc_engine_placed.def' \
-	  > $(ENGINE_BUILD)/write_def.tcl
-	$(LAYPNR) -exit $(ENGINE_BUILD)/write_def.tcl > $(ENGINE_BUILD)/write_def.log 2>&1
 
-# Drop the layout stages, so that the next run makes them all again
-engine_place_clean:
-	rm -f $(ENGINE_RESULTS)/*.odb $(ENGINE_RESULTS)/*.sdc $(ENGINE_RESULTS)/1_2_yosys.v
+engine_cts: engine_place
+	$(ENGINE_FLOW) cts
 
-# Time the placed engine at SS
-engine_place_timing:
-	TIMING_ODB=$(ENGINE_RESULTS)/3_place.odb \
+# Print the congestion and setup slack of global routing, which are judged
+# before detailed routing starts. laypnr counts the gcell edges over the
+# derated capacity and says whether they still have free tracks.
+engine_grt: engine_cts
+	$(ENGINE_FLOW) grt
+	grep "GRT-9011" $(ENGINE_LOGS)/5_1_grt.log | tail -1
+	grep "GRT-9010" $(ENGINE_LOGS)/5_1_grt.log | tail -1
+	grep -A2 "report_worst_slack" $(ENGINE_BUILD)/reports/asap7/esc_engine/base/5_global_route.rpt | tail -1
+
+engine_route: engine_grt
+	$(ENGINE_FLOW) route
+	grep "Number of violations" $(ENGINE_LOGS)/5_2_route.log | tail -1
+
+# Fill, write the final database and stream the GDS
+engine_final: engine_route
+	$(ENGINE_FLOW) finish
+	mkdir -p $(ENGINE_BUILD)/final
+	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_BUILD)/final/esc_engine.def
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/final/esc_engine.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_BUILD)/final/esc_engine.v
+
+# Drop a stage and every later one
+ENGINE_DROP_floorplan = 2_* 3_* 4_* 5_* 6_* route.guide
+ENGINE_DROP_place = 3_* 4_* 5_* 6_* route.guide
+ENGINE_DROP_cts = 4_* 5_* 6_* route.guide
+ENGINE_DROP_grt = 5_* 6_* route.guide
+ENGINE_DROP_route = 5_2_* 5_3_* 5_route.* 6_*
+ENGINE_DROP_final = 6_*
+
+engine_drop:
+	test -n "$(ENGINE_DROP_$(FROM))" || (echo "FROM must be floorplan, place, cts, grt, route or final"; exit 1)
+	cd $(ENGINE_RESULTS) && rm -f $(ENGINE_DROP_$(FROM))
+
+# Write the LEF abstract and a timing view and SPEF for each corner, each
+# corner in a session of its own
+ENGINE_VIEWS = $(ENGINE_BUILD)/views
+
+engine_views: engine_final
+	mkdir -p $(ENGINE_VIEWS)
+	for corner in slow fast typical; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) \
+	  VIEW_ODB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) \
+	  $(LAYPNR) -threads $(SYNTH_THREADS) -exit $(ENGINE_SCRIPTS)/views.tcl \
+	    > $(ENGINE_VIEWS)/views_$$corner.log 2>&1 \
+	  || { tail -20 $(ENGINE_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(ENGINE_VIEWS)
+
+# Time a stage at one corner: TIMING_STAGE is place, cts or route,
+# TIMING_CORNER slow, fast or typical
+TIMING_STAGE ?= place
+TIMING_CORNER ?= slow
+ENGINE_TIMING_ODB_place = 3_place.odb
+ENGINE_TIMING_ODB_cts = 4_cts.odb
+ENGINE_TIMING_ODB_route = 6_final.odb
+ENGINE_TIMING_REPORT = $(ENGINE_BUILD)/timing/$(TIMING_STAGE)_$(TIMING_CORNER).txt
+
+engine_timing:
+	test -n "$(ENGINE_TIMING_ODB_$(TIMING_STAGE))" || (echo "TIMING_STAGE must be place, cts or route"; exit 1)
+	mkdir -p $(ENGINE_BUILD)/timing
+	TIMING_ODB=$(ENGINE_RESULTS)/$(ENGINE_TIMING_ODB_$(TIMING_STAGE)) \
+	TIMING_STAGE=$(TIMING_STAGE) \
+	TIMING_CORNER=$(TIMING_CORNER) \
 	TIMING_SDC=$(ENGINE_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYPNR) -threads $(SYNTH_THREADS) -exit $(CURDIR)/flow/esc_engine/place_timing.tcl \
-	  > $(ENGINE_BUILD)/place_timing.log 2>&1
-	grep -E "^(worst slack|tns)" $(ENGINE_BUILD)/place_timing.log
+	$(LAYPNR) -threads $(SYNTH_THREADS) -exit $(ENGINE_SCRIPTS)/timing.tcl \
+	  > $(ENGINE_TIMING_REPORT) 2>&1 || (tail -20 $(ENGINE_TIMING_REPORT); exit 1)
+	grep -E "^(worst slack|tns)" $(ENGINE_TIMING_REPORT)
 
 # Hold the placed engine to its floorplan and scan targets
-engine_place_check:
-	CHECK_DEF=$(ENGINE_BUILD)/esc_engine_placed.def \
+engine_place_check: engine_global_place
+	CHECK_DEF=$(ENGINE_BUILD)/placed/esc_engine.def \
 	CHECK_CONFIG=$(ENGINE_CONFIG) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD) -no_init -exit $(CURDIR)/flow/checks/floorplan_check.tcl
+	$(OPENROAD) -no_init -threads $(SYNTH_THREADS) -exit $(CURDIR)/flow/checks/floorplan_check.tcl
 
-# Draw the placed engine
-engine_picture:
-	PICTURE_DEF=$(ENGINE_BUILD)/esc_engine_placed.def \
-	PICTURE_FILE=$(ENGINE_BUILD)/engine_placed.png \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
-	QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) -no_init -exit $(CURDIR)/flow/esc_engine/picture.tcl
+# Draw the placed and the routed engine
+engine_pictures: engine_global_place engine_final
+	mkdir -p $(ENGINE_BUILD)/pictures
+	for stage in placed final; do \
+	  PICTURE_DEF=$(ENGINE_BUILD)/$$stage/esc_engine.def \
+	  PICTURE_FILE=$(ENGINE_BUILD)/pictures/esc_engine_$$stage.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -threads $(SYNTH_THREADS) -exit $(ENGINE_SCRIPTS)/picture.tcl || exit 1; \
+	done
+
+# Prove a netlist of the engine equal to the RTL: placed is the netlist at the
+# end of global placement, final the routed one. The checker refuses paths
+# through a link, so it runs in the build folder's real path, with its inputs
+# one folder below. Scan is compared in functional mode, with scan_en held
+# low and the scan outputs taken off both sides.
+ENGINE_EQUIV = $(ENGINE_BUILD)/equiv
+ENGINE_EQUIV_ODB_placed = 3_3_place_gp.odb
+ENGINE_EQUIV_ODB_final = 6_final.odb
+ENGINE_LIBS = $(foreach flavour,LVT RVT SLVT, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+EQUIV_BUDGET_S ?= 3600
+comma = ,
+
+$(ENGINE_EQUIV)/reference/esc_engine.v: $(ENGINE_RTL)
+	mkdir -p $(ENGINE_EQUIV)/reference
+	$(GATESYN) ref --top esc_engine --threads $(SYNTH_THREADS) $(addprefix --lib ,$(ENGINE_LIBS)) --remove-port scan_out \
+	  --findings $(ENGINE_EQUIV)/reference/findings.txt -o $@ $(ENGINE_RTL) \
+	  > $(ENGINE_EQUIV)/reference/ref.log 2>&1 || (tail -20 $(ENGINE_EQUIV)/reference/ref.log; exit 1)
+	grep -v -E "^(wire|memory|module|file|box) " $(ENGINE_EQUIV)/reference/findings.txt || true
+
+engine_equiv_placed: engine_global_place
+engine_equiv_final: engine_final
+
+engine_equiv_placed engine_equiv_final: engine_equiv_%: $(ENGINE_EQUIV)/reference/esc_engine.v $(ENGINE_NETLIST)
+	rm -rf $(ENGINE_EQUIV)/$*
+	mkdir -p $(ENGINE_EQUIV)/$*/in
+	cp $(ENGINE_EQUIV)/reference/esc_engine.v $(ENGINE_EQUIV)/$*/in/reference.v
+	cp $(ENGINE_EQUIV)/reference/esc_engine.v.boxes $(ENGINE_EQUIV)/$*/in/reference.v.boxes
+	cp -r $(ENGINE_SYNTH)/stages $(ENGINE_EQUIV)/$*/in/stages
+	EQUIV_ODB=$(ENGINE_RESULTS)/$(ENGINE_EQUIV_ODB_$*) EQUIV_NETLIST=$(ENGINE_EQUIV)/$*/in/esc_engine.v \
+	$(LAYPNR) -threads $(SYNTH_THREADS) -exit $(CURDIR)/tools/equiv_netlist.tcl > $(ENGINE_EQUIV)/$*/netlist.log 2>&1 \
+	|| (tail -20 $(ENGINE_EQUIV)/$*/netlist.log; exit 1)
+	{ \
+	  echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/esc_engine.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'esc_engine'"; \
+	  echo "verilog_design2_top: 'esc_engine'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(ENGINE_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(ENGINE_EQUIV)/$*/job.yaml
+	cd "$$(realpath $(ENGINE_EQUIV)/$*)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
+	  status=$$?; tail -5 verdict.txt; echo "equivalence of the $* netlist: exit $$status"; exit $$status
+
+# Check the engine as CI does: synthesis, the flow through global placement
+# with its DEF for the early sign-off run, the floorplan and scan check on
+# that placement, and the equivalence of its netlist with the RTL
+engine_ci: engine_place_check engine_equiv_placed
 
 # Synthesize the top
 top_synth: $(TOP_NETLIST)

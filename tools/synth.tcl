@@ -55,8 +55,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_timing_derate -late 1.10
 
-# Build the netlist
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build the netlist, keeping its inner stages for the equivalence check when
+# a folder is given
+set build_options {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    lappend build_options -stages $::env(SYNTH_STAGES)
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$build_options
 report_results
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
