@@ -75,23 +75,50 @@ set utilization [expr {100.0 * $area / $core_area}]
 check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "%.1f%% of %.0f um2, target %.1f%% within %.1f" $utilization $core_area $target_utilization $utilization_tolerance]
 
-# Check the keep-out around each macro
+# Find the cells that stand on a row site. After global placement most do
+# not, and only legalization puts them on the rows.
+set row_origin [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    dict set row_origin $row_y [list $row_x [[$row getSite] getWidth]]
+}
+set legal {}
+foreach inst $cells {
+    lassign [$inst getLocation] x y
+    if {[dict exists $row_origin $y]} {
+        lassign [dict get $row_origin $y] row_x site_width
+        if {($x - $row_x) % $site_width == 0} {
+            lappend legal $inst
+        }
+    }
+}
+
+# Check the keep-out around each macro: no row reaches into it, so that
+# legalization cannot place a cell there, and no cell on a row stands in it
+set margin [expr {round($halo * $units)}]
+set row_intruders 0
 set intruders 0
 foreach macro $macros {
     set box [$macro getBBox]
-    set margin [expr {round($halo * $units)}]
     set x1 [expr {[$box xMin] - $margin}]
     set y1 [expr {[$box yMin] - $margin}]
     set x2 [expr {[$box xMax] + $margin}]
     set y2 [expr {[$box yMax] + $margin}]
-    foreach inst $cells {
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area xMin] < $x2 && [$area xMax] > $x1 && [$area yMin] < $y2 && [$area yMax] > $y1} {
+            incr row_intruders
+        }
+    }
+    foreach inst $legal {
         set cell [$inst getBBox]
         if {[$cell xMin] < $x2 && [$cell xMax] > $x1 && [$cell yMin] < $y2 && [$cell yMax] > $y1} {
             incr intruders
         }
     }
 }
-check keep-out [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
+check keep-out [expr {$row_intruders == 0 && $intruders == 0}] \
+    "$row_intruders rows and $intruders of [llength $legal] cells on rows within $halo um of a macro, [expr {[llength $cells] - [llength $legal]}] cells not yet legalized"
 
 # Check that every signal pin is on the west edge on M4
 set off_edge {}
@@ -114,30 +141,29 @@ foreach bterm [$block getBTerms] {
 }
 check pins [expr {[llength $off_edge] == 0}] "[llength $off_edge] signal pins off the west edge or off M4 [lrange $off_edge 0 4]"
 
-# Check the SRAM orientations: the leaf columns face each other, the node
-# SRAMs face the lanes to the west
+# Check the SRAM orientations: the leaf columns face each other with their
+# pin edges, and the node SRAMs face the lanes to the west. The pins lie on
+# the west edge of an upright SRAM, so MY and R180 face east, R0 and MX west.
 set west_leaf {}
 set east_leaf {}
-set node_ok 1
+set misturned 0
 foreach macro $macros {
     set master [[$macro getMaster] getName]
     set orient [$macro getOrient]
-    if {$master eq "fakeram7_64x256" && $orient eq "MY"} {
+    if {$master eq "fakeram7_64x256" && $orient in {MY R180}} {
         lappend west_leaf [[$macro getBBox] xMax]
-    } elseif {$master eq "fakeram7_64x256" && $orient eq "R0"} {
+    } elseif {$master eq "fakeram7_64x256" && $orient in {R0 MX}} {
         lappend east_leaf [[$macro getBBox] xMin]
-    } elseif {$master eq "fakeram7_64x28" && $orient ne "R0"} {
-        set node_ok 0
-    } elseif {$master ni {fakeram7_64x28 fakeram7_64x256}} {
-        set node_ok 0
+    } elseif {$master ne "fakeram7_64x28" || $orient ni {R0 MX}} {
+        incr misturned
     }
 }
 set facing [expr {[llength $west_leaf] == 2 && [llength $east_leaf] == 2}]
 if {$facing} {
     set facing [expr {[tcl::mathfunc::max {*}$west_leaf] < [tcl::mathfunc::min {*}$east_leaf]}]
 }
-check orientation [expr {$facing && $node_ok && [llength $macros] == 7}] \
-    "[llength $west_leaf] MY and [llength $east_leaf] R0 leaf SRAMs facing a channel, node SRAMs R0"
+check orientation [expr {$facing && $misturned == 0 && [llength $macros] == 7}] \
+    "[llength $west_leaf] leaf SRAMs facing east and [llength $east_leaf] facing west across a channel, $misturned SRAMs turned otherwise"
 
 # Follow a net back through buffers and inverters to the input port or the
 # cell pin that drives it

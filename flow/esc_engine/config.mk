@@ -41,17 +41,24 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
-# Placement
-export PLACE_DENSITY = 0.60
+# Placement. Below the stock density of 0.60 the lanes' select logic spreads
+# further, which gave 25 ps more setup slack after routing.
+export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 
 # Clock tree: the SRAM clock pins leave the tree builder's macro tree and join
 # the register tree after it, and the port budgets are read again once the
-# tree exists
+# tree exists. The skew bound keeps the port registers within the budgets'
+# 30 ps of the mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 export ENGINE_SDC = $(SDC_FILE)
 
-# Hold margin, for the 4 to 6 ps that flat timing loses inside a block
+# Timing repair, with a hold margin for the 4 to 6 ps that flat timing loses
+# inside a block
 export HOLD_SLACK_MARGIN = 20
+
+# Global routing, with more rounds to clear overflow
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

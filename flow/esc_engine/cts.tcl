@@ -7,6 +7,10 @@
 
 set block [ord::get_db_block]
 
+# Estimate clock wires as M5 (19 ohm/um). The platform's average of
+# 51 ohm/um overstates the delay of the tree.
+set_wire_rc -clock -layer M5
+
 # Take the SRAM clock pins off the clock net before the tree
 if {![info exists ::sram_clock_pins]} {
     set ::sram_clock_pins {}

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # multiples of 0.432 um and 2.16 um, so that sites, rows and the M4 and M5
 # tracks repeat alike in both orientations.
 if {[llength [$block getRows]] == 0} {
-    set width [format %.3f [expr {452 * 0.432}]]
+    set width [format %.3f [expr {480 * 0.432}]]
     set height [format %.3f [expr {54 * 2.16}]]
     set ::env(DIE_AREA) "0 0 $width $height"
     set ::env(CORE_AREA) "0 0 $width $height"
@@ -23,8 +23,6 @@ set die [$block getDieArea]
 set units [$block getDefUnits]
 set width [expr {double([$die xMax]) / $units}]
 set height [expr {double([$die yMax]) / $units}]
-set site_width 0.054
-set row_height 0.27
 
 # Find the SRAMs by master
 set leaf_srams {}
@@ -43,22 +41,34 @@ if {[llength $leaf_srams] != 4 || [llength $node_srams] != 3} {
     error "expected 4 leaf and 3 node SRAMs, found [llength $leaf_srams] and [llength $node_srams]"
 }
 
+# Put each SRAM corner on the grid of the outline. The SRAM pins lie on M4
+# tracks (0.048 um apart) only when the corner does, and the router cannot
+# reach a pin between tracks. An SRAM flipped north to south needs its corner
+# half a track (0.024 um) above the grid instead.
+set grid_x 0.432
+set grid_y 2.16
+set flip_offset 0.024
+
 # Place the leaf SRAMs on the far side in two columns, west column mirrored,
 # so that both pin edges face the channel between them. Each column holds one
 # SRAM at the south edge and one at the north edge, and the corridor between
-# them carries the wires from the channel to the lanes.
+# them carries the wires from the channel to the lanes. The south SRAMs are
+# also flipped north to south, so that the read pins of all four, which lie
+# at one end of the pin edge, flank the corridor where the leaf row register
+# and the leaf selects sit. The channel also carries the 256-bit write data
+# to all four SRAMs, and global routing overflowed across it at 30.24 um.
 set leaf_width 33.25
 set leaf_height 46.8
-set channel 30.24
-set east_x [expr {floor(($width - $leaf_width) / $site_width) * $site_width}]
+set channel 36.72
+set east_x [expr {floor(($width - $leaf_width) / $grid_x) * $grid_x}]
 set west_x [expr {$east_x - $channel - $leaf_width}]
-set west_x [expr {floor($west_x / $site_width) * $site_width}]
-set south_y 0.0
-set north_y [expr {floor(($height - $leaf_height) / $row_height) * $row_height}]
+set west_x [expr {floor($west_x / $grid_x) * $grid_x}]
+set south_y $flip_offset
+set north_y [expr {floor(($height - $leaf_height) / $grid_y) * $grid_y}]
 set leaf_places [list \
-    [list $west_x $south_y MY] \
+    [list $west_x $south_y R180] \
     [list $west_x $north_y MY] \
-    [list $east_x $south_y R0] \
+    [list $east_x $south_y MX] \
     [list $east_x $north_y R0]]
 foreach name $leaf_srams place $leaf_places {
     lassign $place x y orientation
@@ -70,9 +80,9 @@ foreach name $leaf_srams place $leaf_places {
 # west facing the lanes, leaving room east of them for the tree pointer
 set node_width 14.63
 set node_height 6.0
-set node_pitch [expr {23 * $row_height}]
-set node_x [expr {floor(($west_x - 10.8 - $node_width) / $site_width) * $site_width}]
-set node_y [expr {round(($height - 2 * $node_pitch - $node_height) / 2 / $row_height) * $row_height}]
+set node_pitch [expr {3 * $grid_y}]
+set node_x [expr {floor(($west_x - 10.8 - $node_width) / $grid_x) * $grid_x}]
+set node_y [expr {round(($height - 2 * $node_pitch - $node_height) / 2 / $grid_y) * $grid_y}]
 foreach name $node_srams {
     place_macro -macro_name $name -location [list $node_x $node_y] -orientation R0 -exact
     puts "Node SRAM $name at $node_x $node_y R0"
