@@ -1,35 +1,45 @@
 // Spine north band
 
 module esc_spine_north (
-  input  logic        clk,
-  input  logic        ring_clk,
-  input  logic        reset_n,
-  input  logic        ring_reset_n,
+  input  logic             clk,
+  input  logic             ring_clk,
+  input  logic             reset_n,
+  input  logic             ring_reset_n,
 
   // Ring from P3E and out of the block
-  input  logic        ring_in_valid,
-  input  logic [31:0] ring_in_data,
-  output logic        ring_out_valid,
-  output logic [31:0] ring_out_data,
+  input  logic             ring_in_valid,
+  input  logic [31:0]      ring_in_data,
+  output logic             ring_out_valid,
+  output logic [31:0]      ring_out_data,
 
   // Core status
-  input  logic        drained,
-  output logic        load,
+  input  logic             drained,
+  output logic             load,
+
+  // Status from the lists, registered for station 2
+  input  logic [1:0][23:0] threshold_in,
+  input  logic [1:0]       full_in,
+  input  logic [1:0]       free_in,
+  output logic [1:0][23:0] threshold_out,
+  output logic [1:0]       full_out,
+  output logic [1:0]       free_out,
+  output logic             load_out,
+  output logic             drained_out,
 
   // Lists
-  input  logic [1:0]  list_ready,
-  output logic [1:0]  list_take,
-  output logic [1:0]  list_done,
-  output logic        read_tag,
-  output logic [4:0]  read_rank,
-  input  logic [23:0] read_score,
-  input  logic [15:0] read_id,
-  input  logic        read_last,
+  input  logic [1:0]       list_ready,
+  output logic [1:0]       list_take,
+  output logic [1:0]       list_done,
+  output logic             read_tag,
+  output logic [4:0]       read_rank,
+  input  logic [23:0]      read_score,
+  input  logic [15:0]      read_id,
+  input  logic             read_last,
 
   // Result port
-  output logic        north_valid,
-  input  logic        north_ready,
-  output logic [47:0] north_data
+  output logic             north_valid,
+  input  logic             north_ready,
+  output logic [47:0]      north_data
 );
 
   localparam logic [3:0] OP_SET_LOAD = 4'h1;
@@ -185,6 +195,28 @@ module esc_spine_north (
     .d     (load_master),
     .q     (load)
   );
+
+  // Southbound register
+
+  // Register the stations' status in one stage beside the spine. The
+  // tag-free pulse must stay in step with the cleared threshold and full flag.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full_out <= 2'b00;
+      free_out <= 2'b00;
+      load_out <= 1'b1;
+      drained_out <= 1'b0;
+    end else begin
+      full_out <= full_in;
+      free_out <= free_in;
+      load_out <= load;
+      drained_out <= drained;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    threshold_out <= threshold_in;
+  end
 
   // Check the streamer
   always_ff @(posedge clk) begin

@@ -19,7 +19,7 @@ module esc_topk (
   // Load enable in the core domain
   input  logic             load,
 
-  // To station 2
+  // Status for the stations and the ring
   output logic [1:0][23:0] threshold,
   output logic [1:0]       full,
   output logic [1:0]       free,
@@ -52,6 +52,29 @@ module esc_topk (
   logic [1:0][6:0]         count;
   logic [4:0]              load_count;
 
+  // Final score register
+
+  logic                    entry_valid;
+  logic [23:0]             entry_score;
+  logic [15:0]             entry_id;
+  logic                    entry_tag;
+
+  // Register the final score beside the list, so that the wire from
+  // station 3 ends at a register and not in the compare and shift
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= final_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_score <= final_score;
+    entry_id <= final_id;
+    entry_tag <= final_tag;
+  end
+
   // Compare and shift
 
   logic [39:0]             new_key;
@@ -60,7 +83,7 @@ module esc_topk (
   logic [1:0]              insert;
 
   // Order keys by score, then by ascending ID
-  assign new_key = {~final_score[23], final_score[22:0], ~final_id};
+  assign new_key = {~entry_score[23], entry_score[22:0], ~entry_id};
 
   // Compare the new entry with every entry of both lists
   always_comb begin
@@ -78,7 +101,7 @@ module esc_topk (
       for (int i = 1; i < ENTRIES; i++) begin
         place[t][i] = better[t][i] & ~better[t][i - 1];
       end
-      insert[t] = final_valid & (final_tag == t[0]);
+      insert[t] = entry_valid & (entry_tag == t[0]);
     end
   end
 
@@ -87,8 +110,8 @@ module esc_topk (
       for (int i = 0; i < ENTRIES; i++) begin
         if (insert[t] && better[t][i]) begin
           if (place[t][i]) begin
-            list_score[t][i] <= final_score;
-            list_id[t][i] <= final_id;
+            list_score[t][i] <= entry_score;
+            list_id[t][i] <= entry_id;
           end else begin
             list_score[t][i] <= list_score[t][(i + ENTRIES - 1) % ENTRIES];
             list_id[t][i] <= list_id[t][(i + ENTRIES - 1) % ENTRIES];
@@ -198,12 +221,13 @@ module esc_topk (
     end
   end
 
-  // Register drained for both ring nodes
+  // Register drained for both ring nodes. An increment that arrives with the
+  // empty status is not in the counts yet, so it holds drained low too.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       drained <= 1'b0;
     end else begin
-      drained <= load_count[4] & empty & idle & (count[0] == 7'd0) & (count[1] == 7'd0);
+      drained <= load_count[4] & empty & idle & ~increment_valid & (count[0] == 7'd0) & (count[1] == 7'd0);
     end
   end
 

@@ -8,9 +8,7 @@ module powassan_esc (
 
   // Scan
   input  logic          scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [17:0]   scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [17:0]   scan_out,
 
   // Documents
@@ -126,6 +124,9 @@ module powassan_esc (
   logic [3:0]             final_tag;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Scan chain ends
+  logic [17:0]            chain_out;
+
   // Lists and streamer
   logic [1:0][23:0]       list_threshold;
   logic [1:0]             list_full;
@@ -141,8 +142,20 @@ module powassan_esc (
   logic [15:0]            read_id;
   logic                   read_last;
 
-  // Leave the spine chains to the scan flow
-  assign scan_out[17:16] = 2'b00;
+  // Southbound register in the north band
+  logic [1:0][23:0]       southbound_threshold;
+  logic [1:0]             southbound_full;
+  logic [1:0]             southbound_free;
+  logic                   southbound_load;
+  logic                   southbound_drained;
+
+  // Pass the spine chains' inputs through until the scan flow stitches
+  // them. It then moves the first input of each gate below onto the last
+  // flop of its chain. A constant here would fold the gate into a tie cell.
+  assign chain_out[17:16] = scan_in[17:16];
+
+  // Gate the scan outputs, which then hold still in functional mode
+  assign scan_out = chain_out & {18{scan_en}};
 
   esc_spine_south u_south (
     .clk               (clk),
@@ -193,7 +206,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[1:0]),
-    .scan_out           (scan_out[1:0]),
+    .scan_out           (chain_out[1:0]),
     .disp_valid         (disp_west_valid[0]),
     .disp_lane          (disp_lane[0]),
     .disp_beat          (disp_beat[0]),
@@ -236,7 +249,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:2]),
-    .scan_out           (scan_out[3:2]),
+    .scan_out           (chain_out[3:2]),
     .disp_valid         (disp_east_valid[0]),
     .disp_lane          (disp_lane[0]),
     .disp_beat          (disp_beat[0]),
@@ -279,7 +292,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[5:4]),
-    .scan_out           (scan_out[5:4]),
+    .scan_out           (chain_out[5:4]),
     .disp_valid         (disp_west_valid[1]),
     .disp_lane          (disp_lane[1]),
     .disp_beat          (disp_beat[1]),
@@ -322,7 +335,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[4]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:6]),
-    .scan_out           (scan_out[7:6]),
+    .scan_out           (chain_out[7:6]),
     .disp_valid         (disp_east_valid[1]),
     .disp_lane          (disp_lane[1]),
     .disp_beat          (disp_beat[1]),
@@ -365,7 +378,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[5]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[9:8]),
-    .scan_out           (scan_out[9:8]),
+    .scan_out           (chain_out[9:8]),
     .disp_valid         (disp_west_valid[2]),
     .disp_lane          (disp_lane[2]),
     .disp_beat          (disp_beat[2]),
@@ -408,7 +421,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[6]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:10]),
-    .scan_out           (scan_out[11:10]),
+    .scan_out           (chain_out[11:10]),
     .disp_valid         (disp_east_valid[2]),
     .disp_lane          (disp_lane[2]),
     .disp_beat          (disp_beat[2]),
@@ -451,7 +464,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[7]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[13:12]),
-    .scan_out           (scan_out[13:12]),
+    .scan_out           (chain_out[13:12]),
     .disp_valid         (disp_west_valid[3]),
     .disp_lane          (disp_lane[3]),
     .disp_beat          (disp_beat[3]),
@@ -494,7 +507,7 @@ module powassan_esc (
     .ring_out_rst_n     (ring_reset_n[8]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:14]),
-    .scan_out           (scan_out[15:14]),
+    .scan_out           (chain_out[15:14]),
     .disp_valid         (disp_east_valid[3]),
     .disp_lane          (disp_lane[3]),
     .disp_beat          (disp_beat[3]),
@@ -816,11 +829,11 @@ module powassan_esc (
     .bound_valid_in         (bound_valid[1]),
     .bound_block_in         (bound_block[1]),
     .bound_value_in         (bound_value[1]),
-    .threshold_in           (list_threshold),
-    .full_in                (list_full),
-    .free_in                (list_free),
-    .load_in                (core_load),
-    .drained_in             (list_drained)
+    .threshold_in           (southbound_threshold),
+    .full_in                (southbound_full),
+    .free_in                (southbound_free),
+    .load_in                (southbound_load),
+    .drained_in             (southbound_drained)
   );
 
   esc_station #(
@@ -960,6 +973,14 @@ module powassan_esc (
     .ring_out_data  (ring_out_data),
     .drained        (list_drained),
     .load           (core_load),
+    .threshold_in   (list_threshold),
+    .full_in        (list_full),
+    .free_in        (list_free),
+    .threshold_out  (southbound_threshold),
+    .full_out       (southbound_full),
+    .free_out       (southbound_free),
+    .load_out       (southbound_load),
+    .drained_out    (southbound_drained),
     .list_ready     (list_ready),
     .list_take      (list_take),
     .list_done      (list_done),
