@@ -170,3 +170,16 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
        2.5%, and the top's drop is run before the engine's strap pattern is
        frozen.
      - Sign-off ir at the top (planned)
+   * - D1
+     - Found on the first placed top: the list's input, its threshold into
+       station 2 and the scan outputs missed the clock by up to 479 ps with
+       the spine kept as modules. A drained status could also rise for one
+       cycle when a waiting document's increment reached the list with the
+       empty status.
+     - serious
+     - A register at the list's input (south port to list 308 cycles), a
+       register on the list's southbound outputs (list to pair 0's test 6
+       cycles, against 7), scan outputs gated with ``scan_en``, and drained
+       held low in a cycle with an increment.
+     - Top placement runs; the latencies measured on the RTL; ``+test=ports,load,spacing``
+

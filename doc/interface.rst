@@ -43,7 +43,8 @@ Clocks and resets
    * - ``scan_out[17:0]``
      - out
      - Scan chain outputs, in the same order. Every chain inverts, because
-       the scan flip-flops have only an inverted output.
+       the scan flip-flops have only an inverted output. Low while
+       ``scan_en`` is low.
 
 Both resets are synchronized inside the block, so either edge may come at
 any time. A reset of one domain alone leaves the other domain running, as

@@ -54,7 +54,8 @@ streams out on the north edge, best first.
        drained status
    * - ``esc_spine_north``
      - top
-     - Result streamer, north ring node, load enable
+     - Result streamer, north ring node, load enable, the output register of
+       everything that travels south from the list
    * - ``esc_sram_64x28``, ``esc_sram_64x256``, ``esc_clock_gate``,
        ``esc_sync``
      - both
@@ -223,7 +224,9 @@ stations 1 to 3 from the hand-off outputs of the previous pair's engines.
 Station b (b = 0 to 2) tests each score from pair b. With the query's list
 full (32 entries), it drops the document when
 ``score + BOUND[b] < threshold``, in 25 signed bits, where threshold is the
-32nd score of the list. A tie is kept, because the list ranks equal scores by
+32nd score of the list. The station computes ``threshold - BOUND[b]`` as the
+threshold arrives and registers it beside the threshold, so the test itself is
+one compare. A tie is kept, because the list ranks equal scores by
 ID. A dropped document frees its exit buffer at once and sends a decrement
 for its tag to the list. A survivor takes a credit from the pool of pair b+1
 that station b keeps; if the pool is empty it waits in a queue of at most
@@ -237,8 +240,10 @@ score, ID and tag to the list through a four-entry queue, since both engines
 of pair 3 can finish in one cycle.
 
 Thresholds, list states, the tag-free pulse, load enable and the drained
-status travel south from the list through one register at stations 2, 1 and
-0. Increments, the input stage's empty status, drops, BOUND writes and the
+status leave the north band through an output register next to the spine and
+travel south through one register at stations 2, 1 and 0. Final scores from
+station 3 pass its queue and then an input register beside the list, so the
+compare and shift starts from a register. Increments, the input stage's empty status, drops, BOUND writes and the
 engines' idle status travel north through one register at each station. The
 threshold that a station uses can therefore be a few cycles old. Thresholds
 only rise within a query, so an old one drops fewer documents, never a
@@ -281,9 +286,13 @@ The block is drained when load enable has been set in the list's clock
 domain for at least 16 cycles, the input stage's empty status as it arrives
 from the south band is set, every engine is idle and both counts are zero.
 The empty status and the increments travel north together through the same
-registers. When the list sees the input stage empty, every document that had
-left it has therefore been counted, and load enable had already reached the
-south band 16 cycles before, so no later document can have been taken.
+registers, and an increment that arrives in a cycle holds drained low in that
+cycle, because the count has not taken it yet. When the list sees the input
+stage empty, every document that had left it has therefore been counted.
+Load enable reaches the south band 4 cycles after the list's clock domain
+sets it, and the empty status takes about 5 cycles to come back, so after 16
+cycles the empty status that the list reads was sent while load enable was
+already holding new documents back.
 
 Input stage (esc_spine_south)
 -----------------------------
@@ -322,7 +331,8 @@ Fixed latencies
    * - A final score entering the list to pair 0's exit test using the new
        threshold
      - 7 cycles
-     - 5: compare and shift 1, stations 2, 1 and 0 one each, the test 1
+     - 6: compare and shift 1, the list's output register 1, stations 2, 1
+       and 0 one each, the test 1
    * - Exit test registered to the survivor's first beat in the next pair's
        input register
      - 5 cycles
@@ -330,9 +340,9 @@ Fixed latencies
    * - South port to the query's list, all four blocks, no contention
      - 325 cycles
      - 3 to pair 0, 3 x 77 to pair 3, 71 to pair 3's exit output register,
-       2 to the list's compare and shift: 307
+       3 to the list's compare and shift: 308
 
-No budget has more than 18 cycles to spare, and a stage added to the engine
+No budget has more than 17 cycles to spare, and a stage added to the engine
 or a station adds to all three.
 
 Register ring
@@ -402,7 +412,8 @@ flip-flop resets synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset. Each reset input is sampled by a two-stage synchronizer
 in its own domain in the south band. The core reset then passes one register
 at each station, and each engine and the north band take it from their
-station, so an engine of pair k leaves reset k+2 cycles after the south band.
+station. The engine registers it once more, so an engine of pair k leaves
+reset k+3 cycles after the south band.
 The ring reset follows the ring: each node registers it and passes it on.
 ``south_ready`` stays low for 16 cycles after the south band leaves reset,
 which covers the deepest reset stage.
@@ -426,6 +437,8 @@ Scan
 ----
 
 Every flip-flop is scanned, in separate chains for ``clk`` and ``ring_clk``.
+Each chain's output is gated with ``scan_en`` at the top, so the scan outputs
+are low in the functional mode and carry no timing path there.
 Flip-flops are swapped for SDFH cells after the floorplan and stitched by
 placement after the first global placement. No chain ends on a
 synchronizer's first stage. Shift runs both clocks at 100 MHz. SDFH has only
