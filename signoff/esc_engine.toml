@@ -1,10 +1,13 @@
 include = "signoff/esc_engine.limits.toml"
 design = "designs/esc_engine.json"
 
+[vars]
+build = "build/esc_engine"
+
 [files]
-synth = "build/esc_engine/synth/esc_engine.v"
-def = "build/esc_engine/final/esc_engine.def"
-gds = "build/esc_engine/final/esc_engine.gds"
+synth = "$build/synth/esc_engine.v"
+def = "$build/final/esc_engine.def"
+gds = "$build/final/esc_engine.gds"
 
 [[mode]]
 name = "func"
@@ -108,7 +111,18 @@ load_ff = 12
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.03, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12
+
+# Ring-to-core hand-off of a memory row
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge", "u_ring.request"]
+reason = "four-phase request and acknowledge of the row hand-off, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.row_leaf", "u_ring.row_memory", "u_ring.write_row", "u_ring.g_word[*].stored"]
+reason = "the row, its address and its memory select are held in ring-domain registers while the request is raised, and the core writes them only in the cycle after the synchronized request rises"

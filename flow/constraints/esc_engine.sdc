@@ -93,14 +93,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Set port delays for scan shift
+# Set port delays for scan shift. The least input delay is the functional
+# one, because the same station and ring registers drive the pins in both
+# modes.
 if {$mode eq "shift"} {
     set_input_delay {*}$core -max 2500 $core_in
-    set_input_delay {*}$core -min 0 $core_in
+    set_input_delay {*}$core -min 30 $core_in
     set_output_delay {*}$core -max 2500 [concat $core_out $hand]
     set_output_delay {*}$core -min 0 [concat $core_out $hand]
     set_input_delay {*}$ring -max 2500 [concat $ring_in [get_ports scan_in[1]]]
-    set_input_delay {*}$ring -min 0 [concat $ring_in [get_ports scan_in[1]]]
+    set_input_delay {*}$ring -min 30 [concat $ring_in [get_ports scan_in[1]]]
     set_output_delay {*}$ring -max 2500 [concat $ring_out [get_ports scan_out[1]]]
     set_output_delay {*}$ring -min 0 [concat $ring_out [get_ports scan_out[1]]]
 }

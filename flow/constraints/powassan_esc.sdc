@@ -157,3 +157,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 # Skip hold between the asynchronous clocks, where it has no meaning
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] ;# the same, the other way
+
+# Leave the scan outputs untimed in the flow's own mode, where scan_en is
+# free. They are gated low by scan_en in the functional mode and timed at
+# 100 MHz in scan shift, and sign-off times both of those modes.
+if {$mode eq "flow"} {
+    set_false_path -to [get_ports scan_out[*]]
+}
