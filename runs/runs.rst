@@ -1,0 +1,64 @@
+Layout runs
+===========
+
+One row a run, newest last. Slack is the flow's own timing at the stage
+reached (SS setup, FF hold unless marked), with 5% OCV, a 10% derate on the
+SRAMs and the 30 ps and 10 ps uncertainties. Overflow is global routing's,
+on real tracks. Runs that decided something have a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Scripts at
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area
+   * - engine-l4-p1
+     - engine, 4 lanes
+     - b2218b6
+     - placement
+     - +44.5
+     - 0
+     - +19.2 (ideal clocks)
+     -
+     -
+     - 195.3 x 116.6 um, 46.1%
+   * - top-p1
+     - top, flat synthesis
+     - 2d1a82f
+     - placement
+     - -969
+     - -738
+     -
+     -
+     -
+     - 430.7 x 561.6 um
+   * - top-p2
+     - top, spine kept as modules
+     - 2d1a82f with a local synthesis change
+     - placement
+     - -479
+     - -240
+     -
+     -
+     -
+     - 430.7 x 561.6 um
+   * - engine-r1
+     - engine, 5 lanes
+     - 4558569
+     - GDS
+     - +43.7
+     - 0
+     - +13.2 FF, +36.6 SS
+     - 0
+     - 0
+     - 207.4 x 116.6 um, 47.9%, 30,330 cells
+
+Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
+``top_p1.rst``.
