@@ -55,7 +55,7 @@
       "+test=workload,random,tags,exits",
       "+test=resets,handoff",
       "+test=ports,load,spacing",
-      "+test=random,exits +seed=2"
+      "+test=random,exits,latency +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

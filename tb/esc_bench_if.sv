@@ -20,6 +20,9 @@ interface esc_bench_if;
   logic [31:0] ring_in_data = '0;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
 
   // Edge counts and times, kept by the testbench module
   longint core_cycle = 0;

@@ -36,6 +36,22 @@ package esc_bench;
 
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
+  // Reset rules
+  localparam int CORE_RESET_CYCLES = 100;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_FIRST_WORD = 4;
+  localparam int LOAD_SET_RING_CYCLES = 16;
+
+  // Core cycles from the first clk edge after load enable is set in the north node to the last first
+  // beat that the port may take: a synchronizer stage and one for a late edge, four to the south band,
+  // one for south_ready and one for the transfer
+  localparam int LOAD_CORE_CYCLES = 8;
+
+  // Core cycles around a document in which STATUS must not read drained: from its first beat,
+  // allowing for the ring's synchronizer, to its earliest drop after its last beat
+  localparam int FLIGHT_START = 25;
+  localparam int FLIGHT_END = 70;
+
   // Trees that send every document to leaf memory 0, in every pair of the base model
   localparam int FUNNEL_ROWS [6] = '{5, 7, 9, 11, 12, 13};
 
@@ -57,11 +73,15 @@ package esc_bench;
     bit lost;
     int serial;
     int beats_taken;
+    longint first_cycle;
   endclass
+
+  typedef Document document_queue_t [$];
 
   class Query;
     bit tag;
     int serial;
+    longint first_record_cycle = -1;
     Document documents [$];
 
     // List as the north edge must stream it
@@ -114,8 +134,6 @@ package esc_bench;
     string test_name = "workload";
     int seed = 1;
     real watchdog_us = 400.0;
-    int power_on_cycles = 16;
-    int ring_first_delay = 0;
     Random rng;
     Model hw;
     int errors = 0;
@@ -138,6 +156,7 @@ package esc_bench;
     logic south_ready_seen = 1'b0;
     bit south_valid_driven = 1'b0;
     bit ready_unknown = 1'b0;
+    bit scan_reported = 1'b0;
     bit north_ready_driven = 1'b0;
     int jitter_percent = 12;
     int beat_gap_percent = 0;
@@ -148,14 +167,21 @@ package esc_bench;
     int orphans_taken = 0;
     longint first_beats [$];
     longint last_first_beat = -1000;
+    longint flight_from = NEVER;
+    longint flight_to = -1;
+    Document flight_document;
     Document partial_document;
-    longint partial_since = 0;
     Document waiting_document;
     int beats_past_wait = 0;
     Query open_query [2];
     Query pending [2][$];
     bit tag_busy [2];
     int query_serial = 0;
+
+    // Last cycles in which a control output was unknown, -1 for never
+    longint south_ready_unknown_cycle = -1;
+    longint north_valid_unknown_cycle = -1;
+    longint ring_valid_unknown_cycle = -1;
 
     // Core reset bookkeeping
     bit core_window = 1'b1;
@@ -176,6 +202,7 @@ package esc_bench;
     logic north_valid_seen = 1'b0;
     logic [47:0] north_data_seen = '0;
     Query stream;
+    Query last_streamed;
     entry_queue_t stream_entries;
     int stream_rank = 0;
     int lists_streamed = 0;
@@ -191,6 +218,9 @@ package esc_bench;
     RingFrame recent_frames [$];
     int ring_word = 0;
     int ring_gap = 0;
+    longint ring_start_cycle = NEVER;
+    longint ring_fall_cycle = 0;
+    longint ring_release_cycle = 0;
     bit ring_checks = 1'b0;
     longint ring_check_from = NEVER;
     bit ring_load = 1'b1;
@@ -516,7 +546,7 @@ package esc_bench;
       vif.ring_in_valid = 1'b0;
       vif.ring_in_data = noise;
       sent = 1'b0;
-      while (vif.ring_rst_n === 1'b1 && !sent) begin
+      while (vif.ring_rst_n === 1'b1 && vif.ring_cycle >= ring_start_cycle && !sent) begin
         if (ring_frame == null) begin
           if (ring_queue.size() == 0)
             break;
@@ -584,27 +614,32 @@ package esc_bench;
       longint sent_cycle;
       sent_cycle = status_sent[serial];
       status_sent.delete(serial);
-      if (word[9] === 1'b1 && ring_load && !core_load_blocked) begin
-        core_load_blocked = 1'b1;
-        load_blocked_from = vif.core_cycle + 20;
-      end
+      if (word[9] === 1'b1 && ring_load)
+        block_documents(load_reaches_port(0.0));
       if (word[10] !== 1'b1)
         return;
       if (!core_window && ring_load && sent_cycle > clear_load_cycle && sent_cycle >= drained_after)
         drained_known = DRAINED_HIGH;
       if (core_window)
         return;
-      if (partial_document != null && vif.core_cycle - partial_since > 60)
-        fail($sformatf("STATUS read drained while document %0d had %0d of 4 beats in the input stage",
-                       partial_document.serial, partial_document.beats_taken));
-      if (vif.core_cycle - last_first_beat >= 20 && vif.core_cycle - last_first_beat <= 70)
-        fail($sformatf("STATUS read drained %0d cycles after a document was taken", vif.core_cycle - last_first_beat));
+      if (vif.core_cycle >= flight_from && vif.core_cycle <= flight_to)
+        fail($sformatf("STATUS read drained in cycle %0d while document %0d is in flight (%0d of 4 beats taken, window %0d to %0d)",
+                       vif.core_cycle, flight_document.serial, flight_document.beats_taken, flight_from, flight_to));
     endfunction
 
     // Sample and drive the ring on the falling edge, half a cycle from any ring register change
     task ring_port();
+      bit reported;
+      reported = 1'b0;
       forever begin
         @(negedge vif.ring_clk);
+        if ($isunknown(vif.ring_out_valid))
+          ring_valid_unknown_cycle = vif.ring_cycle;
+        // The reset takes 12 ring cycles to reach the north node, whose output register then resets
+        if (vif.ring_cycle > ring_fall_cycle + RING_LATENCY + 3 && $isunknown(vif.ring_out_valid) && !reported) begin
+          fail($sformatf("ring_out_valid unknown %0d ring cycles after ring_rst_n fell", vif.ring_cycle - ring_fall_cycle));
+          reported = 1'b1;
+        end
         ring_check();
         ring_drive();
       end
@@ -630,9 +665,13 @@ package esc_bench;
         fail($sformatf("bench fault: document %0d taken with BOUND below the true bound", document.serial));
       document.score = hw.score(document.features);
       last_first_beat = vif.core_cycle;
+      document.first_cycle = vif.core_cycle;
+      if (vif.core_cycle + FLIGHT_START > flight_to)
+        flight_from = vif.core_cycle + FLIGHT_START;
+      flight_to = NEVER;
+      flight_document = document;
       first_beats.push_back(vif.core_cycle);
       partial_document = document;
-      partial_since = vif.core_cycle;
       if (tag_busy[document.tag]) begin
         waiting_document = document;
         beats_past_wait = 0;
@@ -672,8 +711,10 @@ package esc_bench;
       document.beats_taken++;
       if (beat.index == 0)
         first_beat_taken(document);
-      else if (beat.index == 3 && partial_document == document)
+      else if (beat.index == 3 && partial_document == document) begin
         partial_document = null;
+        flight_to = vif.core_cycle + FLIGHT_END;
+      end
     endfunction
 
     // Check south_ready through and after a core reset
@@ -690,6 +731,14 @@ package esc_bench;
       end else if (ready_unknown) begin
         $display("  south_ready known again %0d cycles after the core reset ended", vif.core_cycle - core_release_cycle);
         ready_unknown = 1'b0;
+      end
+    endfunction
+
+    // Check that the scan outputs stay low in functional mode
+    function void scan_check();
+      if (vif.scan_en === 1'b0 && vif.scan_out !== '0 && !scan_reported) begin
+        fail($sformatf("scan_out 0x%05h with scan_en low", vif.scan_out));
+        scan_reported = 1'b1;
       end
     endfunction
 
@@ -733,10 +782,15 @@ package esc_bench;
         if (north_valid_seen === 1'b1 && north_ready_driven)
           north_take(north_data_seen);
         south_ready_seen = vif.south_ready;
+        if ($isunknown(vif.south_ready))
+          south_ready_unknown_cycle = vif.core_cycle;
+        if ($isunknown(vif.north_valid))
+          north_valid_unknown_cycle = vif.core_cycle;
         north_valid_seen = vif.north_valid;
         north_data_seen = vif.north_data;
         south_check();
         north_check(held, held_data);
+        scan_check();
         if (south_offer == null && south_queue.size() > 0) begin
           south_offer = south_queue.pop_front();
           south_wait = south_offer.idle_before;
@@ -754,6 +808,7 @@ package esc_bench;
           #(clk_period * 0.25);
           south_scramble();
           vif.north_ready = rng.chance(50);
+          vif.scan_in = 18'(rng.next());
           if (vif.ring_rst_n === 1'b1 && vif.ring_clk === 1'b1) begin
             vif.ring_in_valid = rng.chance(50);
             vif.ring_in_data = rng.next();
@@ -782,6 +837,7 @@ package esc_bench;
         stream = pending[tag].pop_front();
         stream_entries = stream.expected();
         stream_rank = 0;
+        stream.first_record_cycle = vif.core_cycle;
       end
       finish = 1'b0;
       if (stream_rank >= stream_entries.size()) begin
@@ -797,6 +853,7 @@ package esc_bench;
           finish = 1'b1;
       end
       if (finish) begin
+        last_streamed = stream;
         tag_busy[stream.tag] = 1'b0;
         if (waiting_document != null && waiting_document.tag == stream.tag)
           waiting_document = null;
@@ -894,17 +951,13 @@ package esc_bench;
       end
     endtask
 
+    // Read STATUS once, which must show load enable, then give the core time to see it
     task wait_load_seen();
       logic [31:0] word;
-      int tries;
-      tries = 0;
-      do begin
-        status_read(word);
-        tries++;
-      end while ((word === STATUS_LOST || word[9] !== 1'b1) && tries < 50);
-      if (word[9] !== 1'b1)
-        fail("STATUS never showed load enable");
-      clocks(30);
+      status_read(word);
+      if (word === STATUS_LOST || word[9] !== 1'b1)
+        fail($sformatf("first STATUS after SET_LOAD or a ring reset shows no load enable: 0x%08h", word));
+      clocks(LOAD_CORE_CYCLES + 10);
     endtask
 
     // Send a STATUS word whose result nobody waits for
@@ -1281,6 +1334,8 @@ package esc_bench;
       north_ignore_to = vif.core_cycle + 4;
       north_low_from = vif.core_cycle + 5;
       north_low_to = NEVER;
+      flight_from = NEVER;
+      flight_to = -1;
       if (partial_document != null) begin
         partial_document.lost = 1'b1;
         orphan_rest(partial_document);
@@ -1306,7 +1361,7 @@ package esc_bench;
           bound_unsure[recent_frames[index].exit_block] = 1'b1;
     endfunction
 
-    task core_reset(int length = 16, bit align = 1'b1);
+    task core_reset(int length = CORE_RESET_CYCLES, bit align = 1'b1);
       if (align) begin
         @(posedge vif.clk);
         #(clk_period * 0.3);
@@ -1327,7 +1382,23 @@ package esc_bench;
       drained_after = vif.ring_cycle;
     endtask
 
+    // Give the first core cycle in which no first beat may be taken, for load enable set in the north node within some time
+    function longint load_reaches_port(real delay);
+      return vif.core_cycle + longint'($ceil(delay / clk_period)) + 1 + LOAD_CORE_CYCLES;
+    endfunction
+
+    // Expect no new document once load enable can have reached the south port
+    function void block_documents(longint from);
+      if (!core_load_blocked || from < load_blocked_from) begin
+        core_load_blocked = 1'b1;
+        load_blocked_from = from;
+      end
+    endfunction
+
     function void ring_reset_effects();
+      ring_fall_cycle = vif.ring_cycle;
+      ring_start_cycle = NEVER;
+      block_documents(load_reaches_port(LOAD_SET_RING_CYCLES * ring_period));
       ring_load = 1'b1;
       ring_load_was_clear = 1'b0;
       south_error = 1'b0;
@@ -1356,8 +1427,16 @@ package esc_bench;
         end
     endfunction
 
-    // Assert the ring reset, and send STATUS in the first ring cycle after it
-    task ring_reset(int length = 4, bit align = 1'b1);
+    // Release the ring reset, after which the ring takes words from its fourth cycle on
+    function void ring_release();
+      vif.ring_rst_n = 1'b1;
+      ring_release_cycle = vif.ring_cycle;
+      ring_start_cycle = vif.ring_cycle + RING_FIRST_WORD - 1;
+      drained_after = vif.ring_cycle;
+    endfunction
+
+    // Assert the ring reset, and send STATUS in the first ring cycle that takes words
+    task ring_reset(int length = RING_RESET_CYCLES, bit align = 1'b1);
       if (align) begin
         @(posedge vif.ring_clk);
         #(ring_period * 0.3);
@@ -1368,20 +1447,24 @@ package esc_bench;
       repeat (length)
         @(posedge vif.ring_clk);
       #(ring_period * 0.45);
-      vif.ring_rst_n = 1'b1;
-      drained_after = vif.ring_cycle;
-      if (ring_first_delay > 0)
-        ring_send(pause_frame(ring_first_delay));
+      ring_release();
       ring_status_word();
     endtask
 
-    // Assert both resets at once, each for its own minimum
-    task both_resets();
-      @(posedge vif.ring_clk);
-      #(ring_period * 0.3);
+    // Assert both resets, the ring reset first by some core cycles, each for its own minimum.
+    // The core then copies load enable from a north node that is already set, so no document may enter.
+    task both_resets(int lead = 0, bit align = 1'b1);
+      if (align) begin
+        @(posedge vif.ring_clk);
+        #(ring_period * 0.3);
+      end
       fork
-        ring_reset(4, 1'b0);
-        core_reset(16, 1'b0);
+        ring_reset(RING_RESET_CYCLES, 1'b0);
+        begin
+          #(lead * clk_period);
+          block_documents(vif.core_cycle);
+          core_reset(CORE_RESET_CYCLES, 1'b0);
+        end
       join
     endtask
 
@@ -1410,6 +1493,10 @@ package esc_bench;
       $display("FIGURE doc_interval %0.3f", interval);
       if (interval > 8.5)
         fail($sformatf("doc_interval %0.3f cycles over %0d documents, above 8.5", interval, count));
+      // Ten lanes a pair take a document every 67 / 10 cycles. Allow 5% for credit contention,
+      // well short of the 67 / 9 that a single lane lost in any pair gives.
+      if (interval > 6.7 * 1.05)
+        fail($sformatf("doc_interval %0.3f cycles over %0d documents, above the 6.7 of ten lanes by more than 5%%", interval, count));
       wait_quiet();
     endtask
 
@@ -1505,8 +1592,8 @@ package esc_bench;
     endtask
 
     // Queue documents of rising score, which no exit test can drop
-    function void send_rising(int count, bit tag, bit close);
-      Document documents [$];
+    function document_queue_t rising_documents(int count, bit tag, bit close);
+      document_queue_t documents;
       Document document;
       int position;
       for (int index = 0; index < count; index++) begin
@@ -1521,8 +1608,26 @@ package esc_bench;
         documents.insert(position, document);
       end
       documents[count - 1].last = close;
+      return documents;
+    endfunction
+
+    function void send_rising(int count, bit tag, bit close);
+      document_queue_t documents;
+      documents = rising_documents(count, tag, close);
       foreach (documents[index])
         send_document(documents[index]);
+    endfunction
+
+    // Queue two rising queries with their documents interleaved, so that the tag changes on every document
+    function void send_rising_mixed(int count);
+      document_queue_t first;
+      document_queue_t second;
+      first = rising_documents(count, 1'b0, 1'b1);
+      second = rising_documents(count, 1'b1, 1'b1);
+      for (int index = 0; index < count; index++) begin
+        send_document(first[index]);
+        send_document(second[index]);
+      end
     endfunction
 
     // Bursts that fill every lane, so that survivors wait for credits and lanes for exit buffers
@@ -1541,6 +1646,40 @@ package esc_bench;
         ring_status_word();
       end
       beat_gap_percent = 0;
+      $display("Bursts with the tag changing on every document");
+      for (int burst = 0; burst < 2; burst++) begin
+        send_rising_mixed(30);
+        wait_source();
+        clocks(rng.range(150, 300));
+      end
+      wait_quiet();
+    endtask
+
+    // Hold a list on the north edge, with a document of the same tag waiting behind it and load enable set,
+    // then release it at a chosen phase of ring_clk. The waiting document leaves the input stage a cycle
+    // before its engine reports busy, and every STATUS around that cycle must read it in flight.
+    task busy_tag_round(bit tag, int phase);
+      Document blocker;
+      Document document;
+      north_mode = NORTH_HOLD;
+      blocker = new_document(rng.features(), random_id(), tag, 1'b1);
+      send_document(blocker);
+      document = new_document(rng.features(), random_id(), tag, 1'b1);
+      send_document(document);
+      while (document.beats_taken < 1)
+        @(posedge vif.clk);
+      wait_clear_gap();
+      ring_send(command_frame(OP_SET_LOAD));
+      wait_load_seen();
+      while (north_valid_seen !== 1'b1)
+        @(posedge vif.clk);
+      repeat (30)
+        ring_status_word();
+      ring_clocks(12);
+      clocks(phase);
+      north_mode = NORTH_ALWAYS;
+      wait_drained();
+      load_end();
       wait_quiet();
     endtask
 
@@ -1548,7 +1687,6 @@ package esc_bench;
     task test_load();
       Model next;
       Document document;
-      Document blocker;
       score_t low_bound;
       logic [31:0] word;
       ensure_funnels();
@@ -1618,20 +1756,11 @@ package esc_bench;
       load_end();
       wait_quiet();
 
-      $display("Load enable arriving while a first beat waits on a busy tag");
-      north_mode = NORTH_HOLD;
-      blocker = new_document(rng.features(), random_id(), 1'b1, 1'b1);
-      send_document(blocker);
-      clocks(600);
-      document = new_document(rng.features(), random_id(), 1'b1, 1'b1);
-      send_document(document);
-      while (document.beats_taken < 1)
-        @(posedge vif.clk);
-      clocks(20);
+      $display("Load enable arriving while a first beat waits on a busy tag, STATUS read in every ring cycle");
+      for (int trial = 0; trial < 10; trial++)
+        busy_tag_round(trial % 2, trial / 2);
       wait_clear_gap();
       ring_send(command_frame(OP_SET_LOAD));
-      wait_load_seen();
-      north_mode = NORTH_ALWAYS;
       wait_drained();
       next = hw.clone();
       next.leaf[3][0][7] = funnel_leaves(3);
@@ -1780,7 +1909,7 @@ package esc_bench;
           @(negedge vif.clk);
           #(clk_period * 0.1);
         end while (document.beats_taken < beat + 1);
-        core_reset(16, 1'b0);
+        core_reset(CORE_RESET_CYCLES, 1'b0);
         send_document(new_document(rng.features(), random_id(), 1'b1, 1'b1));
         wait_quiet();
       end
@@ -1836,7 +1965,7 @@ package esc_bench;
                && ring_frame.row == 13 && ring_word == 5))
         @(posedge vif.ring_clk);
       #(ring_period * 0.2);
-      ring_reset(4, 1'b0);
+      ring_reset(RING_RESET_CYCLES, 1'b0);
       wait_drained();
       partial = hw.clone();
       for (int pair = 0; pair < BLOCKS; pair++)
@@ -1853,17 +1982,120 @@ package esc_bench;
       load_update(next);
       score_check(16, 1'b1);
 
-      $display("Both resets together mid-traffic");
+      $display("Both resets mid-traffic, the ring reset first");
       for (int index = 0; index < 60; index++)
         send_document(new_document(rng.features(), random_id(), index % 2, 1'b0));
       clocks(rng.range(250, 350));
-      both_resets();
+      both_resets(rng.range(0, 20));
       wait_load_seen();
       wait_drained();
       load_end();
       close_after_reset();
       wait_quiet();
       score_check(20, 1'b0);
+    endtask
+
+    // One query of 32 fill documents, then document A with the best score and B, the last, a set number
+    // of cycles after A. BOUND[0] is chosen so that B survives pair 0's test against the old 32nd score and
+    // is dropped against the one that A brings. Give whether B was dropped there, seen as an early list.
+    task latency_round(bit tag, int offset, output bit dropped);
+      features_t pool [$];
+      score_t scores [$];
+      score_t fill_scores [$];
+      int fills [$];
+      int low;
+      int best;
+      score_t new_threshold;
+      Document first;
+      Document second;
+      Model next;
+      longint target;
+      longint streamed;
+      for (int index = 0; index < 60; index++) begin
+        pool.push_back(rng.features());
+        scores.push_back(hw.score(pool[index]));
+      end
+
+      // Take A with the best score, B with the lowest partial score and the 32 best of the rest as fills
+      best = 0;
+      for (int index = 1; index < 60; index++)
+        if (scores[index] > scores[best])
+          best = index;
+      low = best == 0 ? 1 : 0;
+      for (int index = 0; index < 60; index++)
+        if (index != best && hw.partial_score(pool[index], 0) < hw.partial_score(pool[low], 0))
+          low = index;
+      for (int index = 0; index < 60; index++)
+        if (index != best && index != low)
+          fills.push_back(index);
+      fills.sort() with (-scores[item]);
+      fills = fills[0:31];
+      foreach (fills[index])
+        fill_scores.push_back(scores[fills[index]]);
+      fill_scores.sort();
+      new_threshold = fill_scores[1];
+      if (fill_scores[1] == fill_scores[0] || hw.partial_score(pool[low], 0) + hw.true_bound(0) >= new_threshold)
+        fail($sformatf("bench fault: no documents fit the latency round: fills %0d %0d, B partial %0d, true bound %0d",
+                       fill_scores[0], fill_scores[1], hw.partial_score(pool[low], 0), hw.true_bound(0)));
+
+      next = hw.clone();
+      next.bound[0] = new_threshold - hw.partial_score(pool[low], 0) - 24'sd1;
+      next.bound[1] = BOUND_RESET;
+      next.bound[2] = BOUND_RESET;
+      if (differences(next) > 0)
+        load_update(next);
+
+      // Fill the list and let every fill document reach it
+      foreach (fills[index])
+        send_document(new_document(pool[fills[index]], random_id(), tag, 1'b0));
+      wait_quiet();
+      clocks(400);
+
+      // Offer B so that the port takes it exactly offset cycles after A
+      first = new_document(pool[best], random_id(), tag, 1'b0);
+      send_document(first);
+      wait_taken(first);
+      second = new_document(pool[low], random_id(), tag, 1'b1);
+      target = first.first_cycle + offset;
+      do begin
+        @(posedge vif.clk);
+        #(clk_period * 0.25);
+      end while (vif.core_cycle < target - 1);
+      send_document(second);
+      wait_quiet();
+      if (second.first_cycle != target)
+        fail($sformatf("bench fault: document B taken in cycle %0d, not %0d", second.first_cycle, target));
+      streamed = last_streamed.first_record_cycle - second.first_cycle;
+      dropped = streamed < 200;
+      if (dropped)
+        $display("  B taken %0d cycles after A: the list streamed %0d cycles after B, so B was dropped at pair 0", offset, streamed);
+      else
+        $display("  B taken %0d cycles after A: the list streamed %0d cycles after B, so B passed pair 0", offset, streamed);
+    endtask
+
+    // A new 32nd score reaches the list 308 cycles after its document is taken and pair 0's test 6 cycles
+    // later. A document reaches that test 76 cycles after it is taken, so it must meet the new score when
+    // taken 238 cycles after the document that brings it.
+    task test_latency();
+      bit dropped [2];
+      north_mode = NORTH_ALWAYS;
+      beat_gap_percent = 0;
+      document_gap_percent = 0;
+      $display("Threshold reach: B taken 237 and 238 cycles after A, which raises the 32nd score");
+      latency_round(1'b0, 237, dropped[0]);
+      latency_round(1'b1, 238, dropped[1]);
+      if (!dropped[1])
+        fail("document B taken 238 cycles after A passed pair 0: the new 32nd score came later than 308 + 6 cycles allow");
+      $display("FIGURE threshold_reach %0d", dropped[0] ? 237 : (dropped[1] ? 238 : 239));
+      model_restore_bounds();
+    endtask
+
+    task model_restore_bounds();
+      Model next;
+      next = hw.clone();
+      next.set_true_bounds();
+      if (differences(next) > 0)
+        load_update(next);
     endtask
 
     function void set_model_row(Model model, int pair, int slot, int row, leaf_row_t data);
@@ -1883,20 +2115,17 @@ package esc_bench;
       case (kind)
         0: begin
           #(offset * clk_period + ring_period * 0.02);
-          core_reset(16, 1'b0);
+          core_reset(CORE_RESET_CYCLES, 1'b0);
         end
         1: begin
           ring_clocks(offset);
           #(ring_period * 0.3);
-          ring_reset(4, 1'b0);
+          ring_reset(RING_RESET_CYCLES, 1'b0);
         end
         default: begin
           ring_clocks(offset);
           #(ring_period * 0.3);
-          fork
-            ring_reset(4, 1'b0);
-            core_reset(16, 1'b0);
-          join
+          both_resets(offset % 3, 1'b0);
         end
       endcase
       wait_drained();
@@ -2025,7 +2254,7 @@ package esc_bench;
       wait_quiet();
     endtask
 
-    // Power-on reset, both at their minimum lengths
+    // Power-on reset, both asserted from time zero for their minimum lengths
     task power_on(bit offer_first);
       hw = new();
       for (int pair = 0; pair < BLOCKS; pair++) begin
@@ -2038,8 +2267,6 @@ package esc_bench;
       hw.bound[0] = BOUND_RESET;
       hw.bound[1] = BOUND_RESET;
       hw.bound[2] = BOUND_RESET;
-      void'($value$plusargs("power_on_cycles=%d", power_on_cycles));
-      void'($value$plusargs("ring_first_delay=%d", ring_first_delay));
       // Offer a document from the first cycle, which load enable must hold until the model is loaded
       core_load_blocked = 1'b1;
       load_blocked_from = 0;
@@ -2047,7 +2274,7 @@ package esc_bench;
         send_document(new_document(rng.features(), random_id(), 1'b1, 1'b1));
       fork
         begin
-          repeat (power_on_cycles)
+          repeat (CORE_RESET_CYCLES)
             @(posedge vif.clk);
           #(clk_period * 0.55);
           vif.rst_n = 1'b1;
@@ -2057,10 +2284,10 @@ package esc_bench;
           lost_from = NEVER;
         end
         begin
-          repeat (4)
+          repeat (RING_RESET_CYCLES)
             @(posedge vif.ring_clk);
           #(ring_period * 0.45);
-          vif.ring_rst_n = 1'b1;
+          ring_release();
         end
       join
       ring_clocks(14);
@@ -2069,7 +2296,16 @@ package esc_bench;
       vif.port_checks = 1'b1;
       clocks(40);
       core_window = 1'b0;
+      $display("  resets released in clk cycle %0d and ring cycle %0d; last unknown: south_ready %s, north_valid %s, ring_out_valid %s",
+               core_release_cycle, ring_release_cycle, unknown_text(south_ready_unknown_cycle, "clk"),
+               unknown_text(north_valid_unknown_cycle, "clk"), unknown_text(ring_valid_unknown_cycle, "ring"));
     endtask
+
+    function string unknown_text(longint cycle, string clock);
+      if (cycle < 0)
+        return "never";
+      return $sformatf("%s cycle %0d", clock, cycle);
+    endfunction
 
     // Model that a run loads first
     function Model first_model(string first);
@@ -2102,6 +2338,7 @@ package esc_bench;
         "resets": test_resets();
         "handoff": test_handoff();
         "ports": test_ports();
+        "latency": test_latency();
         default: fail($sformatf("unknown test %s", phase));
       endcase
       wait_quiet();

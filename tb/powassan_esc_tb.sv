@@ -8,9 +8,6 @@ module powassan_esc_tb;
   real clk_period = 1.0;
   real ring_period = 5.0;
   real ring_phase = 0.3;
-  logic scan_en = 1'b0;
-  logic [17:0] scan_in = '0;
-  wire [17:0] scan_out;
   Bench bench;
 
   esc_bench_if ports ();
@@ -20,9 +17,9 @@ module powassan_esc_tb;
     .ring_clk(ports.ring_clk),
     .rst_n(ports.rst_n),
     .ring_rst_n(ports.ring_rst_n),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
+    .scan_en(ports.scan_en),
+    .scan_in(ports.scan_in),
+    .scan_out(ports.scan_out),
     .south_valid(ports.south_valid),
     .south_ready(ports.south_ready),
     .south_first(ports.south_first),
