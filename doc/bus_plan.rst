@@ -23,27 +23,43 @@ engines' M4 pins land on the top's tracks in both orientations.
    * - Item
      - Size
    * - Engine, as placed
-     - 195.264 x 116.64 um
+     - 200.016 x 120.96 um (463 sites of 0.432 um, 56 rows of 2.16 um)
    * - Spine column
-     - 40.18 um, centred at x = 215.35 um
+     - 40.176 um, centred at x = 220.104 um
    * - Pair pitch and channel between pairs
-     - 127.44 um and 10.80 um
+     - 131.76 um and 10.80 um
    * - South band and north band
      - 21.60 um and 41.04 um
    * - Top outline
-     - 430.704 x 561.600 um
+     - 440.208 x 578.880 um
    * - Station fence
-     - the spine column over the middle half of its pair (58.32 um)
+     - the spine column over the middle half of its pair (60.48 um)
    * - List fence
      - the north band over at least 120 um, centred on the spine
 
-An engine's 482 signal pins lie on its spine edge on M4, 0.192 um apart,
-from 12.2 um to 104.5 um above the pair's origin. From south to north they
-carry the dispatch beat (12.2 to 45.6 um), credits and idle, the exit
-message, the exit result (up to 56.1 um), the hand-off beat (56.3 to
-89.9 um), the ring in and out, scan, and the reset and clocks. Both copies
+The requirements ask for an outline about 1.3 times as tall as it is wide.
+The width is two engines and the spine, 2 x 200.016 + 40.176 = 440.208 um,
+and the height is the south band, three pair pitches, one engine and the
+north band, 21.60 + 3 x 131.76 + 120.96 + 41.04 = 578.88 um, which gives
+1.315. The engine keeps its area of 24,194 um2 and its 46% utilization in
+56 rows: at the earlier 54 rows (207.36 x 116.64 um) the top would be
+455.0 x 561.6 um, only 1.23 times as tall as wide.
+
+An engine's 482 signal pins lie on its spine edge on M4, 0.24 um apart,
+from 2.7 um to 118.2 um above the pair's origin. From south to north they
+carry the dispatch beat (2.7 to 44.5 um), credits and idle, the exit
+message, the exit result (up to 57.5 um), the hand-off beat (57.7 to
+99.7 um), the ring in and out, scan, and the reset and clocks. Both copies
 of a pair see the same order, and the station's register banks follow it,
 so that no wire from the spine to either engine crosses another.
+
+Documents, the ring input, the clocks, the resets and ``scan_en`` enter on
+the south edge, and results and the ring output leave on the north edge,
+all within 80 um of the spine. The scan chains of pairs 0 and 1 enter and
+leave on the south edge and those of pairs 2 and 3 on the north edge, so
+that each chain's input is at most about 230 um from its engine. The
+spine's own chains (16 on ``clk``, 17 on ``ring_clk``) enter on the south
+edge and leave on the north edge.
 
 Wires and repeaters
 -------------------
@@ -116,8 +132,8 @@ T(L) > 2 T(L/2), that is when r c L^2 / 4 > t0 + R C, which gives
 L > 1.41 L_opt = 176 um. With the extraction rules' larger capacitance the
 optimum on M5 falls to 109 um and the limit to 154 um.
 
-The spine's hops are mostly shorter than that. A 127 um hop on M5 behind a
-driver of this size takes 90 ps, and a 206 um hop 157 ps unbuffered or
+The spine's hops are mostly shorter than that. A 132 um hop on M5 behind a
+driver of this size takes 94 ps, and a 206 um hop 157 ps unbuffered or
 148 ps with one repeater, against a period of 1,000 ps. Repeaters are
 therefore needed only on the longest hops, and you place them at about
 L_opt once a wire passes 170 um on M4 and M5. ``flow/powassan_esc/buses.tcl``
@@ -192,42 +208,42 @@ station fence to engine pin or fence to fence. Bus b belongs to pair b.
      - 2 x 176
      - each engine of pair b to station b+1
      - engine hand-off output register, station b+1 dispatch register
-     - 90 to 180 um, 130 um typical
+     - 80 to 185 um, 130 um typical
      - M4 out of the pin, then M5 and M7
      - one at mid-hop on the few nets over 170 um
    * - Southbound state
      - 54: thresholds 2 x 24, full 2, tag free 2, load enable, drained
-     - lists to station 2, then stations 1 and 0
-     - list registers, one register at each station
-     - 210 um to station 2, then 127 um
+     - north band to station 2, then stations 1 and 0
+     - the north band's output register, one register at each station
+     - 165 to 225 um to station 2, then 132 um
      - M5 and M7
      - one at mid-hop to station 2, none after
    * - Northbound control
      - 38: increment 3, empty, drops 6, idle, BOUND write 27
      - south band to station 0, on to station 3, then the lists
      - one register at each station
-     - 70 um, 127 um, 80 um into the lists
+     - 70 um, 132 um, 65 to 100 um into the lists
      - M5 and M7
      - none
    * - Final score
      - 41: score 24, ID 16, tag
      - station 3's queue to the lists
-     - station 3 queue, list entries
-     - 80 um
+     - station 3 queue, the list's input register
+     - 65 to 100 um
      - M5 and M7
      - none
    * - Credit forward
      - 8
      - station k to station k-1, station 0 to the south band
      - station credit forward register
-     - 127 um, 70 um
+     - 132 um, 70 um
      - M5 and M7
      - none
    * - Ring
      - 34: valid, data 32, ring reset
      - south node, P0W, P0E, P1W to P3E, north node
      - a register in every node
-     - 120 um into P0W, 40 to 55 um across the spine, 155 to 170 um up to
+     - 120 um into P0W, 40 to 55 um across the spine, 155 to 175 um up to
        the next pair, 20 to 120 um into the north node
      - M4 and M6 across, M5 and M7 along
      - none, at 200 MHz

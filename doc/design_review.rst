@@ -5,7 +5,7 @@ The plan was reviewed twice before the RTL was written, each time by
 reviewers who had no part in it and who had only the requirements and the
 plan. Each row below is a case that was worked through the plan as first
 written and failed. The specification carries the fix. The last column names
-the testbench run (``+test=NAME``) or the layout run that covers the case;
+the testbench run (its plusargs) or the layout run that covers the case;
 "planned" marks a check that does not exist yet.
 
 .. list-table::
@@ -27,20 +27,20 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - The lane reserves an exit buffer and returns its credit 8 cycles
        before its last select. Two exit buffers, derived from their
        occupancy (specification, Exit buffers).
-     - ``workload`` (doc_interval), ``exits``
+     - ``+test=workload,random,tags,exits`` (phases workload and exits)
    * - R2
      - A tag held only while its list streams lets a new query with the same
        tag in while the old one is closing, and its documents enter the old
        list.
      - serious
      - A tag is busy from its last document until the list's tag-free pulse.
-     - ``tags``
+     - ``+test=workload,random,tags,exits`` (phase tags)
    * - R3
      - Choosing the lane count nearest 27,000 cells can pick three lanes,
        which gives 11.3 cycles a document.
      - serious
      - LANES is 4 or 5 only.
-     - First synthesis counts in runs/; ``workload``
+     - First synthesis counts in runs/; ``+test=workload,random,tags,exits``
    * - R4
      - Memories written while documents are in flight score a document with
        a mix of old and new blocks. A load enable cleared in the spine can
@@ -49,7 +49,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - serious
      - Writes are taken only while drained, checked once at the south node
        for both engines of a pair. Load enable is cleared at the north node.
-     - ``load``
+     - ``+test=ports,load,spacing`` (phase load)
    * - R5
      - Two writes to one pair on consecutive ring words overrun the row held
        for the core.
@@ -57,7 +57,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - Rows are assembled in the ring domain. A write closer than 6 ring
        cycles to the previous one for that pair is dropped by both engines
        and sets their error bits.
-     - ``spacing``
+     - ``+test=ports,load,spacing`` (phase spacing)
    * - R6
      - A core reset alone opened load enable in mid-load. BOUND reset to 0
        dropped documents that belonged in a list, and a reset value of
@@ -66,21 +66,21 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - Either reset alone keeps the SRAMs. The core's copy of load enable
        resets to set. BOUND resets to 0x7FFFFF, and the exit test's sum is
        25 bits wide.
-     - ``resets``
+     - ``+test=resets,handoff``
    * - R7
      - Holding a document at the port made ``south_ready`` depend on
        ``south_tag`` in the same cycle, which leaves -30 ps for the path.
      - serious
      - ``south_ready`` is a register output. The first beat waits in the
        input stage while its tag is busy.
-     - Timing of the south ports in sign-off; ``ports``
+     - Timing of the south ports in sign-off; ``+test=ports,load,spacing`` (phase ports)
    * - R8
      - The hand-off was counted to station b+1's dispatch register, one
        cycle short of the next pair's input register.
      - serious
      - Beats go from the engine's output register straight to station
        b+1's dispatch register: 4 cycles from the test.
-     - Latencies on the final netlist (planned)
+     - ``+test=random,exits,latency +seed=2`` (phase latency, on RTL); on the final netlist planned
    * - R9
      - A mesh fed at one point a rail every 50 um reads about 2.7% at the
        leaf SRAMs' density, above the top's first share of 2%.
@@ -92,14 +92,14 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
        edge and stay unknown.
      - minor
      - The reset forces every gate's enable.
-     - Four-state run (planned)
+     - ``make bench-poppy``, four-state from power-up
    * - m2
      - A document taken in the first cycle after reset reached pair 0 before
        its engine had left reset.
      - minor
      - ``south_ready`` stays low for 16 cycles after the south band leaves
        reset.
-     - ``resets``
+     - ``+test=resets,handoff``
    * - m3
      - The first engine outline reads 53 to 56% with realistic cell area and
        scan flops.
@@ -117,7 +117,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
        sustained traffic with short queries stalls.
      - minor
      - The throughput figure uses queries of at least 64 documents.
-     - ``workload``
+     - ``+test=workload,random,tags,exits``
    * - S1
      - Load enable set between two beats of a document, or while a first
        beat waits on a busy tag, holds ``south_ready`` low for the rest of
@@ -126,7 +126,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - serious
      - Load enable holds ``south_ready`` low only when the next beat would
        be a first beat.
-     - ``load``
+     - ``+test=ports,load,spacing`` (phase load)
    * - S2
      - One credit lead in the shared engine master suits either pair 0
        (loop of about 4) or pairs 1 to 3 (about 9). With the longer lead,
@@ -135,7 +135,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - serious
      - The lead is 8 cycles, and the south band delays pair 0's credits by
        three registers, so the loop is exactly 8 at every pair.
-     - ``workload``, ``exits``; the engine's assertion on a beat written to
+     - ``+test=workload,random,tags,exits``; the engine's assertion on a beat written to
        a selecting lane
    * - S3
      - A document's increment is still travelling to the list when the
@@ -144,7 +144,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - serious
      - The empty status travels north with the increments through the same
        registers, and drained also needs load enable set for 16 cycles.
-     - ``load``
+     - ``+test=ports,load,spacing`` (phase load)
    * - S4
      - A core reset in the middle of a document restarts the beat count while
        the source, not reset, continues the document, so every later
@@ -152,7 +152,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - serious
      - ``south_first`` marks beat 0. A beat without it is discarded while
        the block expects a first beat.
-     - ``resets``
+     - ``+test=resets,handoff``
    * - S5
      - A tag-free status sent as a level is still high when the next one-
        document query on that tag arrives a few cycles later, so two queries
@@ -160,7 +160,7 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
      - serious
      - Tag free is a one-cycle pulse sent when a list has streamed, and only
        it or a core reset clears busy.
-     - ``tags``
+     - ``+test=workload,random,tags,exits`` (phase tags)
    * - S6
      - The top's share of 2.5% is below the 2.7% that the plan quotes for a
        mesh fed at one point a rail, and the engine's M5 straps could be
@@ -181,5 +181,5 @@ the testbench run (``+test=NAME``) or the layout run that covers the case;
        register on the list's southbound outputs (list to pair 0's test 6
        cycles, against 7), scan outputs gated with ``scan_en``, and drained
        held low in a cycle with an increment.
-     - Top placement runs; the latencies measured on the RTL; ``+test=ports,load,spacing``
+     - Top placement runs; ``+test=random,exits,latency +seed=2``; ``+test=ports,load,spacing``
 

@@ -199,7 +199,9 @@ P0E, P1W, P1E, P2W, P2E, P3W, P3E, and the north node. Each node holds it
 for one ``ring_clk`` cycle, so a word leaves on ``ring_out`` exactly ten
 cycles after it entered, and in the same order. After ``ring_rst_n`` rises,
 the ring takes words from the fourth ring cycle on. Words in the first three
-cycles can be lost while the south node leaves reset. Nodes change only the words
+cycles can be lost while the south node leaves reset. At power-up, ``ring_out_valid``
+is defined from 13 ring cycles after ``ring_rst_n`` falls, when the ring
+reset has reached the north node. Nodes change only the words
 named below. A frame is a header word followed by its data words in the next
 cycles; invalid cycles may not fall inside a frame.
 
