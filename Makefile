@@ -16,14 +16,15 @@ CI_STEPS ?= signoff_engine_function signoff_top_function engine_ci \
 ci:
 	scripts/run_steps.sh build/ci $(CI_STEPS)
 
-# Check the lock, the design description and the testbench of each level
+# Check the lock, the design description and the testbench of each level,
+# and the testbench's mutants over the whole RTL at the top
 signoff_function: signoff_engine_function signoff_top_function
 
 signoff_engine_function:
 	$(SIGNOFF) run signoff/esc_engine.toml --only lock,design,bench
 
 signoff_top_function:
-	$(SIGNOFF) run signoff/powassan_esc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/powassan_esc.toml --only lock,design,bench,mutants
 
 # Check the constraints and taps before routing
 signoff_engine_early:
