@@ -37,16 +37,17 @@ ENGINE_FLOW = cd $(ENGINE_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(ENGINE_RESULTS)/1_2_yosys.v \
   -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
-# Top, with the engine read as a hardened block: its Liberty once it has one,
-# else a black box
-TOP_SYNTH ?= $(CURDIR)/build/flow_top/synth
+# Top, with the engine read as a hardened block by its slow timing view, and
+# the spine units kept as modules so that the layout can fence their cells
+TOP_SYNTH ?= $(CURDIR)/build/powassan_esc/synth
 TOP_NETLIST = $(TOP_SYNTH)/powassan_esc.v
 TOP_SDC = $(CURDIR)/flow/constraints/powassan_esc.sdc
 TOP_RTL = $(addprefix $(CURDIR)/rtl/, \
   powassan_esc.sv esc_spine_south.sv esc_station.sv esc_topk.sv esc_spine_north.sv \
   esc_engine.sv esc_lane.sv esc_engine_ring.sv esc_exit_buffer.sv \
   esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv)
-TOP_BLOCK_LIBS ?=
+TOP_BLOCK_LIBS ?= $(ENGINE_BUILD)/views/esc_engine_slow.lib
+TOP_KEEP_MODULES = esc_spine_south esc_station esc_topk esc_spine_north
 
 .PHONY: engine_synth engine_global_place engine_place engine_cts engine_grt engine_route \
   engine_final engine_views engine_timing engine_place_check engine_pictures engine_drop \
@@ -64,6 +65,7 @@ $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(CURDIR)/tools/synth.tcl
 	SYNTH_PARAMETERS="$(ENGINE_PARAMETERS)" \
 	SYNTH_BLOCKS= \
 	SYNTH_BLOCK_LIBS= \
+	SYNTH_KEEP_MODULES= \
 	SYNTH_SDC=$(ENGINE_SDC) \
 	SYNTH_VT="L R SL" \
 	SYNTH_EFFORT=medium \
@@ -259,6 +261,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_BLOCK_LIBS) $(CURDIR)/tools/synth.tc
 	SYNTH_PARAMETERS= \
 	SYNTH_BLOCKS=esc_engine \
 	SYNTH_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
+	SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_VT="L R SL" \
 	SYNTH_EFFORT=medium \

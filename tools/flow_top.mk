@@ -5,17 +5,19 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 FLOW_THREADS ?= 8
+SYNTH_THREADS ?= 4
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_BUILD = $(CURDIR)/build/flow_top
+TOP_BUILD = $(CURDIR)/build/powassan_esc
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/powassan_esc/base
+TOP_LOGS = $(TOP_BUILD)/logs/asap7/powassan_esc/base
 TOP_CONFIG = $(CURDIR)/flow/powassan_esc/config.mk
+TOP_SCRIPTS = $(CURDIR)/flow/powassan_esc
 
-# Engine views, made from the placed engine
-TOP_ENGINE_ODB ?= $(CURDIR)/build/flow_engine/results/asap7/esc_engine/base/3_place.odb
-TOP_ENGINE_SDC = $(CURDIR)/flow/constraints/esc_engine.sdc
-TOP_ENGINE_VIEWS ?= $(TOP_BUILD)/engine
-TOP_ENGINE_FILES = $(addprefix $(TOP_ENGINE_VIEWS)/, esc_engine.lef esc_engine_slow.lib esc_engine_fast.lib)
+# Engine views, as the engine's rules write them from the routed engine
+TOP_ENGINE_VIEWS = $(ENGINE_BUILD)/views
+TOP_ENGINE_FILES = $(addprefix $(TOP_ENGINE_VIEWS)/, \
+  esc_engine.lef esc_engine_slow.lib esc_engine_fast.lib esc_engine_typical.lib)
 
 TOP_FLOW = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -28,63 +30,119 @@ TOP_FLOW = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top_engine_views top_place top_timing top_picture top_place_check
+.PHONY: top_global_place top_place top_cts top_grt top_route top_final top_timing \
+  top_place_check top_pictures top_drop top_ci
 
-# Write the engine's LEF and timing views, one corner a session, whenever
-# the engine has been placed again
-top_engine_views: $(TOP_ENGINE_FILES)
+# Build the engine's views when there are none. After the engine changes,
+# run make engine_views, which the top's netlist and layout then follow.
+$(TOP_ENGINE_FILES) &:
+	$(MAKE) --no-print-directory engine_views
 
-$(TOP_ENGINE_FILES) &: $(wildcard $(TOP_ENGINE_ODB))
-	mkdir -p $(TOP_ENGINE_VIEWS)
-	for corner in slow fast; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_ENGINE_VIEWS) \
-	  ENGINE_ODB=$(TOP_ENGINE_ODB) ENGINE_SDC=$(TOP_ENGINE_SDC) \
-	  $(LAYPNR) -exit $(CURDIR)/flow/powassan_esc/engine_views.tcl \
-	    > $(TOP_ENGINE_VIEWS)/views_$$corner.log 2>&1 \
-	  || { tail -20 $(TOP_ENGINE_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-
-# Hand the netlist of flow.mk's top_synth to the flow, dropping every later
-# stage of an older one
+# Hand the netlist to the flow, dropping every later stage of an older one
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_ENGINE_FILES)
 	mkdir -p $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/*.odb $(TOP_RESULTS)/*.sdc
+	rm -f $(TOP_RESULTS)/*.odb $(TOP_RESULTS)/*.sdc $(TOP_RESULTS)/*.def \
+	  $(TOP_RESULTS)/*.gds $(TOP_RESULTS)/*.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/route.guide
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_NETLIST) $@
 
-# Place the top through global placement, and write it as DEF. The flow
-# does not follow its hooks, so every stage from the floorplan is redone.
-top_place: $(TOP_RESULTS)/1_2_yosys.v
-	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+# Run the layout flow stage by stage. A stage whose database exists is not
+# run again: after a change to the settings or a hook, drop the stage it
+# belongs to and every later one, for example make top_drop FROM=cts.
+top_global_place: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
-	echo 'read_db $(TOP_RESULTS)/3_3_place_gp.odb; write_def $(TOP_BUILD)/powassan_esc_placed.def' \
-	  > $(TOP_BUILD)/write_def.tcl
-	$(LAYPNR) -exit $(TOP_BUILD)/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
+	mkdir -p $(TOP_BUILD)/placed
+	test $(TOP_BUILD)/placed/powassan_esc.def -nt $(TOP_RESULTS)/3_3_place_gp.odb \
+	|| DEF_ODB=$(TOP_RESULTS)/3_3_place_gp.odb DEF_FILE=$(TOP_BUILD)/placed/powassan_esc.def \
+	  $(LAYPNR) -threads $(SYNTH_THREADS) -exit $(TOP_SCRIPTS)/write_def.tcl > $(TOP_BUILD)/placed/write_def.log 2>&1 \
+	|| (tail -20 $(TOP_BUILD)/placed/write_def.log; exit 1)
+	grep "^Scan:" $(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/3_1_place_gp_skip_io.log
+	grep "^Bus " $(TOP_LOGS)/3_3_place_gp.log
 
-# Report the placed timing at SS
+top_place: top_global_place
+	$(TOP_FLOW) place
+
+top_cts: top_place
+	$(TOP_FLOW) cts
+
+# Print the congestion and setup slack of global routing, which are judged
+# before detailed routing starts
+top_grt: top_cts
+	$(TOP_FLOW) grt
+	grep "GRT-9011" $(TOP_LOGS)/5_1_grt.log | tail -1
+	grep "GRT-9010" $(TOP_LOGS)/5_1_grt.log | tail -1
+	$(MAKE) --no-print-directory top_timing TIMING_STAGE=grt TIMING_CORNER=slow TIMING_MODE=func
+
+top_route: top_grt
+	$(TOP_FLOW) route
+	grep "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1
+
+# Fill, write the final database, DEF, netlist and SPEF, and stream the GDS
+# with the engine's merged in
+top_final: top_route
+	$(TOP_FLOW) finish
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/powassan_esc.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/powassan_esc.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/powassan_esc.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/powassan_esc.spef
+
+# Drop a stage and every later one
+TOP_DROP_floorplan = 2_* 3_* 4_* 5_* 6_* route.guide
+TOP_DROP_place = 3_* 4_* 5_* 6_* route.guide
+TOP_DROP_cts = 4_* 5_* 6_* route.guide
+TOP_DROP_grt = 5_* 6_* route.guide
+TOP_DROP_route = 5_2_* 5_3_* 5_route.* 6_*
+TOP_DROP_final = 6_*
+
+top_drop:
+	test -n "$(TOP_DROP_$(FROM))" || (echo "FROM must be floorplan, place, cts, grt, route or final"; exit 1)
+	cd $(TOP_RESULTS) && rm -f $(TOP_DROP_$(FROM))
+
+# Time a stage at one corner and in one mode: TIMING_STAGE is place, cts,
+# grt or route, TIMING_CORNER slow or fast, TIMING_MODE func or shift
+TIMING_MODE ?= func
+TOP_TIMING_ODB_place = 3_place.odb
+TOP_TIMING_ODB_cts = 4_cts.odb
+TOP_TIMING_ODB_grt = 5_1_grt.odb
+TOP_TIMING_ODB_route = 6_final.odb
+TOP_TIMING_REPORT = $(TOP_BUILD)/timing/$(TIMING_STAGE)_$(TIMING_CORNER)_$(TIMING_MODE).txt
+
 top_timing:
-	PLATFORM_DIR=$(PLATFORM_DIR) \
-	TIMING_ODB=$(TOP_RESULTS)/3_3_place_gp.odb \
+	test -n "$(TOP_TIMING_ODB_$(TIMING_STAGE))" || (echo "TIMING_STAGE must be place, cts, grt or route"; exit 1)
+	mkdir -p $(TOP_BUILD)/timing
+	TIMING_ODB=$(TOP_RESULTS)/$(TOP_TIMING_ODB_$(TIMING_STAGE)) \
+	TIMING_STAGE=$(TIMING_STAGE) \
+	TIMING_CORNER=$(TIMING_CORNER) \
+	TIMING_MODE=$(TIMING_MODE) \
 	TIMING_SDC=$(TOP_SDC) \
 	ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
-	$(LAYPNR) -exit $(CURDIR)/flow/powassan_esc/place_timing.tcl \
-	  > $(TOP_BUILD)/top_placed_timing.txt 2>&1
-	grep -E "^(worst slack|tns)" $(TOP_BUILD)/top_placed_timing.txt
-
-# Draw the placed top
-top_picture:
-	PICTURE_DEF=$(TOP_BUILD)/powassan_esc_placed.def \
-	PICTURE_FILE=$(TOP_BUILD)/top_placed.png \
-	ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) -no_init -exit $(CURDIR)/flow/powassan_esc/picture.tcl
+	$(LAYPNR) -threads $(SYNTH_THREADS) -exit $(TOP_SCRIPTS)/timing.tcl \
+	  > $(TOP_TIMING_REPORT) 2>&1 || (tail -20 $(TOP_TIMING_REPORT); exit 1)
+	grep -E "^(worst slack|tns)" $(TOP_TIMING_REPORT)
 
 # Hold the placed top to its floorplan targets
-top_place_check:
-	CHECK_DEF=$(TOP_BUILD)/powassan_esc_placed.def \
+top_place_check: top_global_place
+	CHECK_DEF=$(TOP_BUILD)/placed/powassan_esc.def \
 	CHECK_CONFIG=$(TOP_CONFIG) \
-	CHECK_SOURCES=$(CURDIR)/flow/powassan_esc/power_sources.toml \
+	CHECK_SOURCES=$(TOP_SCRIPTS)/power_sources.toml \
 	ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD) -no_init -exit $(CURDIR)/flow/checks/top_floorplan_check.tcl
+	$(OPENROAD) -no_init -threads $(SYNTH_THREADS) -exit $(CURDIR)/flow/checks/top_floorplan_check.tcl
+
+# Draw the placed and the routed top
+top_pictures: top_global_place top_final
+	mkdir -p $(TOP_BUILD)/pictures
+	for stage in placed final; do \
+	  PICTURE_DEF=$(TOP_BUILD)/$$stage/powassan_esc.def \
+	  PICTURE_FILE=$(TOP_BUILD)/pictures/top_$$stage.png \
+	  ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -threads $(SYNTH_THREADS) -exit $(TOP_SCRIPTS)/picture.tcl || exit 1; \
+	done
+
+# Check the top as CI does: synthesis, the flow through global placement,
+# and the floorplan and scan check on that placement
+top_ci: top_synth top_place_check

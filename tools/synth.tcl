@@ -37,6 +37,11 @@ foreach block $::env(SYNTH_BLOCKS) {
 }
 read_rtl -top $top -ignore_assertions {*}$options {*}$::env(SYNTH_RTL)
 
+# Keep the named modules apart
+foreach module $::env(SYNTH_KEEP_MODULES) {
+    set_keep_hierarchy $module
+}
+
 # Keep every register as written, storing its own value rather than the
 # complement, so that the register checks of sign-off and the equivalence
 # check pair them by name
@@ -44,8 +49,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Give each constant output its own tie cell, which scan stitching replaces
-set_tie_cells -per_port
+# Give each constant output its own tie cell, which scan stitching replaces.
+# The tie cells are the platform's RVT ones, the only ones that the layout's
+# tie repair splits, so that a tie shared by far pins gets one a pin.
+set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_port
 
 # Keep the instantiated clock gates
 link_design
