@@ -2,8 +2,17 @@
 
 set channel_limit 12.0
 set top_layer_limit 7
-set south_ports {clk ring_clk rst_n ring_rst_n scan_en scan_in* south_* ring_in_*}
-set north_ports {north_* ring_out_* scan_out*}
+set aspect_target 1.3
+set aspect_tolerance 0.05
+set south_ports {clk ring_clk rst_n ring_rst_n scan_en south_* ring_in_* scan_in?16? scan_in?17?}
+set north_ports {north_* ring_out_* scan_out?16? scan_out?17?}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain < 8} {
+    lappend south_ports "scan_in?$chain?" "scan_out?$chain?"
+  } else {
+    lappend north_ports "scan_in?$chain?" "scan_out?$chain?"
+  }
+}
 
 set passed 0
 set failed 0
@@ -37,6 +46,13 @@ set block [ord::get_db_block]
 set units [$block getDefUnits]
 set die [$block getDieArea]
 puts "Checking [$block getName] from $::env(CHECK_DEF)"
+
+# Check the outline's aspect
+set width [expr {double([$die dx]) / $units}]
+set height [expr {double([$die dy]) / $units}]
+set aspect [expr {$height / $width}]
+check outline [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+  [format "%.2f x %.2f um, %.3f times as tall as wide, target %.2f within %.2f" $width $height $aspect $aspect_target $aspect_tolerance]
 
 # Collect the engines by pair and side
 set engines [dict create]
@@ -133,6 +149,185 @@ foreach bterm [$block getBTerms] {
 }
 check pins [expr {[llength $misplaced] == 0 && $pin_count > 0}] \
   "$pin_count pin shapes, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+# Check the fences: each station over the middle of its pair's height, the
+# lists and the north ring node above the top pair, the input stage below
+# the bottom pair, and every member inside its fence
+set fences_ok 1
+set fence_notes {}
+set middles {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set box [[dict get $engines $pair w] getBBox]
+  dict set middles station$pair [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set bottom [[dict get $engines 0 w] getBBox]
+set top [[dict get $engines 3 w] getBBox]
+foreach name {south_band station0 station1 station2 station3 north_band} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL" || [llength [$region getBoundaries]] == 0} {
+    set fences_ok 0
+    lappend fence_notes "$name missing"
+    continue
+  }
+  set area [lindex [$region getBoundaries] 0]
+  if {[dict exists $middles $name]} {
+    set middle [expr {([$area yMin] + [$area yMax]) / 2}]
+    set placed_ok [expr {abs($middle - [dict get $middles $name]) <= $units}]
+  } elseif {$name eq "north_band"} {
+    set placed_ok [expr {[$area yMin] >= [$top yMax]}]
+  } else {
+    set placed_ok [expr {[$area yMax] <= [$bottom yMin]}]
+  }
+  set outside 0
+  set members 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      lassign [$inst getLocation] x y
+      if {$x < [$area xMin] || $x > [$area xMax] || $y < [$area yMin] || $y > [$area yMax]} {
+        incr outside
+      }
+    }
+  }
+  if {!$placed_ok || $members == 0 || $outside > 0} {
+    set fences_ok 0
+  }
+  lappend fence_notes "$name $members cells, $outside outside[expr {$placed_ok ? {} : {, misplaced}}]"
+}
+check fences $fences_ok [join $fence_notes {; }]
+
+# Follow a net back through buffers and inverters to the input port or the
+# cell pin that drives it
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return [list pin $driver]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Find the port that clocks a flop
+proc clock_port {inst} {
+  set source [source_of [[$inst findITerm CLK] getNet]]
+  if {[lindex $source 0] ne "port"} {
+    return ""
+  }
+  return [lindex $source 1]
+}
+
+# Find the scan inputs and the other gates that a net reaches through buffers
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[scan_loads $next]
+      }
+    } else {
+      lappend found [list gate $inst]
+    }
+  }
+  return $found
+}
+
+# Check that no plain flop is left in the spine
+set flops {}
+set plain 0
+set clock_of [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF)} $master]} {
+    lappend flops $inst
+    if {![string match SDFH* $master]} {
+      incr plain
+    }
+    dict set clock_of [$inst getName] [clock_port $inst]
+  }
+}
+check scan-flops [expr {$plain == 0 && [llength $flops] > 0}] "[llength $flops] flops, $plain without scan"
+
+# Follow the spine's chains from scan_in to the gate before scan_out
+set on_chain [dict create]
+foreach chain {16 17} clock {clk ring_clk} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set wrong_clock 0
+  set last ""
+  set end ""
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    set next [lsearch -all -inline -index 0 $loads flop]
+    if {[llength $next] == 1} {
+      set last [lindex $next 0 1]
+      if {[dict exists $on_chain [$last getName]]} {
+        set end "a loop at [$last getName]"
+        break
+      }
+      dict set on_chain [$last getName] $chain
+      incr length
+      if {[dict get $clock_of [$last getName]] ne $clock} {
+        incr wrong_clock
+      }
+      set net [[$last findITerm QN] getNet]
+      continue
+    }
+    set end "[llength $next] scan inputs after $length flops"
+    set output [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    if {[llength $next] == 0 && [lindex $output 0] eq "pin"} {
+      set gate [[lindex $output 1] getInst]
+      if {[lsearch -exact -index 1 $loads $gate] >= 0} {
+        set end "scan_out\[$chain\] through [$gate getName]"
+      }
+    }
+    break
+  }
+  set first_stage 0
+  if {$last ne ""} {
+    set source [source_of [[$last findITerm D] getNet]]
+    if {[lindex $source 0] eq "port" && [lindex $source 1] in {rst_n ring_rst_n}} {
+      set first_stage 1
+    } elseif {[lindex $source 0] eq "pin"} {
+      set name [[[lindex $source 1] getInst] getName]
+      if {[dict exists $clock_of $name] && [dict get $clock_of $name] ne $clock} {
+        set first_stage 1
+      }
+    }
+  }
+  check "chain $chain" [expr {[string match "scan_out?$chain? *" $end] && $length > 0 && $wrong_clock == 0 && !$first_stage}] \
+    "$length flops on $clock to '$end', $wrong_clock on another clock, ends on a synchronizer: $first_stage"
+}
+set missing 0
+foreach inst $flops {
+  if {![dict exists $on_chain [$inst getName]]} {
+    incr missing
+  }
+}
+check "chain cover" [expr {$missing == 0}] "$missing flops on no chain"
 
 # Check the routing layers in the settings and on signal wires and pins
 set stream [open $::env(CHECK_CONFIG)]

@@ -42,8 +42,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
 # Placement. Below the stock density of 0.60 the lanes' select logic spreads
-# further, which gave 25 ps more setup slack after routing.
-export PLACE_DENSITY = 0.55
+# further. On the 56-row outline, 0.50 gave 105 ps of routed setup slack
+# against 31 ps at 0.55.
+export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
 # Clock tree: the SRAM clock pins leave the tree builder's macro tree and join
@@ -62,3 +63,8 @@ export HOLD_SLACK_MARGIN = 20
 
 # Global routing, with more rounds to clear overflow
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Detailed routing. With the router's default seed, two pins at the edge of a
+# leaf SRAM kept one end-of-line violation on M4 through every iteration;
+# seed 1 routes clean.
+export OR_SEED = 1

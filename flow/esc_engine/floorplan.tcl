@@ -6,13 +6,14 @@
 set block [ord::get_db_block]
 
 # Set the outline before the floorplan is made. It gives 46% utilization on
-# the placed engine with its scan flops, taps and SRAMs, and the width is the
-# value to change when the cell count moves. Width and height are whole
-# multiples of 0.432 um and 2.16 um, so that sites, rows and the M4 and M5
-# tracks repeat alike in both orientations.
+# the placed engine with its scan flops, taps and SRAMs. The height of 56
+# rows sets the top's outline to about 1.3 times as tall as it is wide, so
+# the width is the value to change when the cell count moves. Width and
+# height are whole multiples of 0.432 um and 2.16 um, so that sites, rows
+# and the M4 and M5 tracks repeat alike in both orientations.
 if {[llength [$block getRows]] == 0} {
-    set width [format %.3f [expr {480 * 0.432}]]
-    set height [format %.3f [expr {54 * 2.16}]]
+    set width [format %.3f [expr {463 * 0.432}]]
+    set height [format %.3f [expr {56 * 2.16}]]
     set ::env(DIE_AREA) "0 0 $width $height"
     set ::env(CORE_AREA) "0 0 $width $height"
     puts "Engine outline $width x $height um"

@@ -7,11 +7,10 @@ export PLATFORM         = asap7
 TOP_FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(realpath $(TOP_FLOW_DIR)/../..)
 
-# Engine views
-# The views are made from the placed engine into the top's build folder,
-# never committed. ENGINE_VIEWS can point at a placeholder until then.
-export ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/flow_top/engine
+# Engine views, written by the engine's own flow from the routed engine
+export ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/esc_engine/views
 export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/esc_engine.lef
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/esc_engine/final/esc_engine.gds
 
 # Cell flavours, RVT first for taps, ties and fillers
 export ASAP7_USE_VT    = RVT LVT SLVT
@@ -25,6 +24,7 @@ export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/esc_engine_slow.lib
 
 # Constraints
 export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/powassan_esc.sdc
+export TOP_SDC = $(SDC_FILE)
 
 # Floorplan
 # The stage needs a first outline; floorplan.tcl replaces it with the one
@@ -38,6 +38,10 @@ export MACRO_ROWS_HALO_Y  = 2
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Scan swap before the floorplan, stitching after the first global placement
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
 
 # Routing layers
 # Engines obstruct M1 to M5, so the top crosses them on M6 and M7 only.
@@ -54,6 +58,23 @@ export PLACE_DENSITY      = 0.45
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buses.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree builder balances the spine's registers against the insertion
+# delay that the engine's timing view gives for its clock pins. The port
+# budgets are read again once the tree exists.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 100 -clk_nets {clk_tap_south clk_tap_pair0 clk_tap_pair1 clk_tap_pair2 clk_tap_pair3 clk_tap_north ring_clk}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+
+# Timing repair, with a hold margin for what flat timing loses across the
+# engines' borders
+export HOLD_SLACK_MARGIN = 20
+
+# Global routing, with more rounds to clear overflow
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,6 +1,6 @@
 # Top picture
 
-# Read the kit's views, the engine's abstract and the placed top
+# Read the kit's views, the engine's abstract and the top
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {

@@ -9,10 +9,24 @@ set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set reach 80.0
 set span "[expr {round($middle - $reach)}]-[expr {round($middle + $reach)}]"
 
-# Place documents, ring input, clocks, resets and scan inputs south
-set_io_pin_constraint -region bottom:$span \
-  -pin_names {clk ring_clk rst_n ring_rst_n scan_en scan_in* south_* ring_in_*}
+# Split the scan chains by edge. The chains of pairs 0 and 1 enter and leave
+# on the south edge and those of pairs 2 and 3 on the north edge, each near
+# its engines: from the far edge, scan_in missed its 500 ps budget into
+# pair 3 by 175 ps at placement. The spine's chains run south to north.
+set south_scan {scan_in[16] scan_in[17]}
+set north_scan {scan_out[16] scan_out[17]}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain < 8} {
+    lappend south_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend north_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
 
-# Place results, ring output and scan outputs north
+# Place documents, ring input, clocks, resets and scan enable south
+set_io_pin_constraint -region bottom:$span \
+  -pin_names [concat {clk ring_clk rst_n ring_rst_n scan_en south_* ring_in_*} $south_scan]
+
+# Place results and ring output north
 set_io_pin_constraint -region top:$span \
-  -pin_names {north_* ring_out_* scan_out*}
+  -pin_names [concat {north_* ring_out_*} $north_scan]

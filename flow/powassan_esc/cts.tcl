@@ -1,0 +1,248 @@
+# Top clock tree
+
+# Sourced before and after the tree is built. The tree builder alone
+# balanced each station against the engines of its own pair, whose clock
+# pins lie along the spine, and so clocked the north band up to 300 ps after
+# the south band. The clk tree is therefore built in three parts: a trunk of
+# buffers up the middle of the spine, one tap on it for each group of
+# registers (south band, the spine at each pair, north band) and one for the
+# engines of each pair. The builder then grows a tree under each register
+# tap, and each tap is delayed until every group of registers, and every
+# engine's registers behind its published latency, meet one arrival.
+
+# Estimate clock wires as M5 (19 ohm/um). The platform's average of
+# 51 ohm/um overstates the delay of the spine's long trunk.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDefUnits]
+
+# Place a clock buffer and return the net that it drives
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+if {![info exists ::top_tree_pending]} {
+  set ::top_tree_pending 1
+
+  # Measure the spine and the pairs from the engines
+  set spine_x 0.0
+  set pair_bottom {}
+  set pin_height 0.0
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set west [[$block findInst u_p${pair}w] getBBox]
+    set east [[$block findInst u_p${pair}e] getBBox]
+    set spine_x [expr {([$west xMax] + [$east xMin]) / 2.0 / $units}]
+    lappend pair_bottom [expr {double([$west yMin]) / $units}]
+    set pin_height [expr {double([$west yMax] - [$west yMin]) / $units}]
+  }
+  set pitch [expr {[lindex $pair_bottom 1] - [lindex $pair_bottom 0]}]
+  set south_top [lindex $pair_bottom 0]
+  set north_bottom [expr {[lindex $pair_bottom 3] + $pin_height}]
+
+  # Sort the clk sinks into groups by height, the engines by pair
+  set root [[$block findBTerm clk] getNet]
+  set groups [dict create]
+  set engine_pins [dict create]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^u_p([0-3])[we]$} [$inst getName] -> pair]} {
+      dict lappend engine_pins $pair $iterm
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set y [expr {double($y) / $units}]
+    if {$y < $south_top} {
+      set group south
+    } elseif {$y >= $north_bottom} {
+      set group north
+    } else {
+      set group pair[expr {min(3, int(($y - $south_top) / $pitch))}]
+    }
+    dict lappend groups $group $iterm
+  }
+
+  # Build the trunk up the middle of the spine from the clock pin, one
+  # buffer about every 110 um
+  set trunk [list [list 0.0 $root]]
+  set net $root
+  foreach y {30.0 140.0 250.0 360.0 470.0} {
+    set net [clock_buffer clk_trunk_[expr {int($y)}] BUFx12f_ASAP7_75t_R $spine_x $y $net]
+    lappend trunk [list $y $net]
+  }
+
+  # Hang a tap at each group's middle on the trunk net that passes there
+  set ::clock_taps {}
+  dict for {group iterms} [concat $groups $engine_pins] {
+    set total 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set total [expr {$total + double($y) / $units}]
+      $iterm disconnect
+    }
+    set y [expr {$total / [llength $iterms]}]
+    set feed $root
+    foreach point $trunk {
+      if {[lindex $point 0] <= $y} {
+        set feed [lindex $point 1]
+      }
+    }
+    if {[string is integer $group]} {
+      set name clk_engine_pair$group
+      set master BUFx4_ASAP7_75t_R
+    } else {
+      set name clk_tap_$group
+      set master BUFx12f_ASAP7_75t_R
+    }
+    set tap [clock_buffer $name $master $spine_x $y $feed]
+    set members {}
+    foreach iterm $iterms {
+      $iterm connect $tap
+      lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend ::clock_taps [list $name $members]
+    puts [format "Clock: tap %s at y = %.1f um on %s for %d pins" $name $y [$feed getName] [llength $iterms]]
+  }
+  return
+}
+
+# Buffer the long wires that remain. One wire of ring_clk ran 360 um up the
+# spine and broke the slew limit at its far end.
+repair_clock_nets -max_wire_length 150
+
+# Read the engine's published clock latency at SS: the mean of the earliest
+# and the latest clock tree path of the timing view, at the given slew (ps)
+proc engine_latency {lib clock slew} {
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$clock\")" $text]
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    regexp {cell_rise\(([^)]*)\) \{\s*values\("([^"]*)"\)} [string range $text $at end] -> template values
+    set values [split $values ,]
+    set at [string first "lu_table_template($template)" $text]
+    regexp {index_1\("([^"]*)"\)} [string range $text $at end] -> index
+    set index [split $index ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+# Delay a clock tap's input until it arrives the given time later (ps)
+proc delay_tap {tap shift} {
+  set pin [get_pins $tap/A]
+  set target [expr {[get_property $pin arrival_max_rise] + $shift}]
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $target - 4 && $count < 40} {
+    set name ${tap}_delay$count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    incr count
+  }
+  return $count
+}
+
+# Find each clk group's mean arrival at SS, and each engine's, which is its
+# pin's arrival and the published latency. The mean comes from the sign-off
+# command's constraint procedures, as the port budgets do.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set engine_lib $::env(ENGINE_VIEWS)/esc_engine_slow.lib
+set arrival [dict create]
+foreach item $::clock_taps {
+  lassign $item tap members
+  set times {}
+  foreach name $members {
+    set pin [get_pins $name]
+    set time [get_property $pin arrival_max_rise]
+    if {[string match clk_engine_* $tap]} {
+      set time [expr {$time + [engine_latency $engine_lib clk [get_property $pin slew_max]]}]
+    }
+    lappend times $time
+  }
+  if {[string match clk_engine_* $tap]} {
+    dict set arrival $tap [tcl::mathfunc::max {*}$times]
+  } else {
+    dict set arrival $tap [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+}
+
+# Delay every tap to meet the latest
+set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+dict for {tap time} $arrival {
+  set count [delay_tap $tap [expr {$latest - $time}]]
+  puts [format "Clock: %s at %.1f ps, %d delay buffers for %.1f ps" $tap $time $count $latest]
+}
+
+# Delay each engine's ring_clk pin until its registers, which lie the
+# published latency behind the pin, meet the mean arrival of the ring's
+# registers at the top
+set target [mean_clock_arrival ring_clk slow]
+foreach engine [get_cells -filter "ref_name == esc_engine" *] {
+  set pin [get_pins [get_full_name $engine]/ring_clk]
+  set latency [engine_latency $engine_lib ring_clk [get_property $pin slew_max]]
+  set before [get_property $pin arrival_max_rise]
+  set count 0
+  while {[get_property $pin arrival_max_rise] + $latency < $target - 10 && $count < 12} {
+    set name "[get_full_name $engine]_ring_clk_delay$count"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "Clock: %s/ring_clk at %.1f ps, published latency %.1f ps, %d delay buffers for %.1f ps" \
+    [get_full_name $engine] $before $latency $count $target]
+}
+detailed_placement
+
+# Read the constraints again, so that port delays follow the tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+
+# Let the inputs change as early as in scan shift, at the mean clock arrival
+# itself rather than 50 ps after it. The repairs of this and the later
+# stages then meet hold in both modes while setup keeps the functional
+# budgets. With the tree's 700 ps of latency at SS, the derates alone put
+# about 45 ps between the reference register and a port's register at FF.
+set core_inputs [get_ports {south_valid south_first south_data[*] south_id[*] south_tag south_last north_ready scan_en}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+for {set chain 0} {$chain < 18} {incr chain} {
+  if {$chain % 2 == 0} {
+    lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  } else {
+    lappend ring_inputs [get_ports "scan_in\[$chain\]"]
+  }
+}
+set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_inputs
+estimate_parasitics -placement
+
+# Repair timing and legalize
+repair_timing_helper
+detailed_placement
