@@ -60,5 +60,36 @@ on real tracks. Runs that decided something have a record beside this table.
      - 0
      - 207.4 x 116.6 um, 47.9%, 30,330 cells
 
+   * - engine-r1 sign-off
+     - engine, 5 lanes
+     - 4558569
+     - sign-off (no function group)
+     - +52.1
+     - 0
+     - -6.1 shift FF
+     -
+     - 0
+     - 16 checks pass, 5 fail (``engine_r1.rst``)
+   * - engine-r2
+     - engine, 5 lanes
+     - f32739f
+     - GDS
+     - +93.6
+     - 0
+     - +11.6 FF, +28.2 SS
+     - 0
+     - 0
+     - 200.0 x 121.0 um
+   * - top-r1
+     - top, spine kept as modules
+     - f32739f
+     - GDS
+     - -36.5 (placed -21.3)
+     - -0.175 (placed -0.045)
+     - +11.2 FF, +32.5 SS
+     - 0
+     - 0
+     - 440.2 x 579 um (1.3)
+
 Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
-``top_p1.rst``.
+``top_p1.rst``, ``top_r1.rst``.
