@@ -488,11 +488,13 @@ north band, and the input stage and reset synchronizers in the south band.
 Channels between pairs are at most 12 um. The top routes M1 to M7, crosses
 engines only on M6 and M7, and keeps M8 and M9 for power.
 
-The first-cut sizes are an engine of 193 x 116 um, a spine column of 40 um, a
-south band of 20 um, a north band of 40 um and channels of 10 um, which makes
-the top about 426 x 554 um, 1.3 times as tall as it is wide. The seven SRAMs
-of an engine take 6,488 um2, so at 46% utilization the engine has room for
-about 3,800 um2 of cells. The outline is reset from the synthesized count.
+The plan's first cut was an engine of 193 x 116 um. Reset from the
+synthesized count at five lanes, the engine is 200.016 x 120.96 um (56 rows),
+which reads 46.1% utilization after placement with its scan flip-flops, taps
+and seven SRAMs (6,488 um2). The south leaf SRAMs are flipped so that all four
+face the leaf channel, which is 36.72 um wide. The top is then 440.208 x
+578.880 um, 1.315 times as tall as it is wide, with a 40 um spine column,
+pairs 131.76 um apart and channels of 10.8 um between them.
 
 Power
 -----
