@@ -1,4 +1,4 @@
-include = "signoff/powassan_esc.limits.toml"
+include = ["signoff/powassan_esc.limits.toml", "flow/powassan_esc/power_sources.toml"]
 design = "designs/powassan_esc.json"
 patience = 4
 
