@@ -61,8 +61,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buses.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The tree builder balances the spine's registers against the insertion
-# delay that the engine's timing view gives for its clock pins. The port
+# cts.tcl lays the clk trunk and its taps before the tree, the builder grows
+# a tree under each register tap and the whole ring_clk tree, and the taps
+# are then delayed until the spine's registers meet the engines' registers,
+# which lie the published clock latency behind the engines' pins. The port
 # budgets are read again once the tree exists.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 100 -clk_nets {clk_tap_south clk_tap_pair0 clk_tap_pair1 clk_tap_pair2 clk_tap_pair3 clk_tap_north ring_clk}
 export SKIP_CTS_REPAIR_TIMING = 1

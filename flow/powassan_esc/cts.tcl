@@ -3,19 +3,15 @@
 # Sourced before and after the tree is built. The tree builder alone
 # balanced each station against the engines of its own pair, whose clock
 # pins lie along the spine, and so clocked the north band up to 300 ps after
-# the south band. The clk tree is therefore built in three parts: a trunk of
-# buffers up the middle of the spine, one tap on it for each group of
-# registers (south band, the spine at each pair, north band) and one for the
-# engines of each pair. The builder then grows a tree under each register
-# tap, and each tap is delayed until every group of registers, and every
-# engine's registers behind its published latency, meet one arrival.
+# the south band. The clk tree is therefore built on a trunk up the middle
+# of the spine, with a tap for each group of registers and for the engines
+# of each pair, and the taps are delayed to one arrival.
 
 # Estimate clock wires as M5 (19 ohm/um). The platform's average of
 # 51 ohm/um overstates the delay of the spine's long trunk.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set units [$block getDefUnits]
 
 # Place a clock buffer and return the net that it drives
@@ -228,7 +224,7 @@ source $::env(TOP_SDC)
 # Let the inputs change as early as in scan shift, at the mean clock arrival
 # itself rather than 50 ps after it. The repairs of this and the later
 # stages then meet hold in both modes while setup keeps the functional
-# budgets. With the tree's 700 ps of latency at SS, the derates alone put
+# budgets. With the tree's 750 ps of latency at SS, the derates alone put
 # about 45 ps between the reference register and a port's register at FF.
 set core_inputs [get_ports {south_valid south_first south_data[*] south_id[*] south_tag south_last north_ready scan_en}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
