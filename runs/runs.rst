@@ -90,6 +90,16 @@ on real tracks. Runs that decided something have a record beside this table.
      - 0
      - 0
      - 440.2 x 579 um (1.3)
+   * - top-r2
+     - top, spine trunk clock
+     - 450eda6
+     - GDS
+     - -2.9
+     - -0.003
+     - +18.4 FF, +35.7 SS; shift +9.3 FF
+     - 0
+     - 0
+     - 440.2 x 579 um (1.3)
 
 Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``top_p1.rst``, ``top_r1.rst``.

@@ -34,3 +34,26 @@ edges, and the detailed router with 0 violations.
 Not run: the top's whole sign-off, flat timing across both levels, the
 latencies on the final netlist, IR drop at the top, and an ECO for the last
 setup paths.
+
+Second routed top (top-r2)
+--------------------------
+
+The clock tree builder alone clocked the north band about 300 ps after the
+south band, and the routed paths above came from that spread and from the
+engines' published latency of about 404 ps. The tree is now a trunk up the
+spine with one tap for each register group and each pair of engines, each tap
+delayed until the spine's registers meet the engines' pins plus their
+published latency. Registers on ``clk`` then arrive 721 to 759 ps after the
+clock pin at SS, and port registers lie within -2 and +26 ps of the mean.
+Scripts at 450eda6::
+
+    routed SS func   setup -2.9 ps (TNS -2.9 ps), hold +35.7 ps
+    routed SS shift  setup +413 ps, hold +24.5 ps
+    routed FF func   setup +217 ps, hold +18.4 ps
+    routed FF shift  setup +458 ps, hold +9.3 ps
+    global route     no overflow on real tracks; detailed route 0 violations
+    worst path       u_north/record[37]: rank -> list read -> record register
+
+The one miss is an RTL path in the north band's streamer, which reads a list
+entry by rank and registers the record in one cycle. It is left for the RTL
+or an ECO on the routed database. Sign-off has not been run on this layout.
