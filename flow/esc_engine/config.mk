@@ -50,8 +50,10 @@ export TNS_END_PERCENT = 100
 # Clock tree: the SRAM clock pins leave the tree builder's macro tree and join
 # the register tree after it, and the port budgets are read again once the
 # tree exists. The skew bound keeps the port registers within the budgets'
-# 30 ps of the mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# 30 ps of the mean arrival. The tree is built at SS, where clock slews are
+# about 1.5 times those at TT, so a sink slew limit of 90 ps keeps every
+# register clock pin under the 60 ps that the limits set at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 90
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl

@@ -3,7 +3,10 @@
 # Sourced before and after the tree is built. The tree builder would give the
 # SRAMs a macro tree of their own, clocked well before the flops, which costs
 # hold buffers on every SRAM input. Their clock pins therefore leave the clock
-# net before the tree and join the nearest leaf of the register tree after it.
+# net before the tree, and after it each gets a buffer of its own beside the
+# nearest leaf buffer of the register tree, driven from the same net. Hung on
+# the leaf itself, two SRAM clock pins took a leaf's slew to 108 ps at TT
+# (run engine-r3 before this change).
 
 set block [ord::get_db_block]
 
@@ -55,34 +58,47 @@ foreach net [$block getNets] {
         }
     }
     if {$driver ne "" && $flop_sinks > 0 && [string match BUF* [[$driver getMaster] getName]]} {
-        lappend leaves [list $net [$driver getLocation] [clock_root $net]]
+        lappend leaves [list $net [$driver getLocation] [clock_root $net] $driver]
     }
 }
 
-# Hang each SRAM clock pin on the leaf whose buffer is nearest, among the
-# leaves of the net it came from
+# Give each SRAM clock pin a buffer of its own, a copy of the nearest leaf
+# buffer among the leaves of the net it came from, driven by that buffer's
+# input net and placed at the SRAM's clock pin
+set count 0
 foreach item $::sram_clock_pins {
     lassign $item pin root
     lassign [[$pin getInst] getLocation] x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-        lassign $leaf net place leaf_root
+        lassign $leaf net place leaf_root driver
         if {$leaf_root ne $root} {
             continue
         }
         lassign $place leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        set best $root
+        error "no leaf of [$root getName] for [[$pin getInst] getName]"
     }
-    $pin connect $best
-    puts "Clock: [[$pin getInst] getName] on [$best getName]"
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$count"]
+    set net [odb::dbNet_create $block "clknet_sram_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    global_connect
+    puts "Clock: [[$pin getInst] getName] on [$buffer getName], beside [$best getName]"
+    incr count
 }
 
 # Read the constraints again, so that port delays follow the tree
