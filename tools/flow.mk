@@ -7,6 +7,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 FLOW_THREADS ?= 8
+comma := ,
+space := $(subst ,, )
 SYNTH_THREADS ?= 4
 
 # Cells the flow never places. The platform sets this list itself, so it
@@ -77,19 +79,34 @@ $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(CURDIR)/tools/synth.tcl
 	|| (tail -20 $(ENGINE_SYNTH)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack)" $(ENGINE_SYNTH)/synth.log
 
-# Hand the netlist to the flow, dropping every later stage of an older one
+# Hand the netlist to the flow, dropping every later stage of an older one.
+# A netlist and constraints of the same content keep the stages.
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 	mkdir -p $(ENGINE_RESULTS)
-	rm -f $(ENGINE_RESULTS)/*.odb $(ENGINE_RESULTS)/*.sdc $(ENGINE_RESULTS)/*.def \
-	  $(ENGINE_RESULTS)/*.gds $(ENGINE_RESULTS)/*.spef $(ENGINE_RESULTS)/6_final.v
-	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
-	cp $(ENGINE_NETLIST) $@
+	if cmp -s $(ENGINE_NETLIST) $@ && cmp -s $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc; then \
+	  touch $@; \
+	else \
+	  rm -f $(ENGINE_RESULTS)/*.odb $(ENGINE_RESULTS)/*.sdc $(ENGINE_RESULTS)/*.def \
+	    $(ENGINE_RESULTS)/*.gds $(ENGINE_RESULTS)/*.spef $(ENGINE_RESULTS)/6_final.v; \
+	  cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc; \
+	  cp $(ENGINE_NETLIST) $@; \
+	fi
+
+# Drop the first stage whose settings or hooks changed in content, and every
+# later one
+ENGINE_STAGE_INPUTS = \
+  floorplan=$(ENGINE_CONFIG),$(ENGINE_SDC),$(subst $(space),$(comma),$(strip \
+    $(addprefix $(ENGINE_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl scan.tcl) \
+    $(wildcard $(CURDIR)/flow/common/*.tcl))) \
+  cts=$(ENGINE_SCRIPTS)/cts.tcl
 
 # Run the layout flow stage by stage. Each stage keeps its database, and a
-# stage that exists is not run again, so after a change to the settings or a
-# hook, drop the stage it belongs to and every later one, for example
-# make engine_drop FROM=cts. The stock Makefile does not see the hooks.
+# stage that exists is not run again unless the settings or hooks that it
+# reads changed in content. The stock Makefile does not see the hooks, so
+# the stamps above drop the stages; make engine_drop FROM=cts does it by hand.
 engine_global_place: $(ENGINE_RESULTS)/1_2_yosys.v
+	stage=$$(scripts/stage_stamp.sh $(ENGINE_RESULTS) $(ENGINE_STAGE_INPUTS)) \
+	&& if [ -n "$$stage" ]; then $(MAKE) --no-print-directory engine_drop FROM=$$stage; fi
 	$(ENGINE_FLOW) $(ENGINE_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(ENGINE_BUILD)/placed
 	test $(ENGINE_BUILD)/placed/esc_engine.def -nt $(ENGINE_RESULTS)/3_3_place_gp.odb \
@@ -202,7 +219,6 @@ ENGINE_LIBS = $(foreach flavour,LVT RVT SLVT, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 EQUIV_BUDGET_S ?= 3600
-comma = ,
 
 $(ENGINE_EQUIV)/reference/esc_engine.v: $(ENGINE_RTL)
 	mkdir -p $(ENGINE_EQUIV)/reference

@@ -38,18 +38,35 @@ TOP_FLOW = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
 $(TOP_ENGINE_FILES) &:
 	$(MAKE) --no-print-directory engine_views
 
-# Hand the netlist to the flow, dropping every later stage of an older one
+# Hand the netlist to the flow, dropping every later stage of an older one.
+# A netlist and constraints of the same content keep the stages; the engine's
+# views are stamped with the floorplan below.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_ENGINE_FILES)
 	mkdir -p $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/*.odb $(TOP_RESULTS)/*.sdc $(TOP_RESULTS)/*.def \
-	  $(TOP_RESULTS)/*.gds $(TOP_RESULTS)/*.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/route.guide
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	cp $(TOP_NETLIST) $@
+	if cmp -s $(TOP_NETLIST) $@ && cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; then \
+	  touch $@; \
+	else \
+	  rm -f $(TOP_RESULTS)/*.odb $(TOP_RESULTS)/*.sdc $(TOP_RESULTS)/*.def \
+	    $(TOP_RESULTS)/*.gds $(TOP_RESULTS)/*.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/route.guide; \
+	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
+	  cp $(TOP_NETLIST) $@; \
+	fi
+
+# Drop the first stage whose settings, hooks or engine views changed in
+# content, and every later one
+TOP_STAGE_INPUTS = \
+  floorplan=$(TOP_CONFIG),$(TOP_SDC),$(subst $(space),$(comma),$(strip $(TOP_ENGINE_FILES) \
+    $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl scan.tcl parasitics.tcl) \
+    $(wildcard $(CURDIR)/flow/common/*.tcl))) \
+  place=$(TOP_SCRIPTS)/buses.tcl \
+  cts=$(TOP_SCRIPTS)/cts.tcl
 
 # Run the layout flow stage by stage. A stage whose database exists is not
-# run again: after a change to the settings or a hook, drop the stage it
-# belongs to and every later one, for example make top_drop FROM=cts.
+# run again unless its inputs above changed; make top_drop FROM=cts drops
+# a stage and every later one by hand.
 top_global_place: $(TOP_RESULTS)/1_2_yosys.v
+	stage=$$(scripts/stage_stamp.sh $(TOP_RESULTS) $(TOP_STAGE_INPUTS)) \
+	&& if [ -n "$$stage" ]; then $(MAKE) --no-print-directory top_drop FROM=$$stage; fi
 	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(TOP_BUILD)/placed
 	test $(TOP_BUILD)/placed/powassan_esc.def -nt $(TOP_RESULTS)/3_3_place_gp.odb \
