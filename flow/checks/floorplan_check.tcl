@@ -165,136 +165,25 @@ if {$facing} {
 check orientation [expr {$facing && $misturned == 0 && [llength $macros] == 7}] \
     "[llength $west_leaf] leaf SRAMs facing east and [llength $east_leaf] facing west across a channel, $misturned SRAMs turned otherwise"
 
-# Follow a net back through buffers and inverters to the input port or the
-# cell pin that drives it
-proc source_of {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [list port [$bterm getName]]
-            }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return {}
-        }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-            return [list pin $driver]
-        }
-        set net [[$inst findITerm A] getNet]
+# Name what a chain reaches where no single scan input follows: its own
+# scan_out port, or else how many scan inputs and ports
+proc chain_end {block chain loads length} {
+    set next [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $next] == 0 && [lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0} {
+        return "scan_out\[$chain\]"
     }
-    return {}
+    return "[llength $next] scan inputs and [llength $ports] ports after $length flops"
 }
 
-# Find the port that clocks a flop, through clock gates
-proc clock_port {inst} {
-    set source [source_of [[$inst findITerm CLK] getNet]]
-    while {[lindex $source 0] eq "pin"} {
-        set gate [[lindex $source 1] getInst]
-        if {![string match ICG* [[$gate getMaster] getName]]} {
-            return ""
-        }
-        set source [source_of [[$gate findITerm CLK] getNet]]
-    }
-    return [lindex $source 1]
+# Check the scan flops and follow both chains from scan_in to scan_out
+source [file join [file dirname [info script]] scan_chains.tcl]
+set clock_of [check_scan_flops $flops 1]
+check_scan_chains $block $flops $clock_of {0 clk 1 ring_clk} {
+    buffers {^(BUF|INV|HB)}
+    reset_ports {}
+    end chain_end
 }
-
-# Find the scan inputs and output ports that a net reaches through buffers
-proc scan_loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set next [[$inst findITerm Y] getNet]
-            if {$next ne "NULL"} {
-                lappend found {*}[scan_loads $next]
-            }
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend found [list port [$bterm getName]]
-        }
-    }
-    return $found
-}
-
-# Check that no plain flop is left
-set plain 0
-set clock_of [dict create]
-foreach inst $flops {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        incr plain
-    }
-    dict set clock_of [$inst getName] [clock_port $inst]
-}
-check scan-flops [expr {$plain == 0 && [llength $flops] > 0}] "[llength $flops] flops, $plain without scan"
-
-# Follow both chains from scan_in to scan_out
-set on_chain [dict create]
-foreach chain {0 1} clock {clk ring_clk} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    set length 0
-    set wrong_clock 0
-    set last ""
-    set end ""
-    while {$net ne "NULL"} {
-        set loads [scan_loads $net]
-        set next [lsearch -all -inline -index 0 $loads flop]
-        set ports [lsearch -all -inline -index 0 $loads port]
-        if {[llength $next] == 1} {
-            set last [lindex $next 0 1]
-            if {[dict exists $on_chain [$last getName]]} {
-                set end "a loop at [$last getName]"
-                break
-            }
-            dict set on_chain [$last getName] $chain
-            incr length
-            if {[dict get $clock_of [$last getName]] ne $clock} {
-                incr wrong_clock
-            }
-            set net [[$last findITerm QN] getNet]
-        } elseif {[llength $next] == 0 && [lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0} {
-            set end "scan_out\[$chain\]"
-            break
-        } else {
-            set end "[llength $next] scan inputs and [llength $ports] ports after $length flops"
-            break
-        }
-    }
-    set first_stage 0
-    if {$last ne ""} {
-        set source [source_of [[$last findITerm D] getNet]]
-        if {[lindex $source 0] eq "pin"} {
-            set name [[[lindex $source 1] getInst] getName]
-            if {[dict exists $clock_of $name] && [dict get $clock_of $name] ne $clock} {
-                set first_stage 1
-            }
-        }
-    }
-    check "chain $chain" [expr {$end eq "scan_out\[$chain\]" && $length > 0 && $wrong_clock == 0 && !$first_stage}] \
-        "$length flops on $clock to '$end', $wrong_clock on another clock, ends on a synchronizer: $first_stage"
-}
-set missing 0
-foreach inst $flops {
-    if {![dict exists $on_chain [$inst getName]]} {
-        incr missing
-    }
-}
-check "chain cover" [expr {$missing == 0}] "$missing flops on no chain"
 
 # Check the routing layers in the settings and in the layout
 set stream [open $::env(CHECK_CONFIG)]

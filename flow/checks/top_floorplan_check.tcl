@@ -196,138 +196,36 @@ foreach name {south_band station0 station1 station2 station3 north_band} {
 }
 check fences $fences_ok [join $fence_notes {; }]
 
-# Follow a net back through buffers and inverters to the input port or the
-# cell pin that drives it
-proc source_of {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-      return [list pin $driver]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return {}
-}
-
-# Find the port that clocks a flop
-proc clock_port {inst} {
-  set source [source_of [[$inst findITerm CLK] getNet]]
-  if {[lindex $source 0] ne "port"} {
-    return ""
-  }
-  return [lindex $source 1]
-}
-
-# Find the scan inputs and the other gates that a net reaches through buffers
-proc scan_loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        lappend found {*}[scan_loads $next]
-      }
-    } else {
-      lappend found [list gate $inst]
+# Name what a chain reaches where no single scan input follows: the gate
+# that drives its scan_out port, or else how many scan inputs
+proc chain_end {block chain loads length} {
+  set next [lsearch -all -inline -index 0 $loads flop]
+  set end "[llength $next] scan inputs after $length flops"
+  set output [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {[llength $next] == 0 && [lindex $output 0] eq "pin"} {
+    set gate [[lindex $output 1] getInst]
+    if {[lsearch -exact -index 1 $loads $gate] >= 0} {
+      set end "scan_out\[$chain\] through [$gate getName]"
     }
   }
-  return $found
+  return $end
 }
 
-# Check that no plain flop is left in the spine
+# Check the spine's scan flops and follow its chains from scan_in to the
+# gate before scan_out
+source [file join [file dirname [info script]] scan_chains.tcl]
 set flops {}
-set plain 0
-set clock_of [dict create]
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDF)} $master]} {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
     lappend flops $inst
-    if {![string match SDFH* $master]} {
-      incr plain
-    }
-    dict set clock_of [$inst getName] [clock_port $inst]
   }
 }
-check scan-flops [expr {$plain == 0 && [llength $flops] > 0}] "[llength $flops] flops, $plain without scan"
-
-# Follow the spine's chains from scan_in to the gate before scan_out
-set on_chain [dict create]
-foreach chain {16 17} clock {clk ring_clk} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  set length 0
-  set wrong_clock 0
-  set last ""
-  set end ""
-  while {$net ne "NULL"} {
-    set loads [scan_loads $net]
-    set next [lsearch -all -inline -index 0 $loads flop]
-    if {[llength $next] == 1} {
-      set last [lindex $next 0 1]
-      if {[dict exists $on_chain [$last getName]]} {
-        set end "a loop at [$last getName]"
-        break
-      }
-      dict set on_chain [$last getName] $chain
-      incr length
-      if {[dict get $clock_of [$last getName]] ne $clock} {
-        incr wrong_clock
-      }
-      set net [[$last findITerm QN] getNet]
-      continue
-    }
-    set end "[llength $next] scan inputs after $length flops"
-    set output [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    if {[llength $next] == 0 && [lindex $output 0] eq "pin"} {
-      set gate [[lindex $output 1] getInst]
-      if {[lsearch -exact -index 1 $loads $gate] >= 0} {
-        set end "scan_out\[$chain\] through [$gate getName]"
-      }
-    }
-    break
-  }
-  set first_stage 0
-  if {$last ne ""} {
-    set source [source_of [[$last findITerm D] getNet]]
-    if {[lindex $source 0] eq "port" && [lindex $source 1] in {rst_n ring_rst_n}} {
-      set first_stage 1
-    } elseif {[lindex $source 0] eq "pin"} {
-      set name [[[lindex $source 1] getInst] getName]
-      if {[dict exists $clock_of $name] && [dict get $clock_of $name] ne $clock} {
-        set first_stage 1
-      }
-    }
-  }
-  check "chain $chain" [expr {[string match "scan_out?$chain? *" $end] && $length > 0 && $wrong_clock == 0 && !$first_stage}] \
-    "$length flops on $clock to '$end', $wrong_clock on another clock, ends on a synchronizer: $first_stage"
+set clock_of [check_scan_flops $flops 0]
+check_scan_chains $block $flops $clock_of {16 clk 17 ring_clk} {
+  buffers {^(BUF|HB)}
+  reset_ports {rst_n ring_rst_n}
+  end chain_end
 }
-set missing 0
-foreach inst $flops {
-  if {![dict exists $on_chain [$inst getName]]} {
-    incr missing
-  }
-}
-check "chain cover" [expr {$missing == 0}] "$missing flops on no chain"
 
 # Check the routing layers in the settings and on signal wires and pins
 set stream [open $::env(CHECK_CONFIG)]

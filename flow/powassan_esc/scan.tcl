@@ -1,174 +1,25 @@
 # Spine scan chains
 
-# Sourced twice: before the floorplan it swaps every flop of the spine for
-# its scan twin, and after the first global placement it stitches the chains
-# by location. Chain 16 holds the clk flops and chain 17 the ring_clk flops.
-# The engines are blocks with chains of their own.
+# Chain 16 holds the clk flops and chain 17 the ring_clk flops, each ordered
+# from south to north, from the scan inputs towards the outputs. Flops fed
+# straight from a reset port are synchronizer first stages. The engines are
+# blocks with chains of their own.
+set scan_chains {16 clk 17 ring_clk}
+set scan_start south
+set scan_reset_ports {rst_n ring_rst_n}
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-# Find the flops by master
-set flops {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(DFFHQN|SDFH)x\d_ASAP7_75t_} [[$inst getMaster] getName]]} {
-        lappend flops $inst
-    }
-}
-if {[llength $flops] == 0} {
-    error "no flops found"
-}
-
-# Replace each flop by the SDFH of the same drive and flavour under the same
-# name, with its scan enable on the scan_en port. SDFH stores the inverse of
-# its data as DFFHQN does, so the function is unchanged while scan_en is low.
-if {![[lindex $flops 0] isPlaced]} {
-    set scan_enable [[$block findBTerm scan_en] getNet]
-    set swapped 0
-    foreach inst $flops {
-        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
-            continue
-        }
-        set name [$inst getName]
-        set pins {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
-        foreach {pin net} $pins {
-            [$scan_flop findITerm $pin] connect $net
-        }
-        [$scan_flop findITerm SE] connect $scan_enable
-        incr swapped
-    }
-    puts "Scan: swapped $swapped of [llength $flops] flops"
-    return
-}
-
-# Follow a net back through buffers and inverters to the input port or the
-# cell pin that drives it
-proc scan_source {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [list port [$bterm getName]]
-            }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return {}
-        }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-            return [list pin $driver]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return {}
-}
-
-# Find the port that clocks a flop, through clock gates
-proc scan_clock_port {inst} {
-    set source [scan_source [[$inst findITerm CLK] getNet]]
-    while {[lindex $source 0] eq "pin"} {
-        set gate [[lindex $source 1] getInst]
-        if {![string match ICG* [[$gate getMaster] getName]]} {
-            return ""
-        }
-        set source [scan_source [[$gate findITerm CLK] getNet]]
-    }
-    return [lindex $source 1]
-}
-
-# Split the flops by clock
-set clock_of [dict create]
-set members [dict create clk {} ring_clk {}]
-foreach inst $flops {
-    set port [scan_clock_port $inst]
-    if {$port ni {clk ring_clk}} {
-        error "flop [$inst getName] is clocked from '$port', not clk or ring_clk"
-    }
-    dict set clock_of [$inst getName] $port
-    dict lappend members $port $inst
-}
-
-# Mark the first stages of synchronizers: flops whose data comes straight
-# from a flop of the other clock or from an asynchronous reset port
-set first_stage [dict create]
-foreach inst $flops {
-    set source [scan_source [[$inst findITerm D] getNet]]
-    if {[lindex $source 0] eq "port"} {
-        if {[lindex $source 1] in {rst_n ring_rst_n}} {
-            dict set first_stage [$inst getName] 1
-        }
-        continue
-    }
-    if {[lindex $source 0] ne "pin"} {
-        continue
-    }
-    set name [[[lindex $source 1] getInst] getName]
-    if {[dict exists $clock_of $name] && [dict get $clock_of $name] ne [dict get $clock_of [$inst getName]]} {
-        dict set first_stage [$inst getName] 1
-    }
-}
-puts "Scan: [dict size $first_stage] synchronizer first stages"
-
-# Order the flops of a chain in bands from south to north, from the scan
-# inputs towards the outputs, snaking east and west, and end it on a flop
-# that is no synchronizer's first stage
-proc scan_order {chain_flops first_stage units} {
-    set band [expr {5.4 * $units}]
-    set bands [dict create]
-    foreach inst $chain_flops {
-        lassign [$inst getLocation] x y
-        dict lappend bands [expr {int($y / $band)}] [list $x $inst]
-    }
-    set order {}
-    set reverse 0
-    foreach key [lsort -integer [dict keys $bands]] {
-        set row [lsort -integer -index 0 [dict get $bands $key]]
-        if {$reverse} {
-            set row [lreverse $row]
-        }
-        foreach item $row {
-            lappend order [lindex $item 1]
-        }
-        set reverse [expr {!$reverse}]
-    }
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $first_stage [[lindex $order $index] getName]]} {
-            break
-        }
-    }
-    if {$index < 0} {
-        error "every flop of the chain is a synchronizer's first stage"
-    }
-    set last [lindex $order $index]
-    return [concat [lreplace $order $index $index] [list $last]]
-}
-
-# Give a flop's output a net, if it has none
-proc scan_output_net {block inst} {
-    set pin [$inst findITerm QN]
-    set net [$pin getNet]
+# Take the net of a scan input port
+proc scan_chain_input {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_[$inst getName]"]
-        $pin connect $net
+        error "scan_in\[$chain\] is not connected"
     }
     return $net
 }
 
 # Move the gate that the RTL puts before a scan output from the chain's
 # input, which it reads until the chain is stitched, onto the chain's end
-proc scan_connect_output {block chain net} {
+proc scan_chain_output {block chain net} {
     set source [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
     if {[lindex $source 0] ne "pin"} {
         error "scan_out\[$chain\] is not driven by a gate"
@@ -188,21 +39,8 @@ proc scan_connect_output {block chain net} {
     if {$moved != 1} {
         error "gate [$gate getName] before scan_out\[$chain\] has $moved inputs from scan_in\[$chain\]"
     }
-    return $gate
+    return ", out through [$gate getName]"
 }
 
-# Stitch both chains
-set units [$block getDefUnits]
-foreach chain {16 17} clock {clk ring_clk} {
-    set order [scan_order [dict get $members $clock] $first_stage $units]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$previous eq "NULL"} {
-        error "scan_in\[$chain\] is not connected"
-    }
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set previous [scan_output_net $block $inst]
-    }
-    set gate [scan_connect_output $block $chain $previous]
-    puts "Scan: chain $chain on $clock has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName], out through [$gate getName]"
-}
+# Swap or stitch
+source [file join [file dirname [info script]] .. common scan.tcl]
