@@ -16,7 +16,7 @@ BENCH_RUNS ?= +test=workload,random,tags,exits +test=resets,handoff +test=ports,
 BENCH_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_CELLS = $(BENCH_BUILD)/kit_cells.v
 
-.PHONY: bench-verilator bench-poppy
+.PHONY: bench-verilator bench-four-state
 
 # Take the clock-gate cell and its latch primitive from the kit at run time.
 # The cell's function reads copies of its pins that only its timing checks
@@ -59,12 +59,12 @@ bench-verilator: $(BENCH_BUILD)/verilator/bench
 	echo "bench-verilator: $$total s for all runs"; \
 	exit $$failed
 
-bench-poppy: $(BENCH_BUILD)/poppy/files.f
+bench-four-state: $(BENCH_BUILD)/poppy/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr '%' ' '); \
 	  log=$(BENCH_BUILD)/poppy/$$(echo $$run | tr -d '+' | tr '=,%' '___').log; \
-	  echo "bench-poppy: $$args"; \
+	  echo "bench-four-state: $$args"; \
 	  start=$$(date +%s.%N); \
 	  $(POPPY) sim -f $(BENCH_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
 	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
