@@ -6,6 +6,10 @@ SIGNOFF ?= signoff
 include tools/flow.mk
 -include tools/flow_top.mk
 -include tools/bench.mk
+-include tools/netsim.mk
+-include tools/checks.mk
+-include tools/flat.mk
+-include tools/ir.mk
 
 .PHONY: ci signoff_function signoff_engine_function signoff_top_function \
   signoff_engine_early signoff_top_early signoff_engine signoff_top signoff

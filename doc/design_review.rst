@@ -92,7 +92,7 @@ the testbench run (its plusargs) or the layout run that covers the case;
        edge and stay unknown.
      - minor
      - The reset forces every gate's enable.
-     - ``make bench-poppy``, four-state from power-up
+     - ``make bench-four-state``, four-state from power-up
    * - m2
      - A document taken in the first cycle after reset reached pair 0 before
        its engine had left reset.
