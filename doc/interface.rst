@@ -42,9 +42,10 @@ Clocks and resets
        chain 17 its ring chain.
    * - ``scan_out[17:0]``
      - out
-     - Scan chain outputs, in the same order. Every chain inverts, because
-       the scan flip-flops have only an inverted output. Low while
-       ``scan_en`` is low.
+     - Scan chain outputs, in the same order. Low while ``scan_en`` is low.
+       The scan flip-flops have only an inverted output, so a chain inverts
+       when it passes an odd number of flip-flops and inverters. The
+       specification's Scan section gives each chain's length and polarity.
 
 Both resets are synchronized inside the block, so either edge may come at
 any time. A reset of one domain alone leaves the other domain running, as
@@ -381,6 +382,14 @@ BOUND are kept.
 
 When both resets are asserted together, each must still meet its own
 minimum length.
+
+At power-up the outputs are unknown until the resets reach them. After
+``rst_n`` falls, ``south_ready`` is low from the fourth ``clk`` cycle and
+``north_valid`` from the eighth, when the core reset has passed its
+synchronizer, the south band and the stations to the north band.
+``ring_out_valid`` is low from the thirteenth ``ring_clk`` cycle after
+``ring_rst_n`` falls, as the ring section says. The scan outputs are low
+whenever ``scan_en`` is low.
 
 Engine ports (esc_engine)
 -------------------------

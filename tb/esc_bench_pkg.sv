@@ -208,7 +208,7 @@ package esc_bench;
     int lists_streamed = 0;
     int records_taken = 0;
     longint north_ignore_to = -1;
-    longint north_low_from = 4;
+    longint north_low_from = 8;
     longint north_low_to = NEVER;
 
     // Ring state, as each node must hold it
@@ -864,7 +864,7 @@ package esc_bench;
 
     // Check north_valid in reset and a record held under back-pressure
     function void north_check(bit held, logic [47:0] held_data);
-      if (vif.core_cycle < 5)
+      if (vif.core_cycle < 8)
         return;
       if (vif.core_cycle >= north_low_from && vif.core_cycle <= north_low_to) begin
         if (north_valid_seen !== 1'b0)
