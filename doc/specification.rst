@@ -442,7 +442,40 @@ are low in the functional mode and carry no timing path there.
 Flip-flops are swapped for SDFH cells after the floorplan and stitched by
 placement after the first global placement. No chain ends on a
 synchronizer's first stage. Shift runs both clocks at 100 MHz. SDFH has only
-an inverted output, so each chain inverts.
+an inverted output, so each flip-flop inverts, and so does each inverter
+that the layout puts on a chain. A chain inverts end to end when the sum of
+the two is odd. The scan shift simulation of the final netlists
+(``make netsim``) counts each chain and checks its polarity. In the engine
+of run engine-r4 and the top of run top-r4 the chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Inverters
+     - End to end
+   * - 0, 2, ..., 14 (each engine's core chain)
+     - ``clk``
+     - 6,068
+     - 44
+     - non-inverting
+   * - 1, 3, ..., 15 (each engine's ring chain)
+     - ``ring_clk``
+     - 315
+     - 2
+     - inverting
+   * - 16 (the spine's core chain)
+     - ``clk``
+     - 4,853
+     - 0
+     - inverting
+   * - 17 (the spine's ring chain)
+     - ``ring_clk``
+     - 116
+     - 0
+     - non-inverting
 
 Memories
 --------
@@ -495,6 +528,16 @@ and seven SRAMs (6,488 um2). The south leaf SRAMs are flipped so that all four
 face the leaf channel, which is 36.72 um wide. The top is then 440.208 x
 578.880 um, 1.315 times as tall as it is wide, with a 40 um spine column,
 pairs 131.76 um apart and channels of 10.8 um between them.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen as of the commit that registered the list's
+input and southbound outputs (2b6adaf). The engine outline of 200.016 x
+120.96 um reads 46.1% utilization after placement (runs engine-r2 and
+engine-r4), and the top outline of 440.208 x 578.880 um follows from it.
+After the freeze, an RTL change needs a reason from a sign-off report, a
+review or a failing test, and its commit names that reason.
 
 Power
 -----
