@@ -42,9 +42,14 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Hold the scan enable low in the functional mode. The flow leaves it free,
-# so that the same netlist gets hold repair on the shift paths too.
+# so that the same netlist gets hold repair on the shift paths too, but
+# leaves its setup untimed: scan_en is constant in the functional mode and
+# timed at 100 MHz in scan shift, and at the flow's 1 GHz its paths to the
+# scan enable pins missed by 720 ps and held the repair on them (run top-r4).
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Derate cells and wires for OCV
@@ -163,4 +168,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] ;# the sam
 # 100 MHz in scan shift, and sign-off times both of those modes.
 if {$mode eq "flow"} {
     set_false_path -to [get_ports scan_out[*]]
+}
+
+# Leave the scan inputs untimed for setup outside scan shift. With scan_en
+# low they reach only scan data pins that their muxes do not select and the
+# scan_en gates before scan_out, so no register or output depends on them.
+# The equivalence checks prove the netlists, with scan_en held at 0, equal
+# to RTL in which scan_in reaches nothing but those gates. Their hold stays
+# timed in the flow's mode, whose repair serves scan shift.
+if {$mode eq "func"} {
+    set_false_path -from [get_ports scan_in[*]]
+} elseif {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_in[*]]
 }

@@ -65,15 +65,19 @@ export TNS_END_PERCENT = 100
 # a tree under each register tap and the whole ring_clk tree, and the taps
 # are then delayed until the spine's registers meet the engines' registers,
 # which lie the published clock latency behind the engines' pins. The port
-# budgets are read again once the tree exists.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 100 -clk_nets {clk_tap_south clk_tap_pair0 clk_tap_pair1 clk_tap_pair2 clk_tap_pair3 clk_tap_north ring_clk}
+# budgets are read again once the tree exists. The sink slew limit is the
+# engine's: 90 ps at SS keeps register clock pins under 60 ps at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 90 -distance_between_buffers 100 -clk_nets {clk_tap_south_net clk_tap_pair0_net clk_tap_pair1_net clk_tap_pair2_net clk_tap_pair3_net clk_tap_north_net ring_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # Timing repair, with a hold margin for what flat timing loses across the
-# engines' borders
+# engines' borders, and a setup margin for what routing costs: repair at
+# global routing reached +14.9 ps on the flow's estimate, and the routed top
+# then read -17.2 ps at SS (run top-r4)
 export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 40
 
 # Global routing, with more rounds to clear overflow
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

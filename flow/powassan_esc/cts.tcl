@@ -5,7 +5,11 @@
 # pins lie along the spine, and so clocked the north band up to 300 ps after
 # the south band. The clk tree is therefore built on a trunk up the middle
 # of the spine, with a tap for each group of registers and for the engines
-# of each pair, and the taps are delayed to one arrival.
+# of each pair, and the taps are delayed to one arrival. The spine's taps
+# hang on a trunk of their own whose root carries the delay that they all
+# need, because delay chains of their own, up to 27 buffers a tap, put
+# 500 ps of clock path outside the common path of spine-to-spine paths,
+# and the 5% derates then cost them 55 ps (run top-r3).
 
 # Estimate clock wires as M5 (19 ohm/um). The platform's average of
 # 51 ohm/um overstates the delay of the spine's long trunk.
@@ -22,7 +26,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -68,13 +72,21 @@ if {![info exists ::top_tree_pending]} {
     dict lappend groups $group $iterm
   }
 
-  # Build the trunk up the middle of the spine from the clock pin, one
-  # buffer about every 110 um
+  # Build the engines' trunk up the middle of the spine from the clock pin,
+  # one buffer about every 110 um, and the spine's trunk beside it from a
+  # root buffer of its own
   set trunk [list [list 0.0 $root]]
   set net $root
   foreach y {30.0 140.0 250.0 360.0 470.0} {
     set net [clock_buffer clk_trunk_[expr {int($y)}] BUFx12f_ASAP7_75t_R $spine_x $y $net]
     lappend trunk [list $y $net]
+  }
+  set spine_offset 4.0
+  set net [clock_buffer clk_spine_root BUFx12f_ASAP7_75t_R [expr {$spine_x + $spine_offset}] 10.0 $root]
+  set spine_trunk [list [list 0.0 $net]]
+  foreach y {30.0 140.0 250.0 360.0 470.0} {
+    set net [clock_buffer clk_spine_[expr {int($y)}] BUFx12f_ASAP7_75t_R [expr {$spine_x + $spine_offset}] $y $net]
+    lappend spine_trunk [list $y $net]
   }
 
   # Hang a tap at each group's middle on the trunk net that passes there
@@ -90,8 +102,13 @@ if {![info exists ::top_tree_pending]} {
       $iterm disconnect
     }
     set y [expr {$total / [llength $iterms]}]
-    set feed $root
-    foreach point $trunk {
+    if {[string is integer $group]} {
+      set points $trunk
+    } else {
+      set points $spine_trunk
+    }
+    set feed [lindex $points 0 1]
+    foreach point $points {
       if {[lindex $point 0] <= $y} {
         set feed [lindex $point 1]
       }
@@ -157,7 +174,7 @@ proc delay_tap {tap shift} {
   set count 0
   while {[get_property $pin arrival_max_rise] < $target - 4 && $count < 40} {
     set name ${tap}_delay$count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
     incr count
   }
@@ -190,9 +207,23 @@ foreach item $::clock_taps {
   }
 }
 
-# Delay every tap to meet the latest
+# Delay the spine's root by what every spine tap needs, then every tap to
+# meet the latest
 set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+set common $latest
 dict for {tap time} $arrival {
+  if {![string match clk_engine_* $tap]} {
+    set common [expr {min($common, $latest - $time)}]
+  }
+}
+set before [get_property [get_pins clk_spine_root/A] arrival_max_rise]
+set count [delay_tap clk_spine_root $common]
+set shift [expr {[get_property [get_pins clk_spine_root/A] arrival_max_rise] - $before}]
+puts [format "Clock: spine root %d delay buffers for %.1f ps of %.1f ps" $count $shift $common]
+dict for {tap time} $arrival {
+  if {![string match clk_engine_* $tap]} {
+    set time [expr {$time + $shift}]
+  }
   set count [delay_tap $tap [expr {$latest - $time}]]
   puts [format "Clock: %s at %.1f ps, %d delay buffers for %.1f ps" $tap $time $count $latest]
 }
@@ -208,7 +239,7 @@ foreach engine [get_cells -filter "ref_name == esc_engine" *] {
   set count 0
   while {[get_property $pin arrival_max_rise] + $latency < $target - 10 && $count < 12} {
     set name "[get_full_name $engine]_ring_clk_delay$count"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
     incr count
   }
