@@ -44,6 +44,7 @@ ENGINE_FLOW = cd $(ENGINE_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
 TOP_SYNTH ?= $(CURDIR)/build/powassan_esc/synth
 TOP_NETLIST = $(TOP_SYNTH)/powassan_esc.v
 TOP_SDC = $(CURDIR)/flow/constraints/powassan_esc.sdc
+TOP_SYNTH_BUDGETS = $(CURDIR)/flow/constraints/powassan_esc_synth.sdc
 TOP_RTL = $(addprefix $(CURDIR)/rtl/, \
   powassan_esc.sv esc_spine_south.sv esc_station.sv esc_topk.sv esc_spine_north.sv \
   esc_engine.sv esc_lane.sv esc_engine_ring.sv esc_exit_buffer.sv \
@@ -106,7 +107,13 @@ ENGINE_STAGE_INPUTS = \
 # the stamps above drop the stages; make engine_drop FROM=cts does it by hand.
 engine_global_place: $(ENGINE_RESULTS)/1_2_yosys.v
 	stage=$$(scripts/stage_stamp.sh $(ENGINE_RESULTS) $(ENGINE_STAGE_INPUTS)) \
-	&& if [ -n "$$stage" ]; then $(MAKE) --no-print-directory engine_drop FROM=$$stage; fi
+	&& case "$$stage" in \
+	  floorplan) cd $(ENGINE_RESULTS) && rm -f $(ENGINE_DROP_floorplan) ;; \
+	  place) cd $(ENGINE_RESULTS) && rm -f $(ENGINE_DROP_place) ;; \
+	  cts) cd $(ENGINE_RESULTS) && rm -f $(ENGINE_DROP_cts) ;; \
+	  final) cd $(ENGINE_RESULTS) && rm -f $(ENGINE_DROP_final) ;; \
+	esac \
+	&& if [ -n "$$stage" ]; then echo "Stages from $$stage dropped: their inputs changed"; fi
 	$(ENGINE_FLOW) $(ENGINE_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(ENGINE_BUILD)/placed
 	test $(ENGINE_BUILD)/placed/esc_engine.def -nt $(ENGINE_RESULTS)/3_3_place_gp.odb \
@@ -269,10 +276,11 @@ engine_ci: engine_place_check engine_equiv_placed
 # Synthesize the top
 top_synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_BLOCK_LIBS) $(CURDIR)/tools/synth.tcl
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_BUDGETS) $(TOP_BLOCK_LIBS) $(CURDIR)/tools/synth.tcl
 	mkdir -p $(TOP_SYNTH)
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_TOP=powassan_esc \
+	SYNTH_BUDGETS=$(TOP_SYNTH_BUDGETS) \
 	SYNTH_RTL="$(TOP_RTL)" \
 	SYNTH_PARAMETERS= \
 	SYNTH_BLOCKS=esc_engine \

@@ -66,7 +66,13 @@ TOP_STAGE_INPUTS = \
 # a stage and every later one by hand.
 top_global_place: $(TOP_RESULTS)/1_2_yosys.v
 	stage=$$(scripts/stage_stamp.sh $(TOP_RESULTS) $(TOP_STAGE_INPUTS)) \
-	&& if [ -n "$$stage" ]; then $(MAKE) --no-print-directory top_drop FROM=$$stage; fi
+	&& case "$$stage" in \
+	  floorplan) cd $(TOP_RESULTS) && rm -f $(TOP_DROP_floorplan) ;; \
+	  place) cd $(TOP_RESULTS) && rm -f $(TOP_DROP_place) ;; \
+	  cts) cd $(TOP_RESULTS) && rm -f $(TOP_DROP_cts) ;; \
+	  final) cd $(TOP_RESULTS) && rm -f $(TOP_DROP_final) ;; \
+	esac \
+	&& if [ -n "$$stage" ]; then echo "Stages from $$stage dropped: their inputs changed"; fi
 	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(TOP_BUILD)/placed
 	test $(TOP_BUILD)/placed/powassan_esc.def -nt $(TOP_RESULTS)/3_3_place_gp.odb \

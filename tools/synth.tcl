@@ -62,6 +62,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_timing_derate -late 1.10
 
+# Read the level's synthesis budgets, if it has any
+if {[info exists ::env(SYNTH_BUDGETS)] && $::env(SYNTH_BUDGETS) ne ""} {
+    source $::env(SYNTH_BUDGETS)
+}
+
 # Build the netlist, keeping its inner stages for the equivalence check when
 # a folder is given
 set build_options {}
