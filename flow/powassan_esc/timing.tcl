@@ -22,7 +22,7 @@ read_sdc $::env(TIMING_SDC)
 source [file dirname [info script]]/parasitics.tcl
 
 # Estimate the placed or globally routed wires, or extract the routed ones
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } elseif {$stage eq "grt"} {
