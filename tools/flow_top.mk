@@ -31,7 +31,7 @@ TOP_FLOW = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top_global_place top_place top_cts top_grt top_route top_final top_timing \
-  top_place_check top_pictures top_drop top_ci
+  top_place_check top_pictures top_drop top_ci top_eco
 
 # Build the engine's views when there are none. After the engine changes,
 # run make engine_views, which the top's netlist and layout then follow.
@@ -110,6 +110,32 @@ top_final: top_route
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/powassan_esc.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/powassan_esc.spef
 
+# Repair the routed top's last hold misses at one corner and mode, stream the
+# result as the flow's variant eco, and take it as the final top. The
+# repair's inputs are the routed database and the ECO script, so it runs
+# again whenever either changes.
+TOP_ECO = $(TOP_BUILD)/eco
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/powassan_esc/eco
+TOP_ECO_CORNER ?= fast
+TOP_ECO_MODE ?= shift
+TOP_ECO_HOLD_MARGIN ?= 5
+
+top_eco: top_final
+	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/powassan_esc/eco $(TOP_BUILD)/reports/asap7/powassan_esc/eco
+	PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
+	ECO_CORNER=$(TOP_ECO_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
+	|| (tail -30 $(TOP_ECO)/eco.log; exit 1)
+	grep -E "^(ECO|worst slack)" $(TOP_ECO)/eco.log
+	cp $(TOP_ECO)/powassan_esc.def $(TOP_ECO_RESULTS)/6_final.def
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	cp $(TOP_ECO)/powassan_esc.def $(TOP_BUILD)/final/powassan_esc.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/powassan_esc.gds
+	cp $(TOP_ECO)/powassan_esc.v $(TOP_BUILD)/final/powassan_esc.v
+	cp $(TOP_ECO)/powassan_esc.spef $(TOP_BUILD)/final/powassan_esc.spef
+
 # Drop a stage and every later one
 TOP_DROP_floorplan = 2_* 3_* 4_* 5_* 6_* route.guide
 TOP_DROP_place = 3_* 4_* 5_* 6_* route.guide
@@ -125,16 +151,17 @@ top_drop:
 # Time a stage at one corner and in one mode: TIMING_STAGE is place, cts,
 # grt or route, TIMING_CORNER slow or fast, TIMING_MODE func or shift
 TIMING_MODE ?= func
-TOP_TIMING_ODB_place = 3_place.odb
-TOP_TIMING_ODB_cts = 4_cts.odb
-TOP_TIMING_ODB_grt = 5_1_grt.odb
-TOP_TIMING_ODB_route = 6_final.odb
+TOP_TIMING_ODB_place = $(TOP_RESULTS)/3_place.odb
+TOP_TIMING_ODB_cts = $(TOP_RESULTS)/4_cts.odb
+TOP_TIMING_ODB_grt = $(TOP_RESULTS)/5_1_grt.odb
+TOP_TIMING_ODB_route = $(TOP_RESULTS)/6_final.odb
+TOP_TIMING_ODB_eco = $(TOP_ECO)/powassan_esc.odb
 TOP_TIMING_REPORT = $(TOP_BUILD)/timing/$(TIMING_STAGE)_$(TIMING_CORNER)_$(TIMING_MODE).txt
 
 top_timing:
-	test -n "$(TOP_TIMING_ODB_$(TIMING_STAGE))" || (echo "TIMING_STAGE must be place, cts, grt or route"; exit 1)
+	test -n "$(TOP_TIMING_ODB_$(TIMING_STAGE))" || (echo "TIMING_STAGE must be place, cts, grt, route or eco"; exit 1)
 	mkdir -p $(TOP_BUILD)/timing
-	TIMING_ODB=$(TOP_RESULTS)/$(TOP_TIMING_ODB_$(TIMING_STAGE)) \
+	TIMING_ODB=$(TOP_TIMING_ODB_$(TIMING_STAGE)) \
 	TIMING_STAGE=$(TIMING_STAGE) \
 	TIMING_CORNER=$(TIMING_CORNER) \
 	TIMING_MODE=$(TIMING_MODE) \
