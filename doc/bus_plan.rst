@@ -145,10 +145,14 @@ Layers
 
 The top routes M2 to M7, and the engines' abstracts obstruct M1 to M5, so
 that wires cross an engine only on M6 and M7. M8 and M9 carry the power mesh
-alone. Vertical buses in the spine take M5 and M7, and the connections from
-the spine to the engines' pins take M4 (the pin layer) and M6. M2 and M3 are
-kept for the stations' own wiring, so ``buses.tcl`` holds back half of their
-capacity in global routing, against the platform's quarter. Placement estimates
+alone. The first plan gave the vertical buses in the spine M5 and M7, and
+the connections from the spine to the engines' pins M4 (the pin layer) and
+M6. The router cannot be held to layers bus by bus, and the routed top
+(run top-r5) spreads each spine bus over M4 to M7, as the table below shows,
+so the plan now gives each bus the range that it may use. M2 and M3 are kept
+for pin access and the stations' own wiring, so ``buses.tcl`` holds back
+half of their capacity in global routing, against the platform's quarter,
+and the bus check does not judge them. Placement estimates
 signal wires as the average of M4 to M7 (``flow/powassan_esc/parasitics.tcl``),
 since the platform's average over M2 to M7 would double the resistance of
 these long nets.
@@ -181,63 +185,63 @@ station fence to engine pin or fence to fence. Bus b belongs to pair b.
      - station b to both engines of pair b
      - station dispatch register, engine dispatch input register
      - 40 to 90 um
-     - M4 and M6 across the spine, M5 along it
+     - M4, M5, M6 and M7
      - none
    * - Exit message b
      - 2 x 43: valid, buffer, score 24, ID 16, tag
      - each engine to station b
      - engine exit output register, station exit input register
      - 20 to 35 um
-     - M4 and M6
+     - M4, M5, M6 and M7
      - none
    * - Exit result b
      - 2 x 7
      - station b to each engine
      - station result register, engine exit result input register
      - 20 to 35 um
-     - M4 and M6
+     - M4, M5, M6 and M7
      - none
    * - Credit b
      - 2 x 5: valid, lane 3, idle
      - each engine to station b
      - engine credit output register, station credit input register
      - 20 to 35 um
-     - M4 and M6
+     - M4, M5, M6 and M7
      - none
    * - Hand-off b (b = 0 to 2)
      - 2 x 176
      - each engine of pair b to station b+1
      - engine hand-off output register, station b+1 dispatch register
      - 80 to 185 um, 130 um typical
-     - M4 out of the pin, then M5 and M7
+     - M4, M5, M6 and M7
      - one at mid-hop on the few nets over 170 um
    * - Southbound state
      - 54: thresholds 2 x 24, full 2, tag free 2, load enable, drained
      - north band to station 2, then stations 1 and 0
      - the north band's output register, one register at each station
      - 165 to 225 um to station 2, then 132 um
-     - M5 and M7
+     - M4, M5, M6 and M7
      - one at mid-hop to station 2, none after
    * - Northbound control
      - 38: increment 3, empty, drops 6, idle, BOUND write 27
      - south band to station 0, on to station 3, then the lists
      - one register at each station
      - 70 um, 132 um, 65 to 100 um into the lists
-     - M5 and M7
+     - M4, M5, M6 and M7
      - none
    * - Final score
      - 41: score 24, ID 16, tag
      - station 3's queue to the lists
      - station 3 queue, the list's input register
      - 65 to 100 um
-     - M5 and M7
+     - M4, M5, M6 and M7
      - none
    * - Credit forward
      - 8
      - station k to station k-1, station 0 to the south band
      - station credit forward register
      - 132 um, 70 um
-     - M5 and M7
+     - M4, M5, M6 and M7
      - none
    * - Ring
      - 34: valid, data 32, ring reset
@@ -245,7 +249,7 @@ station fence to engine pin or fence to fence. Bus b belongs to pair b.
      - a register in every node
      - 120 um into P0W, 40 to 55 um across the spine, 155 to 175 um up to
        the next pair, 20 to 120 um into the north node
-     - M4 and M6 across, M5 and M7 along
+     - M4, M5, M6 and M7
      - none, at 200 MHz
 
 Engine leaf row
@@ -273,14 +277,14 @@ five lanes.
        channel
      - leaf row register (gated), lane leaf register
      - under 30 um
-     - M3 and M4
+     - M3, M4 and M5
      - none
    * - Partial leaves
      - 5 lanes x 4 SRAMs x 16
      - first select stage beside each SRAM to the last stage at the corridor
      - none between them
      - under 60 um
-     - M3 and M5
+     - M3, M4 and M5
      - none
    * - Leaf index and leaf
      - 5 x 6 and 5 x 16
@@ -288,7 +292,7 @@ five lanes.
        corridor
      - lane leaf index register, lane leaf register
      - about 100 um
-     - M4, with M2 for local wiring
+     - M2, M3, M4 and M5
      - none
 
 The row's 1,024 wires stay in the channel this way, and only 110 wires cross
@@ -303,5 +307,119 @@ Checking the plan
 after global placement, so you can hold a run against the lengths above.
 Note that global placement buffers long nets for timing before the report,
 so a bus can show shorter segments than its hop. The placed timing at SS
-(``make top_timing``) shows whether each hop fits its cycle. The latencies of
-the specification are measured on the final netlist, not here.
+(``make top_timing``) shows whether each hop fits its cycle.
+
+``make bus_check`` holds the routed layouts to the tables above. It reads
+the tables from this page, finds each bus's bits by the registers at their
+ends, and reports for each bus the registers at both ends, its repeaters,
+its length on each layer and its longest unbuffered run along the routed
+wire. It fails where a bus uses a layer above its lowest planned one that
+the table does not give, or where an unbuffered run is longer than the
+170 um repeater limit. The routed layouts of runs top-r5 (after its hold
+ECO) and engine-r4 gave these shares of each bus's length, and no
+unbuffered run was longer than 113 um:
+
+.. list-table:: Layers as routed (% of each bus's wire length)
+   :header-rows: 1
+
+   * - Bus
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Dispatch
+     - 17
+     - 12
+     - 39
+     - 12
+     - 16
+     - 3
+   * - Exit message
+     - 10
+     - 10
+     - 23
+     - 25
+     - 8
+     - 24
+   * - Exit result
+     - 11
+     - 28
+     - 22
+     - 22
+     - 13
+     - 4
+   * - Credit
+     - 22
+     - 17
+     - 33
+     - 23
+     - 2
+     - 3
+   * - Hand-off
+     - 4
+     - 32
+     - 12
+     - 32
+     - 4
+     - 16
+   * - Southbound state
+     - 2
+     - 35
+     - 3
+     - 36
+     - 3
+     - 21
+   * - Northbound control
+     - 3
+     - 37
+     - 2
+     - 37
+     - 2
+     - 18
+   * - Final score
+     - 3
+     - 51
+     - 3
+     - 30
+     - 3
+     - 11
+   * - Credit forward
+     - 3
+     - 26
+     - 2
+     - 32
+     - 1
+     - 36
+   * - Ring
+     - 4
+     - 22
+     - 24
+     - 28
+     - 9
+     - 13
+   * - Leaf row (engine)
+     - 13
+     - 50
+     - 12
+     - 24
+     - 
+     - 
+   * - Partial leaves (engine)
+     - 16
+     - 56
+     - 17
+     - 12
+     - 
+     - 
+   * - Leaf index and leaf (engine)
+     - 18
+     - 10
+     - 59
+     - 14
+     - 
+     - 
+
+The latencies of the specification are measured on the final netlist by
+``make latency_sim_top``, not here.
