@@ -10,12 +10,21 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# Run the M6 straps midway between the mesh's M8 straps. At a pitch of
+# 4.32 um they drifted under the M8 straps of the other net and took the
+# place of the M5 to M8 via stacks there, which left 29 of 30 M8 straps
+# over the spine column without a stack and the spine 4.4% of drop on VSS
+# (run top-r2, make ir_split).
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing [expr {5.0 - 0.288}] -pitch 10.0 -offset 2.356
 
 # Draw the mesh
-# Straps of 1.6 um every 10 um on each net give 0.9% of static drop on VDD
-# with engines of 45 mW fed at these points, against the top's 2.5%.
-set mesh_width 1.6
+# M8 and M9 carry power alone, so their straps take the layers' widest
+# width, 2.0 um, every 10 um on each net. With the M6 straps clear of them
+# the spine's worst drop at the feed points below reads 1.6% on VDD and
+# 2.2% on VSS in the north band, against the top's 2.5% (run top-r6, make
+# ir_split), where straps of 1.6 um read 2.0% and 2.8% on top-r5's cells.
+set mesh_width 2.0
 set mesh_pitch 10.0
 set mesh_offset 5.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
