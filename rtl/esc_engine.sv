@@ -489,9 +489,26 @@ module esc_engine #(
     assign leaf_row[256*memory +: 256] = stored;
   end
 
-  // Check the hand-off and load protocols
+`ifndef SYNTHESIS
+  // Count cycles in reset for the checks below. Gate-level runs start every
+  // register at random, so the checks wait until the reset has held this
+  // unit for 16 cycles, longer than its path from the reset pin.
+  int unsigned check_reset_cycles = 0;
+  bit checks_on = 1'b0;
   always @(posedge clk) begin
     if (core_rst_n) begin
+      check_reset_cycles <= 0;
+    end else if (check_reset_cycles < 16) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+    end
+    if (check_reset_cycles == 16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the hand-off and load protocols
+  always @(posedge clk) begin
+    if (core_rst_n && checks_on) begin
       assert (!(stream_start && stream_active))
         else $error("keep result while a survivor is still streaming");
       assert (!((|node_write || |leaf_write) && |lane_busy))
@@ -500,5 +517,6 @@ module esc_engine #(
         else $error("beat dispatched to a lane that does not exist");
     end
   end
+`endif
 
 endmodule

@@ -125,14 +125,32 @@ module esc_exit_buffer (
     score <= capture_score;
   end
 
-  // Check the reservation and result protocol
+`ifndef SYNTHESIS
+  // Count cycles in reset for the checks below. Gate-level runs start every
+  // register at random, so the checks wait until the reset has held this
+  // unit for 16 cycles, longer than its path from the reset pin.
+  int unsigned check_reset_cycles = 0;
+  bit checks_on = 1'b0;
   always @(posedge clk) begin
     if (rst_n) begin
+      check_reset_cycles <= 0;
+    end else if (check_reset_cycles < 16) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+    end
+    if (check_reset_cycles == 16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the reservation and result protocol
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(reserve && !free))
         else $error("exit buffer reserved while in use");
       assert (!(result && state != WAITING))
         else $error("exit result for a buffer that awaits none");
     end
   end
+`endif
 
 endmodule

@@ -192,14 +192,32 @@ module esc_lane (
     end
   end
 
-  // Check the dispatch protocol
+`ifndef SYNTHESIS
+  // Count cycles in reset for the checks below. Gate-level runs start every
+  // register at random, so the checks wait until the reset has held this
+  // unit for 16 cycles, longer than its path from the reset pin.
+  int unsigned check_reset_cycles = 0;
+  bit checks_on = 1'b0;
   always @(posedge clk) begin
     if (rst_n) begin
+      check_reset_cycles <= 0;
+    end else if (check_reset_cycles < 16) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+    end
+    if (check_reset_cycles == 16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the dispatch protocol
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(beat_valid && (state == SELECTING || state == WAITING) && !copy))
         else $error("beat written to a lane that still holds a document");
       assert (!(first_beat && !credited))
         else $error("beat 0 for a lane that sent no credit");
     end
   end
+`endif
 
 endmodule

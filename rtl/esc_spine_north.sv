@@ -218,14 +218,32 @@ module esc_spine_north (
     threshold_out <= threshold_in;
   end
 
-  // Check the streamer
-  always_ff @(posedge clk) begin
+`ifndef SYNTHESIS
+  // Count cycles in reset for the checks below. Gate-level runs start every
+  // register at random, so the checks wait until the reset has held this
+  // unit for 16 cycles, longer than its path from the reset pin.
+  int unsigned check_reset_cycles = 0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
     if (reset_n) begin
+      check_reset_cycles <= 0;
+    end else if (check_reset_cycles < 16) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+    end
+    if (check_reset_cycles == 16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the streamer
+  always @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (!(advance && north_valid && !north_ready))
         else $error("north record replaced before it was taken");
       assert (!(start && active))
         else $error("list taken while another streams");
     end
   end
+`endif
 
 endmodule

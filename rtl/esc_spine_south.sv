@@ -455,9 +455,26 @@ module esc_spine_south (
   assign bound_block = bound_block_ring;
   assign bound_value = bound_value_ring;
 
-  // Check the input stage and the pool
-  always_ff @(posedge clk) begin
+`ifndef SYNTHESIS
+  // Count cycles in reset for the checks below. Gate-level runs start every
+  // register at random, so the checks wait until the reset has held this
+  // unit for 16 cycles, longer than its path from the reset pin.
+  int unsigned check_reset_cycles = 0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
     if (reset_n) begin
+      check_reset_cycles <= 0;
+    end else if (check_reset_cycles < 16) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+    end
+    if (check_reset_cycles == 16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the input stage and the pool
+  always @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (!(push && fifo_count == 2'd2 && !pop))
         else $error("south FIFO overflow");
       assert ((pool & arriving) == '0)
@@ -470,5 +487,6 @@ module esc_spine_south (
         else $error("tag-free pulse for a tag that is not busy");
     end
   end
+`endif
 
 endmodule

@@ -141,6 +141,24 @@ module esc_station #(
 
   assign reset_n = reset_out_n;
 
+`ifndef SYNTHESIS
+  // Count cycles in reset for the checks below. Gate-level runs start every
+  // register at random, so the checks wait until the reset has held this
+  // unit for 16 cycles, longer than its path from the reset pin.
+  int unsigned check_reset_cycles = 0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset_n) begin
+      check_reset_cycles <= 0;
+    end else if (check_reset_cycles < 16) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+    end
+    if (check_reset_cycles == 16) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   // Dispatch register
 
   logic                 feed_valid;
@@ -526,9 +544,10 @@ module esc_station #(
     assign final_id = 16'd0;
     assign final_tag = 1'b0;
 
+`ifndef SYNTHESIS
     // Check the queue, the pool and the credits from above
-    always_ff @(posedge clk) begin
-      if (reset_n) begin
+    always @(posedge clk) begin
+      if (reset_n && checks_on) begin
         assert (base + {2'b00, push_west} + {2'b00, push_east} <= 3'd4)
           else $error("station %0d survivor queue overflow", INDEX);
         assert ((pool & arriving) == '0)
@@ -539,6 +558,7 @@ module esc_station #(
           else $error("station %0d east credit from above names lane %0d", INDEX, next_credit_east_lane);
       end
     end
+`endif
 
   end else begin : g_release
 
@@ -625,19 +645,22 @@ module esc_station #(
     assign load_out = 1'b0;
     assign drained_out = 1'b0;
 
+`ifndef SYNTHESIS
     // Check the final score queue
-    always_ff @(posedge clk) begin
-      if (reset_n) begin
+    always @(posedge clk) begin
+      if (reset_n && checks_on) begin
         assert (base + {2'b00, exit_west_valid_q} + {2'b00, exit_east_valid_q} <= 3'd4)
           else $error("station 3 final score queue overflow");
       end
     end
+`endif
 
   end
 
+`ifndef SYNTHESIS
   // Check the feed and the credits of this pair
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n && checks_on) begin
       assert (!(hand_west_valid && hand_east_valid))
         else $error("station %0d hand-off streams overlap", INDEX);
       assert (!(hand_west_valid && hand_west_lane >= 3'(LANES)) && !(hand_east_valid && hand_east_lane >= 3'(LANES)))
@@ -646,5 +669,6 @@ module esc_station #(
         else $error("station %0d credit names a lane that does not exist", INDEX);
     end
   end
+`endif
 
 endmodule

@@ -236,9 +236,26 @@ module esc_topk (
   assign read_id = list_id[read_tag][read_rank];
   assign read_last = (read_rank == 5'(ENTRIES - 1)) | ~list_valid[read_tag][read_rank + 5'd1];
 
-  // Check counts and list use
-  always_ff @(posedge clk) begin
+`ifndef SYNTHESIS
+  // Count cycles in reset for the checks below. Gate-level runs start every
+  // register at random, so the checks wait until the reset has held this
+  // unit for 16 cycles, longer than its path from the reset pin.
+  int unsigned check_reset_cycles = 0;
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
     if (reset_n) begin
+      check_reset_cycles <= 0;
+    end else if (check_reset_cycles < 16) begin
+      check_reset_cycles <= check_reset_cycles + 1;
+    end
+    if (check_reset_cycles == 16) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check counts and list use
+  always @(posedge clk) begin
+    if (reset_n && checks_on) begin
       for (int t = 0; t < 2; t++) begin
         assert (!count_next[t][7])
           else $error("tag %0d in-flight count out of range", t);
@@ -251,5 +268,6 @@ module esc_topk (
       end
     end
   end
+`endif
 
 endmodule
