@@ -1,7 +1,8 @@
 # Top hold ECO
 
 # Repairs the hold misses that the routed top shows at one corner and mode,
-# on the extracted wires, by delay cells placed beside the failing inputs.
+# on the extracted wires, by delay cells placed beside the failing inputs,
+# and buffers the input ports that meet logic directly.
 # The cells already placed are locked while the new ones are legalized, and
 # only the nets whose pins changed are routed again.
 
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Repair hold, legalizing only the new cells
+# Lock the placed cells, so that legalizing moves only the new ones
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -62,6 +63,32 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# Buffer the input ports that meet logic directly. Timing repair can take
+# the flow's port buffers away, and four document inputs of top-r6 met
+# gates with no buffer between (sign-off electrical, port_buffers).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL}} {
+        continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        set name "port_buffer_$port_buffers"
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name $name -net_name ${name}_net
+        puts "ECO: buffer after input [$bterm getName]"
+        incr port_buffers
+    }
+}
+
+# Repair hold and legalize the new cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
 detailed_placement
 foreach inst $locked {
