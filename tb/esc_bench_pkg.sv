@@ -781,12 +781,14 @@ package esc_bench;
         held_data = north_data_seen;
         if (north_valid_seen === 1'b1 && north_ready_driven)
           north_take(north_data_seen);
-        south_ready_seen = vif.south_ready;
+        // Take no handshake before the interface defines the outputs at
+        // power-up: south_ready from the fourth cycle, north_valid from the eighth
+        south_ready_seen = vif.core_cycle < 4 ? 1'b0 : vif.south_ready;
         if ($isunknown(vif.south_ready))
           south_ready_unknown_cycle = vif.core_cycle;
         if ($isunknown(vif.north_valid))
           north_valid_unknown_cycle = vif.core_cycle;
-        north_valid_seen = vif.north_valid;
+        north_valid_seen = vif.core_cycle < 8 ? 1'b0 : vif.north_valid;
         north_data_seen = vif.north_data;
         south_check();
         north_check(held, held_data);
