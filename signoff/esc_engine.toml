@@ -126,3 +126,6 @@ reason = "four-phase request and acknowledge of the row hand-off, each through a
 scheme = "qualified"
 from = ["u_ring.row_leaf", "u_ring.row_memory", "u_ring.write_row", "u_ring.g_word[*].stored"]
 reason = "the row, its address and its memory select are held in ring-domain registers while the request is raised, and the core writes them only in the cycle after the synchronized request rises"
+
+[sim]
+models = ["tb/cells/ICGx1_ASAP7_75t_R.v"]
