@@ -21,14 +21,14 @@ ci:
 	scripts/run_steps.sh build/ci $(CI_STEPS)
 
 # Check the lock, the design description and the testbench of each level,
-# and the testbench's mutants over the whole RTL at the top
+# and the testbench's coverage and mutants over the whole RTL at the top
 signoff_function: signoff_engine_function signoff_top_function
 
 signoff_engine_function:
 	$(SIGNOFF) run signoff/esc_engine.toml --only lock,design,bench
 
 signoff_top_function:
-	$(SIGNOFF) run signoff/powassan_esc.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/powassan_esc.toml --only lock,design,bench,coverage,mutants
 
 # Check the constraints and taps before routing
 signoff_engine_early:
