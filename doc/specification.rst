@@ -446,7 +446,7 @@ an inverted output, so each flip-flop inverts, and so does each inverter
 that the layout puts on a chain. A chain inverts end to end when the sum of
 the two is odd. The scan shift simulation of the final netlists
 (``make netsim``) counts each chain and checks its polarity. In the engine
-of run engine-r4 and the top of run top-r4 the chains are:
+of run engine-r4 and the top of runs top-r4 to top-r6 the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -542,9 +542,16 @@ review or a failing test, and its commit names that reason.
 Power
 -----
 
-M8 and M9 form the top's mesh, joined to the engines' M5 straps by via stacks
-and to the spine's rails by M5 and M6 straps. The static IR-drop limit of 3%
-is shared out as 2.5% for the top and 0.5% inside the engine, because the
-leaf SRAMs draw about 1.6 W/mm2 and the top's mesh takes most of the drop.
-IR analysis takes 2.5 mW for each 64x256 and 0.4 mW for each 64x28 SRAM at
-full rate.
+M8 and M9 form the top's mesh, straps of 2.0 um every 10 um on each net,
+fed at one point a rail every 50 um on M9. Via stacks join the mesh to the
+engines' M5 straps and to the spine's M5 straps, which reach the rails, and
+M6 straps run midway between the M8 straps so that they never take a stack's
+place. The engine's M5 straps, 0.216 um every 2.7 um on each net, are its
+supply pins. The static IR-drop limit of 3% is shared out as 2.5% for the
+top and 0.5% inside the engine, because the leaf SRAMs draw about
+1.6 W/mm2 and the top's mesh takes most of the drop. IR analysis takes
+2.5 mW for each 64x256 and 0.4 mW for each 64x28 SRAM at full rate.
+``make ir_split`` solves both grids and adds the shares at each engine; on
+runs engine-r4 and top-r6 it reads 0.17% on VDD and 0.16% on VSS inside
+the engine, 1.6% and 2.2% on the spine, and at most 1.23% in all at an
+engine (estimates).
