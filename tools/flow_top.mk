@@ -31,7 +31,7 @@ TOP_FLOW = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top_global_place top_place top_cts top_grt top_route top_final top_timing \
-  top_place_check top_pictures top_drop top_ci top_eco
+  top_place_check top_pictures top_drop top_ci top_eco top_eco_stage
 
 # Build the engine's views when there are none. After the engine changes,
 # run make engine_views, which the top's netlist and layout then follow.
@@ -104,16 +104,17 @@ top_route: top_grt
 # with the engine's merged in
 top_final: top_route
 	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory top_eco_stage
 	mkdir -p $(TOP_BUILD)/final
-	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/powassan_esc.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/powassan_esc.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/powassan_esc.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/powassan_esc.spef
+	cp $(TOP_ECO)/powassan_esc.def $(TOP_BUILD)/final/powassan_esc.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/powassan_esc.gds
+	cp $(TOP_ECO)/powassan_esc.v $(TOP_BUILD)/final/powassan_esc.v
+	cp $(TOP_ECO)/powassan_esc.spef $(TOP_BUILD)/final/powassan_esc.spef
 
-# Repair the routed top's last hold misses at one corner and mode, stream the
-# result as the flow's variant eco, and take it as the final top. The
-# repair's inputs are the routed database and the ECO script, so it runs
-# again whenever either changes.
+# Repair the routed top's last hold misses at one corner and mode, and
+# stream the result as the flow's variant eco; the final top is the ECO's.
+# The ECO runs again when the routed database, its script or the
+# constraints change in content.
 TOP_ECO = $(TOP_BUILD)/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/powassan_esc/eco
 TOP_ECO_CORNER ?= fast
@@ -121,20 +122,25 @@ TOP_ECO_MODE ?= shift
 TOP_ECO_HOLD_MARGIN ?= 5
 
 top_eco: top_final
+
+top_eco_stage:
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/powassan_esc/eco $(TOP_BUILD)/reports/asap7/powassan_esc/eco
-	PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	stage=$$(scripts/stage_stamp.sh $(TOP_ECO) \
+	  eco=$(TOP_RESULTS)/6_final.odb,$(TOP_SCRIPTS)/eco.tcl,$(TOP_SDC)) \
+	&& if [ -z "$$stage" ] && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
+	  echo "ECO: current"; exit 0; \
+	fi \
+	&& rm -f $(TOP_ECO_RESULTS)/6_final.gds \
+	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
 	ECO_CORNER=$(TOP_ECO_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
-	|| (tail -30 $(TOP_ECO)/eco.log; exit 1)
+	|| { tail -30 $(TOP_ECO)/eco.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }
 	grep -E "^(ECO|worst slack)" $(TOP_ECO)/eco.log
-	cp $(TOP_ECO)/powassan_esc.def $(TOP_ECO_RESULTS)/6_final.def
-	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
-	cp $(TOP_ECO)/powassan_esc.def $(TOP_BUILD)/final/powassan_esc.def
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/powassan_esc.gds
-	cp $(TOP_ECO)/powassan_esc.v $(TOP_BUILD)/final/powassan_esc.v
-	cp $(TOP_ECO)/powassan_esc.spef $(TOP_BUILD)/final/powassan_esc.spef
+	test -f $(TOP_ECO_RESULTS)/6_final.gds || { \
+	  cp $(TOP_ECO)/powassan_esc.def $(TOP_ECO_RESULTS)/6_final.def \
+	  && $(TOP_FLOW) FLOW_VARIANT=eco do-gds; }
 
 # Drop a stage and every later one
 TOP_DROP_floorplan = 2_* 3_* 4_* 5_* 6_* route.guide
