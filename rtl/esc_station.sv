@@ -156,6 +156,8 @@ module esc_station #(
     if (check_reset_cycles == 16) begin
       checks_on <= 1'b1;
     end
+    assert (!checks_on || !$isunknown(reset_n))
+      else $error("station %0d reset unknown after it was applied", INDEX);
   end
 `endif
 
