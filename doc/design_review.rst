@@ -80,19 +80,19 @@ the testbench run (its plusargs) or the layout run that covers the case;
      - serious
      - Beats go from the engine's output register straight to station
        b+1's dispatch register: 4 cycles from the test.
-     - ``+test=random,exits,latency +seed=2`` (phase latency, on RTL); on the final netlist planned
+     - ``+test=random,exits,latency +seed=2`` (phase latency, on RTL); ``make latency_sim_top`` on the final netlists (4 cycles)
    * - R9
      - A mesh fed at one point a rail every 50 um reads about 2.7% at the
        leaf SRAMs' density, above the top's first share of 2%.
      - serious
      - The 3% limit is shared as 2.5% for the top and 0.5% in the engine.
-     - Sign-off ir at both levels (planned)
+     - ``make ir_split`` on the final layouts (top 1.6% and 2.2%, engine 0.17% and 0.16%); sign-off ir at both levels (planned: its activity run stops on the routed netlists)
    * - m1
      - Registers behind a clock gate whose enable is low in reset see no
        edge and stay unknown.
      - minor
      - The reset forces every gate's enable.
-     - ``make bench-four-state``, four-state from power-up
+     - ``make bench-four-state``, four-state from power-up; ``make reset_sim_top`` on the final netlists
    * - m2
      - A document taken in the first cycle after reset reached pair 0 before
        its engine had left reset.
@@ -169,7 +169,7 @@ the testbench run (its plusargs) or the layout run that covers the case;
      - The top's M8 and M9 straps and via stacks are sized for less than
        2.5%, and the top's drop is run before the engine's strap pattern is
        frozen.
-     - Sign-off ir at the top (planned)
+     - ``make ir_split`` on top-r6, whose M6 straps were moved off the mesh after it found 4.4%; sign-off ir at the top (planned)
    * - D1
      - Found on the first placed top: the list's input, its threshold into
        station 2 and the scan outputs missed the clock by up to 479 ps with

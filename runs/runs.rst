@@ -100,6 +100,79 @@ on real tracks. Runs that decided something have a record beside this table.
      - 0
      - 0
      - 440.2 x 579 um (1.3)
+   * - engine-r3
+     - engine, M5 straps every 2.7 um, sink slew bound
+     - 5c6306c without the SRAM clock buffers
+     - GDS
+     - +59.4
+     - 0
+     - not run
+     - 0 (1,123 edges over the derated capacity)
+     - 0
+     - 200.0 x 121.0 um
+   * - engine-r4
+     - engine, an own clock buffer for each SRAM
+     - 5c6306c
+     - GDS
+     - +102.9
+     - 0
+     - +16.4 FF, +31.1 SS
+     - 0
+     - 0
+     - 200.0 x 121.0 um, 46.1% placed
+   * - engine-r4 sign-off
+     - engine
+     - layout at 5c6306c, sign-off run at 5f7e98d
+     - whole sign-off
+     - +114.2
+     - 0
+     - +15.4 FF
+     -
+     - 0
+     - 23 checks pass, 5 fail (``signoff_engine_r4.rst``)
+   * - top-r3
+     - top, engine-r4 views
+     - 5c6306c with the sink slew bound and a 10 ps setup margin
+     - GDS
+     - -39.6
+     - -0.216
+     - +19.1 FF, +53.1 SS; shift +6.4 FF
+     - 0
+     - 0
+     - 440.2 x 579 um (1.3)
+   * - top-r4
+     - top, delayed spine root, synthesis budget
+     - b708bdf's clock and budget changes
+     - GDS
+     - -17.2
+     - -0.109
+     - +18.6 FF, +49.4 SS; shift +10.0 FF
+     - 0
+     - 0
+     - 440.2 x 579 um (1.3)
+   * - top-r5
+     - top, scan_en setup untimed in the flow, 40 ps margin, hold ECO
+     - b708bdf, ECO 35c0d59
+     - GDS
+     - +65.0 (+80.5 before the ECO)
+     - 0
+     - +18.9 FF, +51.7 SS; shift +5.8 FF (-1.3 before)
+     - 0
+     - 0
+     - 440.2 x 579 um (1.3)
+   * - top-r6
+     - top, M6 clear of the mesh, 2.0 um mesh straps, hold ECO with port
+       buffers
+     - e31fcb9, ECO 307bd0e
+     - GDS
+     - +62.7
+     - 0
+     - +18.5 FF, +50.8 SS; shift +7.4 FF, +0.8 SS
+     - 0
+     - 0
+     - 440.2 x 579 um (1.3)
 
 Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
-``top_p1.rst``, ``top_r1.rst``.
+``top_p1.rst``, ``top_r1.rst``, ``engine_r4.rst`` (engine-r3 and engine-r4),
+``top_r6.rst`` (top-r3 to top-r6), ``signoff_engine_r4.rst`` and
+``signoff_top_r6.rst``.
