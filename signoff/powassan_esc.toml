@@ -60,7 +60,14 @@ reason = "the ring reset is asynchronous and enters its two-stage synchronizer i
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_north.load_master", "u_south.bound_acknowledge", "u_south.bound_request", "u_station0.drained_out", "u_topk.drained"]
-reason = "load enable into clk, the BOUND write's request and acknowledge, and the drained status into ring_clk, each through a two-stage synchronizer"
+gated_by = ["u_p3e.ring_out_rst_n"]
+reason = "load enable into clk, the BOUND write's request and acknowledge, and the drained status into ring_clk, each through a two-stage synchronizer; the north node's synchronizer is cleared by the ring reset that P3E passes on"
+
+[[crossing]]
+scheme = "other"
+from = ["u_south.bound_value_ring", "u_south.bound_block_ring"]
+to = ["u_station0.bound_value_out", "u_station0.bound_block_out"]
+reason = "station 0 passes the BOUND write on to station 1 every cycle and flags it valid one cycle after the synchronized request; the ring-domain registers hold still from before the request rises until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
