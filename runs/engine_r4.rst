@@ -49,5 +49,10 @@ that leaf's input net.
      - 0
 
 Scripts at 5c6306c. The routed netlist of engine-r4 is equal to the RTL
-(equivalence exit 0), and it places at 46.1% utilization. The engine's whole
+(equivalence exit 0), and it places at 46.1% utilization. When the scan
+scripts of both levels were merged into one (eade8d7), the stage stamps ran
+the engine again from its floorplan; its routed DEF came out byte-identical,
+and its GDS differed only in the dates of its records. The top's sign-off
+takes the engine's GDS of that second run, which is the one merged into the
+top's GDS. The engine's whole
 sign-off run of engine-r4 is recorded in ``signoff_engine_r4.rst``.
