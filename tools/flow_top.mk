@@ -101,13 +101,25 @@ top_route: top_grt
 	grep "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1
 
 # Fill, write the final database, DEF, netlist and SPEF, and stream the GDS
-# with the engine's merged in
+# with the engine's merged in. The stock merge drew the cells that the
+# engine's GDS shares with the top twice, and joined a via of the top's DEF
+# with the engine's via of the same name; the final GDS comes from the
+# project's merge (flow/common/merge_gds.py), which draws each cell once.
+KLAYOUT ?= klayout
+TOP_CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+
 top_final: top_route
 	$(TOP_FLOW) finish
 	$(MAKE) --no-print-directory top_eco_stage
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_ECO)/powassan_esc.def $(TOP_BUILD)/final/powassan_esc.def
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/powassan_esc.gds
+	$(KLAYOUT) -zz -r $(CURDIR)/flow/common/merge_gds.py -rd design=powassan_esc \
+	  -rd def=$(TOP_ECO_RESULTS)/6_final.def \
+	  -rd tech=$(TOP_BUILD)/objects/asap7/powassan_esc/eco/klayout.lyt \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks=$(ENGINE_BUILD)/final/esc_engine.gds \
+	  -rd allow_empty='fakeram.*' -rd out=$(TOP_BUILD)/final/powassan_esc.gds \
+	  > $(TOP_BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/final/merge_gds.log; exit 1; }
+	grep "merge_gds: wrote" $(TOP_BUILD)/final/merge_gds.log
 	cp $(TOP_ECO)/powassan_esc.v $(TOP_BUILD)/final/powassan_esc.v
 	cp $(TOP_ECO)/powassan_esc.spef $(TOP_BUILD)/final/powassan_esc.spef
 
