@@ -11,6 +11,7 @@ CHECK_THREADS ?= 2
 CHECK_CORNERS ?= slow typical fast
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 CHECKS = $(CURDIR)/flow/checks
+KLAYOUT ?= klayout
 
 # Layouts to check, the current build unless given
 CHECK_ENGINE_DEF ?= $(CURDIR)/build/esc_engine/final/esc_engine.def
@@ -31,7 +32,7 @@ ENGINE_UNTIMED_PORTS = scan_en
 TOP_UNTIMED_PORTS = scan_en rst_n ring_rst_n
 
 .PHONY: layout_checks slvt_check clock_report bus_check checks_bad_input \
-  bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_buses
+  bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_buses bad_merge
 
 layout_checks: slvt_check clock_report bus_check
 
@@ -90,7 +91,7 @@ bus_check:
 	exit $$status
 
 # Run each check on a bad input made for it; pass only if every one fails
-BAD_INPUTS = bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_buses
+BAD_INPUTS = bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_buses bad_merge
 BAD = $(CHECKS_BUILD)/bad
 EXPECT_FAILURE = bash $(CHECKS)/expect_failure.sh
 
@@ -174,3 +175,16 @@ bad_buses:
 	  env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(BAD)/buses.def CHECK_LEFS=$(CHECK_ENGINE_VIEWS)/esc_engine.lef \
 	  CHECK_PLAN=$(CURDIR)/doc/bus_plan.rst \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CHECKS)/bus_check.tcl
+
+# Merge the routed top with a block GDS that draws a kit cell otherwise than
+# the kit's GDS, which the merge must refuse
+CHECK_TOP_ECO_DEF ?= $(CURDIR)/build/powassan_esc/results/asap7/powassan_esc/eco/6_final.def
+CHECK_TOP_LYT ?= $(CURDIR)/build/powassan_esc/objects/asap7/powassan_esc/eco/klayout.lyt
+bad_merge:
+	mkdir -p $(BAD)
+	$(KLAYOUT) -zz -r $(CURDIR)/tests/cases/merge_gds_bad_block.py -rd out=$(BAD)/merge_block.gds > $(BAD)/merge_block.log 2>&1
+	$(EXPECT_FAILURE) merge "merge_gds: .* draws INVx1_ASAP7_75t_R otherwise" $(BAD)/merge.log \
+	  $(KLAYOUT) -zz -r $(CURDIR)/flow/common/merge_gds.py -rd design=powassan_esc \
+	  -rd def=$(CHECK_TOP_ECO_DEF) -rd tech=$(CHECK_TOP_LYT) \
+	  -rd cells="$(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)" \
+	  -rd blocks=$(BAD)/merge_block.gds -rd allow_empty='fakeram.*' -rd out=$(BAD)/merge.gds
