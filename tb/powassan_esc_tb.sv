@@ -12,6 +12,16 @@ module powassan_esc_tb;
 
   esc_bench_if ports ();
 
+  // The scan outputs come from registers of clk and ring_clk, gated by
+  // scan_en, which this bench holds low: the port bundle takes them at every
+  // edge of either clock. Driven straight into the bundle, they made the
+  // simulator's interface trigger loop at time 0 on the routed netlists,
+  // where they follow the chains' last registers (NBA region did not
+  // converge).
+  wire [17:0] scan_out;
+  always @(posedge ports.clk or posedge ports.ring_clk)
+    ports.scan_out <= scan_out;
+
   powassan_esc dut (
     .clk(ports.clk),
     .ring_clk(ports.ring_clk),
@@ -19,7 +29,7 @@ module powassan_esc_tb;
     .ring_rst_n(ports.ring_rst_n),
     .scan_en(ports.scan_en),
     .scan_in(ports.scan_in),
-    .scan_out(ports.scan_out),
+    .scan_out(scan_out),
     .south_valid(ports.south_valid),
     .south_ready(ports.south_ready),
     .south_first(ports.south_first),
