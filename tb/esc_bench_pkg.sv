@@ -52,6 +52,12 @@ package esc_bench;
   localparam int FLIGHT_START = 25;
   localparam int FLIGHT_END = 70;
 
+  // Documents of the other tag sent ahead of A in a latency round, and their spacing in cycles. Spaced
+  // 12 cycles apart, no engine gets more than one per 12 cycles, which its two exit buffers, each held
+  // 20 cycles by a survivor, serve without a wait, and the first still holds its lane when A is taken.
+  localparam int LATENCY_AHEAD = 5;
+  localparam int AHEAD_SPACING = 12;
+
   // Trees that send every document to leaf memory 0, in every pair of the base model
   localparam int FUNNEL_ROWS [6] = '{5, 7, 9, 11, 12, 13};
 
@@ -202,7 +208,6 @@ package esc_bench;
     logic north_valid_seen = 1'b0;
     logic [47:0] north_data_seen = '0;
     Query stream;
-    Query last_streamed;
     entry_queue_t stream_entries;
     int stream_rank = 0;
     int lists_streamed = 0;
@@ -855,7 +860,6 @@ package esc_bench;
           finish = 1'b1;
       end
       if (finish) begin
-        last_streamed = stream;
         tag_busy[stream.tag] = 1'b0;
         if (waiting_document != null && waiting_document.tag == stream.tag)
           waiting_document = null;
@@ -2000,7 +2004,8 @@ package esc_bench;
     // One query of 32 fill documents, then document A with the best score and B, the last, a set number
     // of cycles after A. BOUND[0] is chosen so that B survives pair 0's test against the old 32nd score and
     // is dropped against the one that A brings. Give whether B was dropped there, seen as an early list.
-    task latency_round(bit tag, int offset, output bit dropped);
+    // Documents of the other tag can go just ahead of A, so that A meets pair 0 with that many lanes busy.
+    task latency_round(bit tag, int offset, int ahead, output bit dropped);
       features_t pool [$];
       score_t scores [$];
       score_t fill_scores [$];
@@ -2010,6 +2015,8 @@ package esc_bench;
       score_t new_threshold;
       Document first;
       Document second;
+      Document leader;
+      Query query;
       Model next;
       longint target;
       longint streamed;
@@ -2053,10 +2060,28 @@ package esc_bench;
       wait_quiet();
       clocks(400);
 
-      // Offer B so that the port takes it exactly offset cycles after A
+      // Send the documents ahead of A, then A, each taken AHEAD_SPACING cycles after the one before
       first = new_document(pool[best], random_id(), tag, 1'b0);
-      send_document(first);
-      wait_taken(first);
+      for (int index = 0; index <= ahead; index++) begin
+        if (index < ahead)
+          leader = new_document(rng.features(), random_id(), !tag, index == ahead - 1);
+        else
+          leader = first;
+        if (index > 0) begin
+          target = last_first_beat + AHEAD_SPACING;
+          do begin
+            @(posedge vif.clk);
+            #(clk_period * 0.25);
+          end while (vif.core_cycle < target - 1);
+        end
+        send_document(leader);
+        wait_taken(leader);
+        if (index > 0 && leader.first_cycle != target)
+          fail($sformatf("bench fault: document %0d taken in cycle %0d, not %0d", leader.serial, leader.first_cycle, target));
+      end
+      query = open_query[tag];
+
+      // Offer B so that the port takes it exactly offset cycles after A
       second = new_document(pool[low], random_id(), tag, 1'b1);
       target = first.first_cycle + offset;
       do begin
@@ -2067,12 +2092,14 @@ package esc_bench;
       wait_quiet();
       if (second.first_cycle != target)
         fail($sformatf("bench fault: document B taken in cycle %0d, not %0d", second.first_cycle, target));
-      streamed = last_streamed.first_record_cycle - second.first_cycle;
+      streamed = query.first_record_cycle - second.first_cycle;
       dropped = streamed < 200;
       if (dropped)
-        $display("  B taken %0d cycles after A: the list streamed %0d cycles after B, so B was dropped at pair 0", offset, streamed);
+        $display("  B taken %0d cycles after A, %0d documents ahead of A: the list streamed %0d cycles after B, so B was dropped at pair 0",
+                 offset, ahead, streamed);
       else
-        $display("  B taken %0d cycles after A: the list streamed %0d cycles after B, so B passed pair 0", offset, streamed);
+        $display("  B taken %0d cycles after A, %0d documents ahead of A: the list streamed %0d cycles after B, so B passed pair 0",
+                 offset, ahead, streamed);
     endtask
 
     // A new 32nd score reaches the list 308 cycles after its document is taken and pair 0's test 6 cycles
@@ -2084,11 +2111,19 @@ package esc_bench;
       beat_gap_percent = 0;
       document_gap_percent = 0;
       $display("Threshold reach: B taken 237 and 238 cycles after A, which raises the 32nd score");
-      latency_round(1'b0, 237, dropped[0]);
-      latency_round(1'b1, 238, dropped[1]);
+      latency_round(1'b0, 237, 0, dropped[0]);
+      latency_round(1'b1, 238, 0, dropped[1]);
       if (!dropped[1])
         fail("document B taken 238 cycles after A passed pair 0: the new 32nd score came later than 308 + 6 cycles allow");
       $display("FIGURE threshold_reach %0d", dropped[0] ? 237 : (dropped[1] ? 238 : 239));
+
+      // Repeat at 238 cycles with pair 0 partly busy, which must not slow A down
+      $display("Threshold reach with 1 to %0d documents of the other tag just ahead of A", LATENCY_AHEAD);
+      for (int ahead = 1; ahead <= LATENCY_AHEAD; ahead++) begin
+        latency_round(1'(ahead), 238, ahead, dropped[1]);
+        if (!dropped[1])
+          fail($sformatf("document B taken 238 cycles after A passed pair 0 with %0d documents ahead of A: the new 32nd score came late", ahead));
+      end
       model_restore_bounds();
     endtask
 
