@@ -172,6 +172,27 @@ on real tracks. Runs that decided something have a record beside this table.
      - 0
      - 440.2 x 579 um (1.3)
 
+   * - engine-r4 sign-off, second run
+     - engine, rebuilt from the committed files
+     - 05dbebf
+     - whole sign-off
+     - +114.2
+     - 0
+     - +15.4 FF
+     -
+     - 0
+     - SIGNOFF PASS, 27 checks pass (``signoff_engine_r4.rst``)
+   * - top-r6 sign-off
+     - top, rebuilt, GDS from the project's merge
+     - 347cf2c
+     - whole sign-off
+     - +43.5
+     - 0
+     - +10.4 FF shift
+     -
+     - 0
+     - 28 checks pass, drc fails on three grid rules (``signoff_top_r6.rst``)
+
 Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``top_p1.rst``, ``top_r1.rst``, ``engine_r4.rst`` (engine-r3 and engine-r4),
 ``top_r6.rst`` (top-r3 to top-r6), ``signoff_engine_r4.rst`` and
