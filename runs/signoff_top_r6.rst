@@ -70,7 +70,12 @@ The three rules are drawn by the power grids:
   two opposite sides.
 
 The earlier runs' drc, on 55 of 273 windows of the old GDS, drew none of
-these. All three are listed in ``signoff/pending`` and are open. The fix is
+these. All three are listed in ``signoff/pending``. A drc run alone
+with those rows (``--only drc``, ten cores, 26 minutes) drew the same 522
+windows and markers::
+
+    OPEN  drc          3 of 6 items passed, 1536 s
+    SIGNOFF PARTIAL powassan_esc (not signed off): 0 passed; open: drc The fix is
 in the two grids' via settings, followed by a new layout of both levels.
 
 Six mutants survived at the top (0, 26, 95, 97, 102 and 107 of its draw).
