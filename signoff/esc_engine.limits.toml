@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 200.0 x 120.96 um, 46% utilization placed
+[[goal]]
+figure = "die_area_um2"
+max = 24200

@@ -80,3 +80,15 @@ load_ff = 10
 [[goal]]
 figure = "bench_doc_interval"
 max = 8.5
+
+# Outline at RTL freeze: eight engines, the spine and channels of 10.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 255000
+
+# About 1.3 times as tall as wide
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.25
+max = 1.35
