@@ -49,11 +49,14 @@ export TNS_END_PERCENT = 100
 
 # Clock tree: the SRAM clock pins leave the tree builder's macro tree and join
 # the register tree after it, and the port budgets are read again once the
-# tree exists. The skew bound keeps the port registers within the budgets'
-# 30 ps of the mean arrival. The tree is built at SS, where clock slews are
-# about 1.5 times those at TT, so a sink slew limit of 90 ps keeps every
-# register clock pin under the 60 ps that the limits set at TT.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 90
+# tree exists. The tree is built at SS, where clock slews are about 1.5 times
+# those at TT, so a sink slew limit of 90 ps keeps every register clock pin
+# under the 60 ps that the limits set at TT. The buffers are BUFx8 and
+# larger: a branch of BUFx4 and BUFx6f drivers clocked 60 port registers
+# 25 to 37 ps after the mean at SS (run engine-r4), against the 30 ps that
+# the port budgets allow; without them the port registers lie within 12 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 90 \
+  -buf_list {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl

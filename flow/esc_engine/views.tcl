@@ -33,6 +33,39 @@ read_spef $views/esc_engine_$corner.spef
 write_timing_model -library_name esc_engine_$corner $views/esc_engine_$corner.lib
 puts "Views: $views/esc_engine_$corner.lib"
 
+# Publish the latency that the top balances to: the mean clock arrival at
+# the port registers, from the clock pin, at three slews there. The
+# Liberty's clock tree paths give the earliest and latest register, whose
+# midpoint lay 25 ps above the port registers at SS (run engine-r4).
+source [file dirname [info script]]/../common/clock_latency.tcl
+set registers [port_registers {scan_en}]
+set latency [open $views/esc_engine_${corner}.latency w]
+puts $latency "# Mean clock arrival (ps) at the port registers of esc_engine, $process, from the clock pin"
+puts $latency "# clock, slew at the pin (ps), latency (ps), port registers"
+foreach clock {clk ring_clk} {
+    set pins {}
+    dict for {name cell} $registers {
+        set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+        if {[get_name [get_property $pin clocks]] eq $clock} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "no port register on $clock"
+    }
+    foreach slew {10 20 40} {
+        set_input_transition $slew [get_ports $clock]
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [clock_pin_arrival $pin]}]
+        }
+        puts $latency [format "%s %d %.1f %d" $clock $slew [expr {$total / [llength $pins]}] [llength $pins]]
+    }
+    set_input_transition 0 [get_ports $clock]
+}
+close $latency
+puts "Views: $views/esc_engine_${corner}.latency"
+
 # Write the abstract with the slow corner
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/esc_engine.lef

@@ -136,37 +136,6 @@ if {![info exists ::top_tree_pending]} {
 # spine and broke the slew limit at its far end.
 repair_clock_nets -max_wire_length 150
 
-# Read the engine's published clock latency at SS: the mean of the earliest
-# and the latest clock tree path of the timing view, at the given slew (ps)
-proc engine_latency {lib clock slew} {
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  set start [string first "pin(\"$clock\")" $text]
-  set total 0.0
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $start]
-    regexp {cell_rise\(([^)]*)\) \{\s*values\("([^"]*)"\)} [string range $text $at end] -> template values
-    set values [split $values ,]
-    set at [string first "lu_table_template($template)" $text]
-    regexp {index_1\("([^"]*)"\)} [string range $text $at end] -> index
-    set index [split $index ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if {$slew <= [lindex $index $i]} {
-        set x0 [lindex $index [expr {$i - 1}]]
-        set x1 [lindex $index $i]
-        set y0 [lindex $values [expr {$i - 1}]]
-        set y1 [lindex $values $i]
-        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-        break
-      }
-    }
-    set total [expr {$total + $value}]
-  }
-  return [expr {$total / 2}]
-}
-
 # Delay a clock tap's input until it arrives the given time later (ps)
 proc delay_tap {tap shift} {
   set pin [get_pins $tap/A]
@@ -182,21 +151,23 @@ proc delay_tap {tap shift} {
 }
 
 # Find each clk group's mean arrival at SS, and each engine's, which is its
-# pin's arrival and the published latency. The mean comes from the sign-off
-# command's constraint procedures, as the port budgets do.
+# pin's arrival and the latency that the engine publishes to its port
+# registers. The mean comes from the sign-off command's constraint
+# procedures, as the port budgets do.
 source /opt/signoff/sdc.tcl
+source [file dirname [info script]]/../common/clock_latency.tcl
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set engine_lib $::env(ENGINE_VIEWS)/esc_engine_slow.lib
+set engine_latency $::env(ENGINE_VIEWS)/esc_engine_slow.latency
 set arrival [dict create]
 foreach item $::clock_taps {
   lassign $item tap members
   set times {}
   foreach name $members {
     set pin [get_pins $name]
-    set time [get_property $pin arrival_max_rise]
+    set time [clock_pin_arrival $pin]
     if {[string match clk_engine_* $tap]} {
-      set time [expr {$time + [engine_latency $engine_lib clk [get_property $pin slew_max]]}]
+      set time [expr {$time + [published_latency $engine_latency clk [get_property $pin slew_max]]}]
     }
     lappend times $time
   }
@@ -234,10 +205,10 @@ dict for {tap time} $arrival {
 set target [mean_clock_arrival ring_clk slow]
 foreach engine [get_cells -filter "ref_name == esc_engine" *] {
   set pin [get_pins [get_full_name $engine]/ring_clk]
-  set latency [engine_latency $engine_lib ring_clk [get_property $pin slew_max]]
-  set before [get_property $pin arrival_max_rise]
+  set latency [published_latency $engine_latency ring_clk [get_property $pin slew_max]]
+  set before [clock_pin_arrival $pin]
   set count 0
-  while {[get_property $pin arrival_max_rise] + $latency < $target - 10 && $count < 12} {
+  while {[clock_pin_arrival $pin] + $latency < $target - 10 && $count < 12} {
     set name "[get_full_name $engine]_ring_clk_delay$count"
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement

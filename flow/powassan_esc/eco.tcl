@@ -88,6 +88,146 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Delay the clk taps until their registers arrive together: each group of
+# the spine's registers at its mean, and each pair's engines at their port
+# registers, the published latency behind their pins. The taps were
+# balanced on estimated wires before routing, and the routed groups came out
+# up to 100 ps apart at SS (run top-r7).
+source [file dirname [info script]]/../common/clock_latency.tcl
+set latency_table $::env(ENGINE_VIEWS)/esc_engine_$corner.latency
+
+# Collect the clock pins below a tap, through clock buffers and gates
+proc tap_sinks {tap} {
+    set sinks {}
+    set nets [list [[[ord::get_db_block] findInst $tap] findITerm Y]]
+    set nets [list [[lindex $nets 0] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+# Take a tap's arrival: the mean at its registers, the latest of its engines
+proc tap_arrival {sinks table} {
+    set times {}
+    set engines {}
+    foreach name $sinks {
+        set pin [get_pins $name]
+        set time [clock_pin_arrival $pin]
+        if {[regexp {^u_p[0-3][we]/clk$} $name]} {
+            lappend engines [expr {$time + [published_latency $table clk [get_property $pin slew_max]]}]
+        } elseif {[get_property $pin is_register_clock]} {
+            lappend times $time
+        }
+    }
+    if {[llength $engines] > 0} {
+        return [tcl::mathfunc::max {*}$engines]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Measure each tap and what one delay buffer adds to it
+proc measure_taps {taps table} {
+    set measured [dict create]
+    dict for {tap sinks} $taps {
+        set before [tap_arrival $sinks $table]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins $tap/A]] \
+            -buffer_name ${tap}_probe -net_name ${tap}_probe_net
+        set gain [expr {[tap_arrival $sinks $table] - $before}]
+
+        # Take the probe out again by hand, since the buffer remover strips
+        # every buffer when a name does not match
+        set pin [[[ord::get_db_block] findInst $tap] findITerm A]
+        set output [$pin getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set probe [$iterm getInst]
+            }
+        }
+        set input [[$probe findITerm A] getNet]
+        $pin disconnect
+        odb::dbInst_destroy $probe
+        odb::dbNet_destroy $output
+        $pin connect $input
+        dict set measured $tap [list $before $gain]
+    }
+    return $measured
+}
+
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(tap|engine)_[a-z]+[0-3]?$} [$inst getName]]} {
+        dict set taps [$inst getName] [tap_sinks [$inst getName]]
+    }
+}
+set measured [measure_taps $taps $latency_table]
+
+# At the other corner, only write the measurements for the ECO to read
+if {[info exists ::env(ECO_MEASURE)]} {
+    set stream [open $::env(ECO_MEASURE) w]
+    dict for {tap values} $measured {
+        puts $stream "$tap $values"
+    }
+    close $stream
+    puts "ECO: tap arrivals at $corner written to $::env(ECO_MEASURE)"
+    exit
+}
+set stream [open $::env(ECO_TAPS)]
+set other [dict create]
+while {[gets $stream line] >= 0} {
+    dict set other [lindex $line 0] [lrange $line 1 2]
+}
+close $stream
+
+# Give each tap the number of delay buffers that brings it nearest, at both
+# corners, to the tap that arrives last at the other corner. The trees mix
+# delay cells with wires, whose delays scale apart between corners, so no
+# count holds both corners at once: take the smallest of the larger misses.
+set reference ""
+dict for {tap values} $other {
+    if {$reference eq "" || [lindex $values 0] > [lindex [dict get $other $reference] 0]} {
+        set reference $tap
+    }
+}
+lassign [dict get $measured $reference] here_target
+lassign [dict get $other $reference] there_target
+dict for {tap values} $measured {
+    lassign $values here here_gain
+    lassign [dict get $other $tap] there there_gain
+    set best 0
+    set best_miss ""
+    for {set count 0} {$count <= 12} {incr count} {
+        set miss [expr {max(abs($here + $count * $here_gain - $here_target), abs($there + $count * $there_gain - $there_target))}]
+        if {$best_miss eq "" || $miss < $best_miss} {
+            set best $count
+            set best_miss $miss
+        }
+    }
+    for {set count 0} {$count < $best} {incr count} {
+        set name ${tap}_trim$count
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins $tap/A]] -buffer_name $name -net_name ${name}_net
+    }
+    puts [format "ECO: %s with %d clock pins at %.1f ps here and %.1f ps at the other corner, %d delay buffers of %.1f and %.1f ps, %.1f ps from %s at most" \
+        $tap [llength [dict get $taps $tap]] $here $there $best $here_gain $there_gain $best_miss $reference]
+}
+
 # Repair hold and legalize the new cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
 detailed_placement
