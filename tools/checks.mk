@@ -61,7 +61,7 @@ clock_report:
 	  CHECK_DEF=$(CHECK_ENGINE_DEF) CHECK_SPEF=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.spef \
 	  CHECK_SDC=$(CURDIR)/flow/constraints/esc_engine.sdc \
 	  CHECK_LEFS="$(SRAM_LEFS)" CHECK_LIBS="$(SRAM_LIBS)" CHECK_SKIP_PORTS="$(ENGINE_UNTIMED_PORTS)" \
-	  PUBLISHED_LIB=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.lib \
+	  PUBLISHED_LATENCY=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.latency \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CHECKS)/clock_report.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^(Clock |  |Published|PASS|FAIL)" $$log || tail -5 $$log; \
 	  log=$(CHECKS_BUILD)/clock/top_$$corner.log; \
@@ -69,7 +69,7 @@ clock_report:
 	  CHECK_DEF=$(CHECK_TOP_DEF) CHECK_SPEF=$(CHECK_TOP_SPEF) \
 	  CHECK_SDC=$(CURDIR)/flow/constraints/powassan_esc.sdc \
 	  CHECK_LEFS=$(CHECK_ENGINE_VIEWS)/esc_engine.lef CHECK_LIBS=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.lib \
-	  CHECK_SKIP_PORTS="$(TOP_UNTIMED_PORTS)" PUBLISHED_LIB=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.lib \
+	  CHECK_SKIP_PORTS="$(TOP_UNTIMED_PORTS)" PUBLISHED_LATENCY=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.latency \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CHECKS)/clock_report.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^(Clock |  |Engine|PASS|FAIL)" $$log || tail -5 $$log; \
 	done; \
@@ -156,12 +156,12 @@ bad_clock:
 	mkdir -p $(BAD)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- clkbuf_leaf_[0-9]*[13579]_[^ ]*) BUF[^ ]*_ASAP7_75t_(R|L|SL) /\1 HB4xp67_ASAP7_75t_R /' \
 	  $(CHECK_ENGINE_DEF) > $(BAD)/clock.def
-	$(EXPECT_FAILURE) clock "^FAIL clk skew" $(BAD)/clock.log \
+	$(EXPECT_FAILURE) clock "^FAIL clk port registers" $(BAD)/clock.log \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=slow \
 	  CHECK_DEF=$(BAD)/clock.def CHECK_SPEF=$(CHECK_ENGINE_VIEWS)/esc_engine_slow.spef \
 	  CHECK_SDC=$(CURDIR)/flow/constraints/esc_engine.sdc \
 	  CHECK_LEFS="$(SRAM_LEFS)" CHECK_LIBS="$(SRAM_LIBS)" CHECK_SKIP_PORTS="$(ENGINE_UNTIMED_PORTS)" \
-	  PUBLISHED_LIB=$(CHECK_ENGINE_VIEWS)/esc_engine_slow.lib \
+	  PUBLISHED_LATENCY=$(CHECK_ENGINE_VIEWS)/esc_engine_slow.latency \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CHECKS)/clock_report.tcl
 
 # Move the routed top's plain M6 signal wires to M8, which the plan keeps

@@ -17,7 +17,8 @@ TOP_SCRIPTS = $(CURDIR)/flow/powassan_esc
 # Engine views, as the engine's rules write them from the routed engine
 TOP_ENGINE_VIEWS = $(ENGINE_BUILD)/views
 TOP_ENGINE_FILES = $(addprefix $(TOP_ENGINE_VIEWS)/, \
-  esc_engine.lef esc_engine_slow.lib esc_engine_fast.lib esc_engine_typical.lib)
+  esc_engine.lef esc_engine_slow.lib esc_engine_fast.lib esc_engine_typical.lib \
+  esc_engine_slow.latency esc_engine_fast.latency esc_engine_typical.latency)
 
 TOP_FLOW = cd $(TOP_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -132,6 +133,7 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/powassan_esc/eco
 TOP_ECO_CORNER ?= fast
 TOP_ECO_MODE ?= shift
 TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_TAP_CORNER ?= slow
 
 top_eco: top_final
 
@@ -144,6 +146,15 @@ top_eco_stage:
 	fi \
 	&& rm -f $(TOP_ECO_RESULTS)/6_final.gds \
 	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
+	ECO_CORNER=$(TOP_ECO_TAP_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	ECO_MEASURE=$(TOP_ECO)/taps_$(TOP_ECO_TAP_CORNER).txt \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco_taps.log 2>&1 \
+	|| { tail -30 $(TOP_ECO)/eco_taps.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }; \
+	grep -E "^ECO" $(TOP_ECO)/eco_taps.log \
+	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	ECO_TAPS=$(TOP_ECO)/taps_$(TOP_ECO_TAP_CORNER).txt \
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
 	ECO_CORNER=$(TOP_ECO_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
