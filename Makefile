@@ -10,6 +10,7 @@ include tools/flow.mk
 -include tools/checks.mk
 -include tools/flat.mk
 -include tools/ir.mk
+-include tools/handoff.mk
 
 .PHONY: ci signoff_function signoff_engine_function signoff_top_function \
   signoff_engine_early signoff_top_early signoff_engine signoff_top signoff
