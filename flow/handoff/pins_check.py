@@ -190,6 +190,14 @@ for side, names in sorted(sides.items()):
     layers = sorted({layer for name in names for layer, _ in signals[name]["rects"]})
     print(f"Edge {side}: {len(names)} pins on {', '.join(layers)}, from {order[0]} at {spans[0]} um "
           f"to {order[-1]} at {spans[-1]} um")
+    buses = {}
+    for name in order:
+        buses.setdefault(re.sub(r"\[\d+\]$", "", name), []).append(name)
+    for bus, members in buses.items():
+        first = signals[members[0]]["rects"][0][1]
+        last = signals[members[-1]]["rects"][0][1]
+        span = (first[along] + first[along + 2]) / 2, (last[along] + last[along + 2]) / 2
+        print(f"  {side} {bus}: {len(members)} pins, {span[0]:.3f} to {span[1]:.3f} um")
     if side not in allowed:
         fail(f"{len(names)} pins on the {side} edge, for example {order[0]}; only {args.edges} may hold pins")
 
