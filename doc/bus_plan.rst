@@ -5,10 +5,11 @@ Every long bus of Powassan-ESC runs in the spine column between the four
 pairs of engines, or from the spine to the engines' pins on the spine edge.
 Each bus is registered at both ends and covers one hop in one cycle, and no
 hop can gain a register without breaking a cycle count of the specification.
-This page gives you each hop's length, layers and repeater rule, and the
-wire and repeater figures behind them. The lengths follow from the first-cut
-floorplan below, and you redo them when the outline is reset from the
-synthesized cell count. Figures that rest on estimated wires are estimates.
+This page gives you each hop's length, layers and repeater rule, the wire
+and repeater figures behind them, what the router made of each bus in the
+final top (run top-r6 with engine-r4), and the three fixed latencies as
+measured on the final netlists. Planned lengths rest on the floorplan below
+and are estimates. Routed figures come from ``make bus_check``.
 
 Floorplan
 ---------
@@ -148,8 +149,9 @@ that wires cross an engine only on M6 and M7. M8 and M9 carry the power mesh
 alone. The first plan gave the vertical buses in the spine M5 and M7, and
 the connections from the spine to the engines' pins M4 (the pin layer) and
 M6. The router cannot be held to layers bus by bus, and the routed top
-(run top-r5) spreads each spine bus over M4 to M7, as the table below shows,
-so the plan now gives each bus the range that it may use. M2 and M3 are kept
+(runs top-r5 and top-r6) spreads each spine bus over M4 to M7, as the
+section Buses as routed shows, so the plan now gives each bus the range
+that it may use. M2 and M3 are kept
 for pin access and the stations' own wiring, so ``buses.tcl`` holds back
 half of their capacity in global routing, against the platform's quarter,
 and the bus check does not judge them. Placement estimates
@@ -315,9 +317,103 @@ ends, and reports for each bus the registers at both ends, its repeaters,
 its length on each layer and its longest unbuffered run along the routed
 wire. It fails where a bus uses a layer above its lowest planned one that
 the table does not give, or where an unbuffered run is longer than the
-170 um repeater limit. The routed layouts of runs top-r5 (after its hold
-ECO) and engine-r4 gave these shares of each bus's length, and no
-unbuffered run was longer than 113 um:
+170 um repeater limit. On the final layouts every bus passed both.
+
+Buses as routed
+---------------
+
+The routed top of run top-r6 (after its hold ECO) and the routed engine of
+run engine-r4 give the figures below. Each hop was found between the
+registers that the plan names, at the stations of the Buses table:
+station b and the engines of pair b for the dispatch, exit and credit
+buses, the engines of pair b and station b+1 for the hand-off, the north
+band and stations 2, 1 and 0 for the southbound state, the south band,
+stations 0 to 3 and the lists for the northbound control, and the ten ring
+nodes in order for the ring.
+
+.. list-table:: Stations and repeaters as routed
+   :header-rows: 1
+
+   * - Bus
+     - Hops
+     - Bits
+     - Buffers, most on a bit
+     - Longest unbuffered run
+   * - Dispatch
+     - station b to pair b, 4
+     - 680
+     - 2,506, 7
+     - 70.1 um
+   * - Exit message
+     - engine to station b, 8
+     - 248
+     - 811, 8
+     - 49.8 um
+   * - Exit result
+     - station b to pair b, 4
+     - 34
+     - 69, 4
+     - 45.7 um
+   * - Credit
+     - engine to station b, 8
+     - 40
+     - 72, 4
+     - 31.6 um
+   * - Hand-off
+     - pair b to station b+1, 6
+     - 1,056
+     - 2,709, 18
+     - 89.2 um
+   * - Southbound state
+     - north band to station 2, then to stations 1 and 0 and the south
+       band, 4
+     - 166
+     - 804, 9
+     - 107.2 um
+   * - Northbound control
+     - south band to station 0, on to station 3, then the lists, 5
+     - 125
+     - 413, 6
+     - 99.9 um
+   * - Final score
+     - station 3 to the lists, 1
+     - 41
+     - 119, 4
+     - 82.7 um
+   * - Credit forward
+     - station k to station k-1 and the south band, 4
+     - 32
+     - 118, 5
+     - 74.1 um
+   * - Ring
+     - south node, P0W to P3E, north node, 9
+     - 306
+     - 539, 19
+     - 112.0 um
+   * - Leaf row (engine)
+     - leaf row register to the lanes
+     - 1,024
+     - 33, 3
+     - 43.7 um
+   * - Partial leaves (engine)
+     - first select stage to the last
+     - 2,256
+     - 35, 1
+     - 36.0 um
+   * - Leaf index and leaf (engine)
+     - lanes to the channel and back
+     - 110
+     - 96, 10
+     - 109.6 um
+
+No unbuffered run reaches the 170 um at which the plan places a repeater,
+so no bus needed one for its length. The buffers counted are every buffer
+on a bus's nets. By their instance names in the routed top, the layout's
+repair placed 4,407 buffers for slew and load, 3,275 for hold, 1,560 for
+setup and 478 for wire length across the whole top, and these make up the
+buses' counts. The longest unbuffered runs are those of the ring's hops up
+to the next pair (112.0 um from P0E to P1W) and of the southbound state
+from the north band (107.2 um).
 
 .. list-table:: Layers as routed (% of each bus's wire length)
    :header-rows: 1
@@ -330,75 +426,75 @@ unbuffered run was longer than 113 um:
      - M6
      - M7
    * - Dispatch
-     - 17
+     - 18
+     - 11
+     - 42
      - 12
-     - 39
-     - 12
-     - 16
+     - 14
      - 3
    * - Exit message
      - 10
-     - 10
+     - 7
      - 23
-     - 25
+     - 26
      - 8
-     - 24
+     - 25
    * - Exit result
-     - 11
+     - 14
      - 28
-     - 22
-     - 22
-     - 13
-     - 4
+     - 32
+     - 18
+     - 7
+     - 0
    * - Credit
-     - 22
      - 17
+     - 18
      - 33
      - 23
-     - 2
-     - 3
+     - 4
+     - 6
    * - Hand-off
      - 4
-     - 32
-     - 12
-     - 32
-     - 4
-     - 16
+     - 34
+     - 13
+     - 31
+     - 3
+     - 15
    * - Southbound state
+     - 2
+     - 33
+     - 3
+     - 36
+     - 3
+     - 24
+   * - Northbound control
+     - 2
+     - 36
      - 2
      - 35
      - 3
-     - 36
-     - 3
      - 21
-   * - Northbound control
-     - 3
-     - 37
-     - 2
-     - 37
-     - 2
-     - 18
    * - Final score
      - 3
-     - 51
+     - 47
      - 3
-     - 30
+     - 34
      - 3
-     - 11
+     - 10
    * - Credit forward
-     - 3
-     - 26
      - 2
-     - 32
-     - 1
-     - 36
+     - 14
+     - 2
+     - 29
+     - 2
+     - 51
    * - Ring
      - 4
-     - 22
-     - 24
-     - 28
-     - 9
-     - 13
+     - 20
+     - 25
+     - 30
+     - 8
+     - 12
    * - Leaf row (engine)
      - 13
      - 50
@@ -421,5 +517,46 @@ unbuffered run was longer than 113 um:
      - 
      - 
 
-The latencies of the specification are measured on the final netlist by
-``make latency_sim_top``, not here.
+The long vertical buses in the spine (hand-off, southbound, northbound,
+final score and credit forward) run mostly on M3, M5 and M7. The buses
+between the stations and the engines' M4 pins have their largest share on
+M4, except the exit message, which spreads over M4, M5 and M7. M2 and M3
+carry pin access and the stations' own wiring, which the check reports but
+does not judge.
+
+Latencies
+---------
+
+The three fixed latencies of the specification are measured on the final
+netlists of top-r6 and engine-r4 by ``make latency_sim_top``, which
+simulates the routed netlists with the kit's cell models and counts the
+cycles between the registers named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Requirement
+     - Specification
+     - Measured
+   * - A final score entering the list to pair 0's exit test on the new
+       threshold
+     - 7 cycles
+     - 6 cycles
+     - 6 cycles, over 8 new thresholds
+   * - An exit test, registered, to the next pair's dispatch input register
+     - 5 cycles
+     - 4 cycles
+     - 4 cycles
+   * - A document from the south port into its query's list, through all
+       four blocks, without contention
+     - 325 cycles
+     - 308 cycles
+     - 308 cycles (estimate)
+
+Each measured count equals the specification's and lies within the
+requirement. The first two run through the spine's registers alone. The
+third passes the engines' node and leaf SRAMs, whose read cycle comes from
+the project's SRAM model, because the kit ships no model of these macros,
+so it is an estimate. The simulation is cycle-based, without timing; the
+hops' timing is given by the flat timing of both levels.
