@@ -71,13 +71,15 @@ foreach level {esc_engine powassan_esc} {
 
     # Give the clock arrivals that the port delays count from
     puts $notes "Clock arrival\n-------------\n"
-    puts $notes "Each stand-alone SDC gives its port delays from the clock edge at the"
-    puts $notes "clock port, as the port budget plus (inputs) or less (outputs) the mean"
-    puts $notes "arrival of that clock at the block's registers in the SDC's corner. The"
-    puts $notes "mean arrivals measured on the layout are:\n"
+    puts $notes "The flow's constraints count each port budget from the clock arrival at"
+    puts $notes "one register near the mean of the block's registers. Each stand-alone"
+    puts $notes "SDC gives its port delays from the clock edge at the clock port instead,"
+    puts $notes "as the budget plus (inputs) or less (outputs) that register's arrival in"
+    puts $notes "the SDC's corner: the late arrival for input setup and output hold, the"
+    puts $notes "early one otherwise. The arrivals measured on the layout are:\n"
     set arrivals {}
     foreach corner {slow typical fast} {
-        lappend arrivals {*}[matching $work/$level/sdc_func_$corner.log {^Mean arrival}]
+        lappend arrivals {*}[matching $work/$level/sdc_func_$corner.log {^(Mean arrival|Reference of)}]
     }
     block $notes $arrivals
 
@@ -89,11 +91,16 @@ foreach level {esc_engine powassan_esc} {
     set lines [matching $work/pins_$level.log {^(PASS|FAIL|Edge|Signal|Supply|Liberty|Netlist|GDS cells)}]
     block $notes [lmap line $lines { regsub -all {/\S*/} $line "" }]
     puts $notes "Each SDC was read alone, written back and compared with the flow's own"
-    puts $notes "constraints, resolved on the same layout:\n"
+    puts $notes "constraints, resolved on the same layout. Its worst port slacks may be"
+    puts $notes "tighter than the flow's, which credit the clock path that the reference"
+    puts $notes "register shares with the block's registers, but never looser:\n"
     set verdicts {}
     foreach mode {func shift} {
         foreach corner {slow typical fast} {
             lappend verdicts {*}[matching $work/$level/sdc_check_${mode}_$corner.log {^(PASS|FAIL) sdc}]
+            if {$mode eq "func" && $corner ne "typical"} {
+                lappend verdicts {*}[lmap line [matching $work/$level/sdc_check_${mode}_$corner.log {^Port slack}] { string cat "  $corner: " $line }]
+            }
         }
     }
     block $notes [lmap line $verdicts { regsub -all {/\S*/} $line "" }]

@@ -9,7 +9,7 @@ proc read_written_sdc {file delays_name} {
     set channel [open $file]
     set text [string map [list "\\\n" ""] [read $channel]]
     close $channel
-    set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\]( -m(?:in|ax))?( -add_delay)?( -reference_pin \[get_pins \{[^\}]+\}\])? \[get_ports \{([^\}]+)\}\]$}
+    set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\]( -m(?:in|ax))?( -add_delay)?(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$}
     foreach line [split $text \n] {
         if {[string match "#*" $line] || [string trim $line] eq ""} {
             continue
@@ -20,11 +20,58 @@ proc read_written_sdc {file delays_name} {
             }
             set sides [expr {$side eq "" ? {max min} : [string range [string trim $side] 1 end]}]
             foreach one $sides {
-                dict set delays [list $port $direction $clock $one] [list $value [expr {$reference ne ""}]]
+                dict set delays [list $port $direction $clock $one] [list $value $reference]
             }
             continue
         }
         lappend others [regsub -all {\s+} [string trim $line] " "]
     }
     return $others
+}
+
+# Return the early and late arrival of a clock's rising edge at a pin
+proc pin_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -digits 4 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no arrival of $clock at $pin: $text"
+    }
+    return [list $early $late]
+}
+
+# Return the port delay that counts from the clock port's edge, given the
+# budget that counts from a register's clock pin. A launch at the register
+# takes its late arrival for setup and its early one for hold, a capture
+# the other way round.
+proc port_delay {direction side budget early late} {
+    if {$direction eq "input"} {
+        return [expr {$budget + ($side eq "max" ? $late : $early)}]
+    }
+    return [expr {$budget - ($side eq "max" ? $early : $late)}]
+}
+
+# Return the worst slack of the paths from the inputs and to the outputs
+proc port_slacks {} {
+    set slacks {}
+    foreach side {max min} {
+        foreach {name filter} [list in [list -from [all_inputs]] out [list -to [all_outputs]]] {
+            set ends [find_timing_paths -path_delay $side {*}$filter -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            set slack [expr {[llength $ends] ? [format %.2f [get_property [lindex $ends 0] slack]] : "none"}]
+            dict set slacks "$side $name" $slack
+        }
+    }
+    return $slacks
+}
+
+# Return {from to bound} for each bound between two clocks that ignores
+# clock latency
+proc crossing_bounds {others} {
+    set bounds {}
+    set pattern {^set_max_delay -ignore_clock_latency -from \[get_clocks \{([^\}]+)\}\] -to \[get_clocks \{([^\}]+)\}\] (\S+)$}
+    foreach line $others {
+        if {[regexp $pattern $line -> from to bound]} {
+            lappend bounds [list $from $to $bound]
+        }
+    }
+    return $bounds
 }
