@@ -29,7 +29,6 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS = $(CURDIR)/flow/handoff
 HANDOFF_ENGINE_SDC ?= $(CURDIR)/flow/constraints/esc_engine.sdc
 HANDOFF_TOP_SDC ?= $(CURDIR)/flow/constraints/powassan_esc.sdc
-HANDOFF_ARRIVAL_HELPER ?= /opt/signoff/sdc.tcl
 HANDOFF_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
 HANDOFF_CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
 HANDOFF_CORNERS = slow typical fast
@@ -153,7 +152,7 @@ handoff_sdc_level:
 	  for corner in $(HANDOFF_CORNERS); do \
 	    log=$(HANDOFF_CHECK_LOGS)/sdc_check_$${mode}_$$corner.log; \
 	    $(HANDOFF_SESSION) HANDOFF_SDC=$(HANDOFF_LEVEL_DIR)/$(HANDOFF_LEVEL)_$${mode}_$$corner.sdc \
-	    HANDOFF_ARRIVAL_HELPER=$(HANDOFF_ARRIVAL_HELPER) HANDOFF_READBACK_DIR=$(HANDOFF_CHECK_LOGS) \
+	    HANDOFF_READBACK_DIR=$(HANDOFF_CHECK_LOGS) \
 	    $(HANDOFF_LAYPNR) $(HANDOFF_SCRIPTS)/sdc_check.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL)" $$log || { tail -5 $$log; status=1; }; \
 	  done; \
