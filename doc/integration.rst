@@ -49,12 +49,20 @@ several corners loaded the fast views would get the slow clock to output.
      - ``notes.rst``
 
 The SDCs stand alone. They are written by ``write_sdc`` after the flow's
-own constraints have been read on the final layout, and each port delay,
-which the flow counts from a register near the mean clock arrival, is
-rewritten as a delay from the clock edge at the clock port: the budget
-plus the measured mean arrival for inputs, the budget less it for outputs.
-There is one SDC for each mode (``func``, ``shift``) and corner, because
-the arrival differs by corner. The engine's timing views hold the
+own constraints have been read on the final layout. The flow counts each
+port budget from the clock arrival at one register near the mean of the
+block's registers, and the SDC gives it as a delay from the clock edge at
+the clock port instead: the budget plus (inputs) or less (outputs) that
+register's measured arrival, late for input setup and output hold and
+early otherwise. A bound between the two clocks that ignores clock latency
+is given again at the outputs, less the same arrival, so that it stays
+exact. There is one SDC for each mode (``func``, ``shift``) and corner,
+because the arrival differs by corner, and the notes list the arrivals.
+Because your clock is ideal at the port, the SDCs lose the credit that the
+flow gives for the clock path that the reference register shares with the
+block's own registers. Their input slacks equal the flow's, and their
+output slacks are tighter by up to 15.7 ps (setup) and 19.4 ps (hold) in
+the engine and 36.1 ps and 52.8 ps in the top at SS. The engine's timing views hold the
 functional and the scan arcs, and the top's are timed in scan shift, which
 leaves every port timed, so they also hold the scan arcs. A model of
 top-r6 written at SS under the functional constraints, compared once by
@@ -67,7 +75,8 @@ hand, had the same functional arcs.
   directions), and against the die edges that may hold pins;
 - each SDC, read alone and written back, against the flow's constraints
   resolved on the same layout, port delay by port delay (to 0.01 ps) and
-  line by line for the rest;
+  line by line for the rest, and its worst port slacks against the flow's,
+  which they may undercut but never exceed;
 - the top timed on the engine's hand-off Liberty against the top timed on
   the views that its layout was built with, worst setup and hold slack at
   SS and FF in both modes, overall and through the engines' pins (to
@@ -222,13 +231,14 @@ handoff`` measures on the layout, are:
      - 295.0 ps
 
 Every port is registered inside the block, and its budget counts from the
-mean arrival of its clock at the block's registers. Balance your clock tree
-so that the registers that drive and take these ports are clocked that
-mean arrival after the edge at the block's clock pin; the budgets then hold
-as written. The hand-off SDCs and the Liberty views carry the arrival as
+arrival of its clock at the block's registers. Balance your clock tree so
+that the registers that drive and take these ports are clocked that
+arrival after the edge at the block's clock pin. The budgets then hold as
+written. The hand-off SDCs and the Liberty views carry the arrival as
 numbers. For example, at SS the SDC's maximum input delay on ``south_data``
-is 500 + 671.8 = 1171.8 ps after the edge at ``clk``, and the Liberty view
-asks the south inputs to be held up to 650.9 ps after that edge.
+is 500 + 723.4 = 1,223.4 ps after the edge at ``clk`` (723.4 ps being the
+late arrival at the reference register), and the Liberty view asks the
+south inputs to be held up to 650.9 ps after that edge.
 
 .. list-table:: Port budgets, from the mean clock arrival
    :header-rows: 1
