@@ -8,9 +8,9 @@ hardened engine (level ``esc_engine``) in four mirrored pairs around a
 spine, and 56 SRAMs. This page gives what you need to place, power, clock,
 reset, load and test the block. The figures come from the layouts of runs
 engine-r4 and top-r6 (the top after its hold ECO) unless another run or a
-make rule is named. The design is not signed off: the top's drc check
-fails on three rules drawn by the power grids, as the README's sign-off
-table says.
+make rule is named. The design is not signed off, because the top's drc
+check fails on three rules drawn by the power grids, as the Sign-off
+section of the README says.
 
 Hand-off views
 --------------
@@ -62,11 +62,12 @@ Because your clock is ideal at the port, the SDCs lose the credit that the
 flow gives for the clock path that the reference register shares with the
 block's own registers. Their input slacks equal the flow's, and their
 output slacks are tighter by up to 15.7 ps (setup) and 19.4 ps (hold) in
-the engine and 36.1 ps and 52.8 ps in the top at SS. The engine's timing views hold the
-functional and the scan arcs, and the top's are timed in scan shift, which
-leaves every port timed, so they also hold the scan arcs. A model of
-top-r6 written at SS under the functional constraints, compared once by
-hand, had the same functional arcs.
+the engine and 36.1 ps and 52.8 ps in the top at SS.
+
+The engine's timing views hold the functional and the scan arcs. The top's
+are timed in scan shift, which leaves every port timed, so they also hold
+the scan arcs. A model of top-r6 written at SS under the functional
+constraints, compared once by hand, had the same functional arcs.
 
 ``make handoff_check`` reads every view back and fails on a mismatch:
 
@@ -240,7 +241,7 @@ is 500 + 723.4 = 1,223.4 ps after the edge at ``clk`` (723.4 ps being the
 late arrival at the reference register), and the Liberty view asks the
 south inputs to be held up to 650.9 ps after that edge.
 
-.. list-table:: Port budgets, from the mean clock arrival
+.. list-table:: Port budgets, from the clock arrival at the registers
    :header-rows: 1
 
    * - Ports
