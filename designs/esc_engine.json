@@ -1,6 +1,7 @@
 {
   "top": "esc_engine",
   "files": [
+    "rtl/esc_check_enable.sv",
     "rtl/esc_sync.sv",
     "rtl/esc_clock_gate.sv",
     "rtl/esc_sram_64x28.sv",
@@ -38,6 +39,7 @@
   "bench": {
     "top": "powassan_esc_tb",
     "files": [
+      "rtl/esc_check_enable.sv",
       "rtl/esc_sync.sv",
       "rtl/esc_clock_gate.sv",
       "rtl/esc_sram_64x28.sv",

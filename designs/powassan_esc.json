@@ -1,6 +1,7 @@
 {
   "top": "powassan_esc",
   "files": [
+    "rtl/esc_check_enable.sv",
     "rtl/esc_sync.sv",
     "rtl/esc_clock_gate.sv",
     "rtl/esc_sram_64x28.sv",

@@ -490,21 +490,14 @@ module esc_engine #(
   end
 
 `ifndef SYNTHESIS
-  // Count cycles in reset for the checks below. Gate-level runs start every
-  // register at random, so the checks wait until the reset has held this
-  // unit for 16 cycles, longer than its path from the reset pin.
-  int unsigned check_reset_cycles = 0;
-  bit checks_on = 1'b0;
-  always @(posedge clk) begin
-    if (core_rst_n) begin
-      check_reset_cycles <= 0;
-    end else if (check_reset_cycles < 16) begin
-      check_reset_cycles <= check_reset_cycles + 1;
-    end
-    if (check_reset_cycles == 16) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // Hold the checks off until the reset has acted
+  bit checks_on;
+
+  esc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (checks_on)
+  );
 
   // Check the hand-off and load protocols
   always @(posedge clk) begin

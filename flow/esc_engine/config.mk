@@ -9,7 +9,8 @@ export DESIGN_NAME = esc_engine
 export DESIGN_NICKNAME = esc_engine
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   esc_engine.sv esc_lane.sv esc_engine_ring.sv esc_exit_buffer.sv \
-  esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv)
+  esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv \
+  esc_check_enable.sv)
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/esc_engine.sdc
 
 # Libraries, RVT first for taps, ties and fillers
