@@ -26,7 +26,8 @@ ENGINE_SCRIPTS = $(CURDIR)/flow/esc_engine
 ENGINE_SDC = $(CURDIR)/flow/constraints/esc_engine.sdc
 ENGINE_RTL = $(addprefix $(CURDIR)/rtl/, \
   esc_engine.sv esc_lane.sv esc_engine_ring.sv esc_exit_buffer.sv \
-  esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv)
+  esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv \
+  esc_check_enable.sv)
 ENGINE_PARAMETERS ?=
 
 ENGINE_FLOW = cd $(ENGINE_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -48,7 +49,8 @@ TOP_SYNTH_BUDGETS = $(CURDIR)/flow/constraints/powassan_esc_synth.sdc
 TOP_RTL = $(addprefix $(CURDIR)/rtl/, \
   powassan_esc.sv esc_spine_south.sv esc_station.sv esc_topk.sv esc_spine_north.sv \
   esc_engine.sv esc_lane.sv esc_engine_ring.sv esc_exit_buffer.sv \
-  esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv)
+  esc_sram_64x28.sv esc_sram_64x256.sv esc_clock_gate.sv esc_sync.sv \
+  esc_check_enable.sv)
 TOP_BLOCK_LIBS ?= $(ENGINE_BUILD)/views/esc_engine_slow.lib
 TOP_KEEP_MODULES = esc_spine_south esc_station esc_topk esc_spine_north
 
