@@ -23,23 +23,7 @@ set plan_names {
 }
 
 # Count and print each judged item
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-proc finish {} {
-  global passed failed
-  puts "$passed passed, $failed failed"
-  exit [expr {$failed > 0}]
-}
+source [file join [file dirname [info script]] tally.tcl]
 
 # Read the kit's views, the macros' views and the routed layout
 set platform $::env(PLATFORM_DIR)

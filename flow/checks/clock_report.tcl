@@ -181,18 +181,7 @@ dict for {name cell} $port_flops {
 }
 
 # Count and print each judged item
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
+source [file join [file dirname [info script]] tally.tcl]
 
 # Report each clock's port flops against the budgets' mean arrival
 check measured [expr {[llength $unmeasured] == 0 && [dict size $arrivals] > 0}] \

@@ -8,18 +8,8 @@ set utilization_tolerance 1.0
 set halo 2.0
 set top_layer_limit 5
 
-set passed 0
-set failed 0
-proc check {name ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $name: $detail"
-    } else {
-        incr failed
-        puts "FAIL $name: $detail"
-    }
-}
+# Count and print each judged item
+source [file join [file dirname [info script]] tally.tcl]
 
 # Read the kit's views and the placed engine
 set platform $::env(PLATFORM_DIR)
@@ -220,7 +210,4 @@ set settings_ok [expr {[llength $layers] >= 2 && [tcl::mathfunc::max {*}$layers]
 check layers [expr {$settings_ok && $highest <= $top_layer_limit}] \
     "settings use M[join $layers { M}], the layout reaches M$highest, limit M$top_layer_limit"
 
-puts "$passed passed, $failed failed"
-if {$failed > 0} {
-    exit 1
-}
+finish

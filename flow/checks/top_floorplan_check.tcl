@@ -14,18 +14,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 }
 
-set passed 0
-set failed 0
-proc check {name ok detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
+# Count and print each judged item
+source [file join [file dirname [info script]] tally.tcl]
 
 # Read the kit's views, the engine's abstract and the placed top
 set platform $::env(PLATFORM_DIR)
@@ -74,8 +64,7 @@ dict for {pair sides} $engines {
 check engines [expr {$count == 8 && [llength $strays] == 0}] \
   "$count engines in pairs, others: [llength $strays] $strays"
 if {$count != 8} {
-  puts "$passed passed, $failed failed"
-  exit 1
+  finish
 }
 
 # Check orientations and sides of the spine
@@ -299,7 +288,4 @@ foreach net {VDD VSS} {
 check feeds [expr {$feeds > 0 && [llength $astray] == 0}] \
   "$feeds feed points, [llength $astray] off their net's M9 straps [lrange $astray 0 2]"
 
-puts "$passed passed, $failed failed"
-if {$failed > 0} {
-  exit 1
-}
+finish
