@@ -77,3 +77,31 @@ bench-four-state: $(BENCH_BUILD)/poppy/files.f
 	  fi; \
 	done; \
 	exit $$failed
+
+# Station queue occupancy, measured by a harness that wraps the testbench and
+# reads the queue counters inside the design
+QUEUE_BUILD = $(BENCH_BUILD)/queue_depth
+QUEUE_FILES = $(BENCH_FILES) $(CURDIR)/tb/esc_queue_depth_tb.sv
+
+.PHONY: bench-queue-depth
+
+$(QUEUE_BUILD)/bench: $(BENCH_RTL) $(QUEUE_FILES) $(CURDIR)/tb/cells/ICGx1_ASAP7_75t_R.v
+	@echo "bench-queue-depth: building esc_queue_depth_tb"
+	mkdir -p $(QUEUE_BUILD)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module esc_queue_depth_tb --Mdir $(QUEUE_BUILD) -o bench \
+	  $(BENCH_RTL) $(CURDIR)/tb/cells/ICGx1_ASAP7_75t_R.v $(QUEUE_FILES) > $(QUEUE_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(QUEUE_BUILD)/verilator.log; exit 1; }
+
+# Run every run and print each station's deepest queue and cycles at each depth
+bench-queue-depth: $(QUEUE_BUILD)/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '%' ' '); \
+	  log=$(QUEUE_BUILD)/$$(echo $$run | tr -d '+' | tr '=,%' '___').log; \
+	  echo "bench-queue-depth: $$args"; \
+	  $(QUEUE_BUILD)/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep 'BENCH' $$log | tail -1)" != "BENCH PASS" ]; then failed=1; echo "  FAIL, $$log"; fi; \
+	  grep '^QUEUE station.*\(deepest\|waited\)' $$log | sed 's/^/  /'; \
+	done; \
+	exit $$failed
