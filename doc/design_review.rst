@@ -182,4 +182,102 @@ the testbench run (its plusargs) or the layout run that covers the case;
        cycles, against 7), scan outputs gated with ``scan_en``, and drained
        held low in a cycle with an increment.
      - Top placement runs; ``+test=random,exits,latency +seed=2``; ``+test=ports,load,spacing``
+   * - Q1
+     - Station 3's final score queue has four entries but can never hold
+       more than two, so its third and fourth entries (82 registers and
+       their write multiplexers) serve no function. The derivation is in
+       Station queue depths below.
+     - minor
+     - Two entries and a two-bit count at station 3. Proposed, not yet in
+       the RTL.
+     - ``make bench-queue-depth`` over the four runs of the testbench
+       (station 3 at most 2 entries in each)
 
+Station queue depths
+--------------------
+
+The station queues were sized at four entries each. The bounds below follow
+from the credit and exit rules of the specification (Early credit, Exit
+buffers, Stations and the exit test), and ``make bench-queue-depth`` measures
+the deepest occupancy that each run reaches. That rule builds a harness around
+the testbench that reads the queue counters inside the design, which the
+sign-off testbench never does.
+
+Three facts are used throughout:
+
+- Beats reach a pair over one dispatch bus, four to a document, so the last
+  beats of two documents for one pair are at least 4 cycles apart. A lane asks
+  for an exit buffer a fixed number of cycles after its last beat, so the
+  lanes of a pair first ask for buffers at least 4 cycles apart.
+- An engine reserves at most one exit buffer a cycle and has two buffers.
+- A buffer reserved in cycle r sends its exit message to the station in
+  cycle r + 13.
+
+At station 3 every exit is answered at once, so a buffer reserved in cycle r
+is free again in cycle r + 16, exactly. Suppose that two reservations of one
+engine of pair 3 were less than 4 cycles apart, and take the earliest such
+pair, r1 < r2. If both lanes reserved in the cycle they first asked, their
+requests would be less than 4 cycles apart, which the first fact rules out.
+So the lane of r2 (or of r1) waited, and it reserved a buffer in the cycle
+that buffer became free. The other buffer was taken in r1 and had become free
+then or had been free with no lane waiting. If both buffers became free in
+cycles less than 4 apart, their previous reservations were less than 4 apart,
+which contradicts the choice of r1 and r2. If the other buffer had been free
+earlier, the waiting lane would have taken it earlier. Every case fails, so
+reservations, and with them exit messages, of one engine of pair 3 are at
+least 4 cycles apart.
+
+The final score queue therefore receives at most two entries in any 4
+cycles, and it sends one to the list in every cycle that starts with an
+entry. Its occupancy never exceeds 2, and entries 2 and 3 are never written
+with a document. Two runs reach 2 and none reaches 3.
+
+At stations 0 to 2 a survivor keeps its exit buffer while it waits, so the
+survivor queue can never hold more than the four buffers of its pair. A
+grant keeps its buffer streaming for 7 cycles, longer than the 3 cycles in
+which the grant spacing blocks the next grant, so the queue can hold four
+survivors only while the credit pool of the next pair is empty. Three
+survivors need both engines of the pair to send exit messages less than 4
+cycles apart, which a survivor freed late and a drop freed early can
+arrange, because drops and grants free buffers at different delays. No
+bound below four follows from the rules alone. In every run the deepest
+occupancy is 2, although survivors wait on an empty credit pool in hundreds
+of cycles of each run.
+
+.. list-table:: Deepest queue occupancy (``make bench-queue-depth``)
+   :header-rows: 1
+
+   * - Run
+     - Station 0
+     - Station 1
+     - Station 2
+     - Station 3
+     - Cycles waiting on an empty pool (stations 0, 1, 2)
+   * - ``+test=workload,random,tags,exits``
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1631, 1358, 10
+   * - ``+test=resets,handoff``
+     - 2
+     - 2
+     - 1
+     - 1
+     - 535, 332, 0
+   * - ``+test=ports,load,spacing``
+     - 2
+     - 2
+     - 1
+     - 1
+     - 763, 530, 0
+   * - ``+test=random,exits,latency +seed=2``
+     - 2
+     - 2
+     - 1
+     - 2
+     - 946, 685, 7
+
+The proposed change to station 3 affects only the ``g_release`` branch of
+the station: the queue arrays drop to two entries, the count and its
+decrement to two bits, and the overflow check compares against 2.
