@@ -188,8 +188,8 @@ the testbench run (its plusargs) or the layout run that covers the case;
        their write multiplexers) serve no function. The derivation is in
        Station queue depths below.
      - minor
-     - Two entries and a two-bit count at station 3. Proposed, not yet in
-       the RTL.
+     - Two entries and a two-bit count at station 3, an RTL change after
+       freeze; the queue's overflow assertion now holds it to two.
      - ``make bench-queue-depth`` over the four runs of the testbench
        (station 3 at most 2 entries in each)
 

@@ -236,8 +236,10 @@ for an engine that is freed by a drop in the same cycle as a grant for that
 engine goes first, and the grant waits one cycle.
 
 Station 3 tests nothing. It frees the buffer at once and passes the final
-score, ID and tag to the list through a four-entry queue, since both engines
-of pair 3 can finish in one cycle.
+score, ID and tag to the list through a two-entry queue, since both engines
+of pair 3 can finish in one cycle. Two entries are enough, because pair 3's
+exit messages reach the queue at most two in any four cycles and one leaves
+in every cycle (design review, finding Q1).
 
 Thresholds, list states, the tag-free pulse, load enable and the drained
 status leave the north band through an output register next to the spine and

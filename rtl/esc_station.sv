@@ -565,12 +565,12 @@ module esc_station #(
 
     logic [15:0]      exit_west_id_q;
     logic [15:0]      exit_east_id_q;
-    logic [3:0][23:0] queue_score;
-    logic [3:0][15:0] queue_id;
-    logic [3:0]       queue_tag;
-    logic [2:0]       queue_count;
+    logic [1:0][23:0] queue_score;
+    logic [1:0][15:0] queue_id;
+    logic [1:0]       queue_tag;
+    logic [1:0]       queue_count;
     logic             pop;
-    logic [2:0]       base;
+    logic [1:0]       base;
 
     assign drop_west = 1'b0;
     assign drop_east = 1'b0;
@@ -603,32 +603,34 @@ module esc_station #(
     assign result_east_engine = 1'b0;
     assign result_east_lane = 3'd0;
 
-    // Queue final scores, west first, one to the list each cycle
-    assign pop = (queue_count != 3'd0);
-    assign base = queue_count - {2'b00, pop};
+    // Queue final scores, west first, one to the list each cycle. Two
+    // entries suffice: pair 3's exit messages reach the queue at most two in
+    // any four cycles, and one leaves in every cycle (design review, Q1).
+    assign pop = (queue_count != 2'd0);
+    assign base = queue_count - {1'b0, pop};
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        queue_count <= 3'd0;
+        queue_count <= 2'd0;
       end else begin
-        queue_count <= base + {2'b00, exit_west_valid_q} + {2'b00, exit_east_valid_q};
+        queue_count <= base + {1'b0, exit_west_valid_q} + {1'b0, exit_east_valid_q};
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 4; i++) begin
-        if (exit_west_valid_q && 3'(i) == base) begin
+      for (int i = 0; i < 2; i++) begin
+        if (exit_west_valid_q && 2'(i) == base) begin
           queue_score[i] <= exit_west_score_q;
           queue_id[i] <= exit_west_id_q;
           queue_tag[i] <= exit_west_tag_q;
-        end else if (exit_east_valid_q && 3'(i) == base + {2'b00, exit_west_valid_q}) begin
+        end else if (exit_east_valid_q && 2'(i) == base + {1'b0, exit_west_valid_q}) begin
           queue_score[i] <= exit_east_score_q;
           queue_id[i] <= exit_east_id_q;
           queue_tag[i] <= exit_east_tag_q;
-        end else if (pop && i < 3) begin
-          queue_score[i] <= queue_score[(i + 1) % 4];
-          queue_id[i] <= queue_id[(i + 1) % 4];
-          queue_tag[i] <= queue_tag[(i + 1) % 4];
+        end else if (pop && i == 0) begin
+          queue_score[0] <= queue_score[1];
+          queue_id[0] <= queue_id[1];
+          queue_tag[0] <= queue_tag[1];
         end
       end
     end
@@ -648,7 +650,7 @@ module esc_station #(
     // Check the final score queue
     always @(posedge clk) begin
       if (reset_n && checks_on) begin
-        assert (base + {2'b00, exit_west_valid_q} + {2'b00, exit_east_valid_q} <= 3'd4)
+        assert (3'(base) + 3'(exit_west_valid_q) + 3'(exit_east_valid_q) <= 3'd2)
           else $error("station 3 final score queue overflow");
       end
     end
