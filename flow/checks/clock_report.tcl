@@ -2,11 +2,11 @@
 
 # Hold each port register within the allowance that the port budgets set
 # aside, counted from its clock's mean arrival at the registers of its own
-# level: 30 ps for clk and 150 ps for ring_clk, which the engine's budgets
+# level: 30 ps for clk and 200 ps for ring_clk, which the engine's budgets
 # derive from. The engines' port registers at the top, the published
 # latency behind their pins, are held to the same allowance from the top's
 # mean.
-set allowance [dict create clk 30.0 ring_clk 150.0]
+set allowance [dict create clk 30.0 ring_clk 200.0]
 if {[info exists ::env(CHECK_ALLOWANCE)]} {
   set allowance $::env(CHECK_ALLOWANCE)
 }

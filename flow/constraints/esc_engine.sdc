@@ -6,10 +6,10 @@
 # DFF setup 41 ps, BUFx4 65 ps into 12 fF and 90 ps into 23 fF. M4 has
 # 20 ohm/um and 0.19 fF/um, M5 19 ohm/um and 0.17 fF/um. A clk register on a
 # port path may sit 30 ps from the mean arrival. A ring_clk register may sit
-# 150 ps from it, because the top delays each engine's ring_clk pin by whole
-# buffers and its engines' ring registers lay up to 134 ps after the top's
-# mean at SS (run top-r7). 5% is added for OCV, and each budget is rounded
-# up to the next 50 ps.
+# 200 ps from it, because the top's ring_clk tree reaches the engines later
+# along the ring: their ring registers lay from 30 ps before to 151 ps after
+# the top's mean at SS (run top-r8). 5% is added for OCV, and each budget is
+# rounded up to the next 50 ps.
 #
 #   Dispatch, exit result, reset, scan enable, scan_in[0] (from station b,
 #   pin 20 to 60 um away):
@@ -21,8 +21,8 @@
 #     + 8 OCV = 204 -> 250 ps out
 #   Ring and chain 1 (ring_clk, longest hop P(k)E to P(k+1)W, about 290 um,
 #   three BUFx4):
-#     in:  80 register + 240 repeaters + 50 wire + 150 skew + 19 OCV = 539 -> 550 ps
-#     out: 240 repeaters + 50 wire + 41 setup + 150 skew + 17 OCV = 498 -> 500 ps
+#     in:  80 register + 240 repeaters + 50 wire + 200 skew + 19 OCV = 589 -> 600 ps
+#     out: 240 repeaters + 50 wire + 41 setup + 200 skew + 17 OCV = 548 -> 550 ps
 #   Scan shift (10 ns): the top gives its pins 2.0 ns, and the spine adds up
 #     to 0.5 ns of repeated wire across the block, so 2.5 ns in and out.
 #   Hold: the fastest station register (36 ps at FF) with its BUFx4 (29 ps)
@@ -122,9 +122,9 @@ if {$mode ne "shift"} {
 
 # Set ring interface delays
 if {$mode ne "shift"} {
-    set_input_delay {*}$ring -max 550 [concat $ring_in [get_ports scan_in[1]]]
+    set_input_delay {*}$ring -max 600 [concat $ring_in [get_ports scan_in[1]]]
     set_input_delay {*}$ring -min 30 [concat $ring_in [get_ports scan_in[1]]]
-    set_output_delay {*}$ring -max 500 [concat $ring_out [get_ports scan_out[1]]]
+    set_output_delay {*}$ring -max 550 [concat $ring_out [get_ports scan_out[1]]]
     set_output_delay {*}$ring -min 0 [concat $ring_out [get_ports scan_out[1]]]
 }
 

@@ -199,24 +199,10 @@ dict for {tap time} $arrival {
   puts [format "Clock: %s at %.1f ps, %d delay buffers for %.1f ps" $tap $time $count $latest]
 }
 
-# Delay each engine's ring_clk pin until its registers, which lie the
-# published latency behind the pin, meet the mean arrival of the ring's
-# registers at the top
-set target [mean_clock_arrival ring_clk slow]
-foreach engine [get_cells -filter "ref_name == esc_engine" *] {
-  set pin [get_pins [get_full_name $engine]/ring_clk]
-  set latency [published_latency $engine_latency ring_clk [get_property $pin slew_max]]
-  set before [clock_pin_arrival $pin]
-  set count 0
-  while {[clock_pin_arrival $pin] + $latency < $target - 10 && $count < 12} {
-    set name "[get_full_name $engine]_ring_clk_delay$count"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
-    estimate_parasitics -placement
-    incr count
-  }
-  puts [format "Clock: %s/ring_clk at %.1f ps, published latency %.1f ps, %d delay buffers for %.1f ps" \
-    [get_full_name $engine] $before $latency $count $target]
-}
+# Leave the engines' ring_clk pins on the builder's ring tree. Delay
+# buffers at those pins, set on estimated wires, put the engines' ring
+# registers up to 150 ps after the top's at SS once routed (run top-r7),
+# no nearer than without them (run top-r8); the ring budgets allow 200 ps.
 detailed_placement
 
 # Read the constraints again, so that port delays follow the tree
