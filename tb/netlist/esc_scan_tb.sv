@@ -197,9 +197,8 @@ module esc_scan_tb;
         errors++;
         $error("chain %0d: the marker came out after %0d cycles, but the netlist counts %0d flops", chain, measured[chain], CHAIN_LENGTH[chain]);
       end
-      $display("scan: chain %0d length %0d (netlist %0d), %s end to end%s", chain, measured[chain], CHAIN_LENGTH[chain],
-               seen_inverts[chain] === 1'b1 ? "inverting" : seen_inverts[chain] === 1'b0 ? "non-inverting" : "unknown",
-               seen_inverts[chain] === 1'b0 ? ", unlike the interface document's statement that every chain inverts" : "");
+      $display("scan: chain %0d length %0d (netlist %0d), %s end to end", chain, measured[chain], CHAIN_LENGTH[chain],
+               seen_inverts[chain] === 1'b1 ? "inverting" : seen_inverts[chain] === 1'b0 ? "non-inverting" : "unknown");
     end
 
 `ifdef SCAN_TOP
