@@ -55,7 +55,8 @@
       "+test=workload,random,tags,exits",
       "+test=resets,handoff",
       "+test=ports,load,spacing",
-      "+test=random,exits,latency +seed=2"
+      "+test=random,exits,latency +seed=2",
+      "+test=access,minimum,crossings +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,11 +61,27 @@ package esc_bench;
   // Trees that send every document to leaf memory 0, in every pair of the base model
   localparam int FUNNEL_ROWS [6] = '{5, 7, 9, 11, 12, 13};
 
+  // Reset kinds of a sweep round
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+
+  // Row outcomes that a sweep round allows
+  localparam int ROW_KEPT = 0;
+  localparam int ROW_WRITTEN = 1;
+  localparam int ROW_EITHER = 2;
+
+  // Hand-off sweeps use the funnel trees from this row on, and decode up to 12 rounds with one document
+  localparam int HANDOFF_FIRST_ROW = 14;
+  localparam int BATCH_ROUNDS = 12;
+  localparam int MEASURE_DOCUMENTS = 10;
+
   typedef struct {
     bit valid;
     logic [31:0] word;
     logic [31:0] mask;
     bit optional;
+    bit may_lose;
     int serial;
   } ring_expect_t;
 
@@ -77,12 +93,26 @@ package esc_bench;
     score_t score;
     bit expect_drop;
     bit lost;
+    bit measure;
     int serial;
     int beats_taken;
     longint first_cycle;
   endclass
 
   typedef Document document_queue_t [$];
+
+  // One reset round of a hand-off sweep
+  class SweepRound;
+    int kind;
+    int pair;
+    int row;
+    int offset;
+    int lead;
+    int allowed;
+    int sign;
+    leaf_row_t old_row;
+    leaf_row_t new_row;
+  endclass
 
   class Query;
     bit tag;
@@ -210,6 +240,7 @@ package esc_bench;
     Query stream;
     entry_queue_t stream_entries;
     int stream_rank = 0;
+    score_t measure_score;
     int lists_streamed = 0;
     int records_taken = 0;
     longint north_ignore_to = -1;
@@ -228,6 +259,8 @@ package esc_bench;
     longint ring_release_cycle = 0;
     bit ring_checks = 1'b0;
     longint ring_check_from = NEVER;
+    int ring_early_cycles = 0;
+    int early_words_lost = 0;
     bit ring_load = 1'b1;
     bit ring_load_was_clear = 1'b0;
     longint set_load_cycle = -1000;
@@ -546,12 +579,13 @@ package esc_bench;
       entry.word = '0;
       entry.mask = '0;
       entry.optional = 1'b0;
+      entry.may_lose = 1'b0;
       entry.serial = -1;
       noise = rng.next();
       vif.ring_in_valid = 1'b0;
       vif.ring_in_data = noise;
       sent = 1'b0;
-      while (vif.ring_rst_n === 1'b1 && vif.ring_cycle >= ring_start_cycle && !sent) begin
+      while (vif.ring_rst_n === 1'b1 && vif.ring_cycle >= ring_start_cycle - ring_early_cycles && !sent) begin
         if (ring_frame == null) begin
           if (ring_queue.size() == 0)
             break;
@@ -578,6 +612,7 @@ package esc_bench;
         entry.mask = '1;
         if (ring_word == 0)
           entry = ring_header(ring_frame, entry);
+        entry.may_lose = vif.ring_cycle < ring_start_cycle;
         ring_word++;
         if (ring_word == ring_frame.words.size()) begin
           ring_frame_end(ring_frame);
@@ -597,9 +632,11 @@ package esc_bench;
         return;
       entry = ring_expect[key];
       ring_expect.delete(key);
-      if (!ring_checks || key < ring_check_from || entry.optional) begin
+      if (!ring_checks || key < ring_check_from || entry.optional || (entry.may_lose && vif.ring_out_valid === 1'b0)) begin
         if (entry.serial >= 0)
           status_result[entry.serial] = STATUS_LOST;
+        if (entry.may_lose)
+          early_words_lost++;
         return;
       end
       if (vif.ring_out_valid !== entry.valid) begin
@@ -846,6 +883,10 @@ package esc_bench;
         stream_rank = 0;
         stream.first_record_cycle = vif.core_cycle;
       end
+      if (stream.documents[0].measure) begin
+        measure_take(record);
+        return;
+      end
       finish = 1'b0;
       if (stream_rank >= stream_entries.size()) begin
         fail($sformatf("query %0d list longer than %0d records: %s", stream.serial, stream_entries.size(), record_text(record)));
@@ -863,6 +904,31 @@ package esc_bench;
         tag_busy[stream.tag] = 1'b0;
         if (waiting_document != null && waiting_document.tag == stream.tag)
           waiting_document = null;
+        lists_streamed++;
+        stream = null;
+      end
+    endfunction
+
+    // Read the scores of a measuring query from its records, matched by ID, and check their order
+    function void measure_take(logic [47:0] record);
+      bit found;
+      bit last;
+      found = 1'b0;
+      foreach (stream.documents[index])
+        if (!found && stream.documents[index].id === record[23:8]) begin
+          stream.documents[index].score = score_t'(record[47:24]);
+          found = 1'b1;
+        end
+      last = stream_rank == stream.documents.size() - 1;
+      if (!found || record[7:3] !== 5'(stream_rank) || record[2] !== stream.tag || record[1] !== last)
+        fail($sformatf("measuring query %0d, rank %0d of %0d: %s", stream.serial, stream_rank, stream.documents.size(),
+                       record_text(record)));
+      else if (stream_rank > 0 && $signed(record[47:24]) > measure_score)
+        fail($sformatf("measuring query %0d out of order at rank %0d: %s", stream.serial, stream_rank, record_text(record)));
+      measure_score = score_t'(record[47:24]);
+      stream_rank++;
+      if (last || record[1] === 1'b1) begin
+        tag_busy[stream.tag] = 1'b0;
         lists_streamed++;
         stream = null;
       end
@@ -1337,8 +1403,9 @@ package esc_bench;
       lost_to = NEVER;
       ready_low_from = vif.core_cycle + 4;
       ready_low_to = NEVER;
-      north_ignore_to = vif.core_cycle + 4;
-      north_low_from = vif.core_cycle + 5;
+      // The interface has north_valid low from the eighth cycle, so a record can still be offered before
+      north_ignore_to = vif.core_cycle + 7;
+      north_low_from = vif.core_cycle + 8;
       north_low_to = NEVER;
       flight_from = NEVER;
       flight_to = -1;
@@ -2142,45 +2209,204 @@ package esc_bench;
         model.leaf[pair][slot - NODE_MEMORIES][row] = data;
     endfunction
 
-    // Write one funnel row, reset at an offset after its last word, and rewrite it if it may be lost
-    task handoff_round(int pair, int row, int kind, int offset);
-      RingFrame frame;
-      frame = row_frame(pair, 3, row, funnel_leaves(pair));
-      ring_send(frame);
-      while (!frame.sent)
-        @(posedge vif.ring_clk);
-      case (kind)
-        0: begin
-          #(offset * clk_period + ring_period * 0.02);
-          core_reset(CORE_RESET_CYCLES, 1'b0);
-        end
-        1: begin
-          ring_clocks(offset);
-          #(ring_period * 0.3);
-          ring_reset(RING_RESET_CYCLES, 1'b0);
-        end
-        default: begin
-          ring_clocks(offset);
-          #(ring_period * 0.3);
-          both_resets(offset % 3, 1'b0);
-        end
-      endcase
-      wait_drained();
-      if (row_unsure(pair, 3, row))
-        ring_send(row_frame(pair, 3, row, frame.data));
-      ring_settle();
-      if (unsure_rows > 0)
-        fail($sformatf("bench fault: %0d rows unsure after a hand-off round", unsure_rows));
+    // Hand-off sweeps. Each round writes one funnel row of leaf memory 0 with every leaf moved by the
+    // round's own power of two, so one document after a batch of rounds shows which rows were written.
+    SweepRound sweep_batch [$];
+    int sweep_next_row [BLOCKS];
+
+    function leaf_row_t shifted_row(leaf_row_t row, int amount);
+      for (int leaf = 0; leaf < LEAVES_PER_MEMORY; leaf++)
+        row[16 * leaf +: 16] = row[16 * leaf +: 16] + 16'(amount);
+      return row;
+    endfunction
+
+    function int row_sum(leaf_row_t row);
+      int sum;
+      sum = 0;
+      for (int leaf = 0; leaf < LEAVES_PER_MEMORY; leaf++)
+        sum += int'($signed(row[16 * leaf +: 16]));
+      return sum;
+    endfunction
+
+    function string outcome_text(int outcome);
+      if (outcome == ROW_KEPT)
+        return "not written";
+      if (outcome == ROW_WRITTEN)
+        return "written";
+      return "written or not";
+    endfunction
+
+    function string reset_text(int kind, int offset, int lead);
+      if (kind == RESET_CORE)
+        return $sformatf("core reset %0d clk cycles after the last word", offset);
+      if (kind == RESET_RING)
+        return $sformatf("ring reset at ring offset %0d from the last word", offset);
+      return $sformatf("both resets at ring offset %0d, rst_n %0d clk cycles behind", offset, lead);
+    endfunction
+
+    // Assert a reset at an offset from the last word of a frame. A core offset counts clk cycles from the
+    // edge at which the south node takes the last word. A ring offset of 1 falls in the ring cycle after
+    // the last word was sent, and one of 0 or less falls before it, so the frame is cut short.
+    task reset_at(RingFrame frame, int kind, int offset, int lead);
+      if (kind == RESET_CORE || offset > 0) begin
+        while (!frame.sent)
+          @(posedge vif.ring_clk);
+      end else begin
+        while (!(ring_frame == frame && ring_word == frame.words.size() - 1 + offset))
+          @(posedge vif.ring_clk);
+      end
+      if (kind == RESET_CORE) begin
+        #(offset * clk_period + ring_period * 0.02);
+        core_reset(CORE_RESET_CYCLES, 1'b0);
+        return;
+      end
+      if (offset > 1)
+        ring_clocks(offset - 1);
+      #(ring_period * 0.3);
+      if (kind == RESET_RING)
+        ring_reset(RING_RESET_CYCLES, 1'b0);
+      else
+        both_resets(lead, 1'b0);
     endtask
 
-    // Resets in each cycle of a ring-to-core hand-off, each round on its own funnel tree
+    // A core reset never stops a hand-off whose frame the south node took. A ring reset that cuts the
+    // frame short leaves the row unwritten, and one that falls after the last word, which reaches the
+    // node at least two ring cycles ahead of the synchronized reset, finds the request seen by the core.
+    function int round_outcome(int kind, int offset);
+      if (kind == RESET_CORE)
+        return ROW_WRITTEN;
+      if (offset <= 0)
+        return ROW_KEPT;
+      if (kind == RESET_RING)
+        return ROW_WRITTEN;
+      return ROW_EITHER;
+    endfunction
+
+    task sweep_round(int kind, int pair, int offset, int lead = 0);
+      SweepRound round;
+      RingFrame frame;
+      round = new();
+      round.kind = kind;
+      round.pair = pair;
+      round.offset = offset;
+      round.lead = lead;
+      round.row = HANDOFF_FIRST_ROW + sweep_next_row[pair];
+      sweep_next_row[pair] = (sweep_next_row[pair] + 1) % (TREES_PER_BLOCK - HANDOFF_FIRST_ROW);
+      round.allowed = round_outcome(kind, offset);
+      round.old_row = model_row(hw, pair, 3, round.row);
+      round.sign = row_sum(round.old_row) > 0 ? -1 : 1;
+      round.new_row = shifted_row(round.old_row, round.sign * (1 << sweep_batch.size()));
+      frame = row_frame(pair, 3, round.row, round.new_row);
+      ring_send(frame);
+      reset_at(frame, kind, offset, lead);
+      wait_drained();
+      sweep_batch.push_back(round);
+      if (sweep_batch.size() == BATCH_ROUNDS)
+        sweep_measure(1'b1);
+    endtask
+
+    // Decode which rows of the batch a measured score saw written, -1 when no set of whole rows gives it
+    function int written_pattern(score_t measured, score_t base);
+      int pattern;
+      if ($isunknown(measured))
+        return -1;
+      pattern = int'(measured) - int'(base);
+      // A round moved down adds its power of two when its row was not written
+      foreach (sweep_batch[index])
+        if (sweep_batch[index].sign < 0)
+          pattern += 1 << index;
+      if (pattern < 0 || pattern >= (1 << sweep_batch.size()))
+        return -1;
+      foreach (sweep_batch[index])
+        if (sweep_batch[index].sign < 0)
+          pattern ^= 1 << index;
+      return pattern;
+    endfunction
+
+    // Score one query of ten documents with load enable clear, which fills both engines of pair 0,
+    // and decode from each document which rows of the batch it saw written
+    task sweep_measure(bit resume);
+      SweepRound round;
+      Document documents [MEASURE_DOCUMENTS];
+      score_t base [MEASURE_DOCUMENTS];
+      int patterns [MEASURE_DOCUMENTS];
+      int pattern;
+      int differ;
+      bit written;
+      bit reopen;
+      string outcomes;
+      if (sweep_batch.size() == 0) begin
+        if (!resume)
+          load_end();
+        return;
+      end
+      load_end();
+      foreach (sweep_batch[index]) begin
+        set_row(sweep_batch[index].pair, 3, sweep_batch[index].row, sweep_batch[index].old_row);
+        mark_row(sweep_batch[index].pair, 3, sweep_batch[index].row, 1'b0);
+      end
+      for (int index = 0; index < MEASURE_DOCUMENTS; index++) begin
+        documents[index] = new_document(rng.features(), 16'h6000 + 16'(index), 1'b0, index == MEASURE_DOCUMENTS - 1);
+        documents[index].measure = 1'b1;
+        base[index] = hw.score(documents[index].features);
+        send_document(documents[index]);
+      end
+      wait_quiet();
+      pattern = written_pattern(documents[0].score, base[0]);
+      differ = '0;
+      for (int index = 0; index < MEASURE_DOCUMENTS; index++) begin
+        patterns[index] = written_pattern(documents[index].score, base[index]);
+        if (patterns[index] < 0)
+          fail($sformatf("hand-off rounds: score %0d against %0d with no row written, which no set of whole rows gives",
+                         documents[index].score, base[index]));
+        else if (pattern >= 0)
+          differ |= patterns[index] ^ pattern;
+      end
+      foreach (sweep_batch[index])
+        if (differ[index])
+          fail($sformatf("pair %0d row %0d written in one engine of the pair and not in the other after a %s",
+                         sweep_batch[index].pair, sweep_batch[index].row,
+                         reset_text(sweep_batch[index].kind, sweep_batch[index].offset, sweep_batch[index].lead)));
+      foreach (patterns[index])
+        if (patterns[index] < 0)
+          pattern = -1;
+      foreach (sweep_batch[index]) begin
+        round = sweep_batch[index];
+        if (pattern < 0 || differ[index]) begin
+          mark_row(round.pair, 3, round.row, 1'b1);
+          outcomes = {outcomes, $sformatf(" %0d?", round.offset)};
+          continue;
+        end
+        written = pattern[index];
+        if ((round.allowed == ROW_KEPT && written) || (round.allowed == ROW_WRITTEN && !written))
+          fail($sformatf("pair %0d row %0d %s after a %s, which must leave it %s", round.pair, round.row,
+                         written ? "written" : "not written", reset_text(round.kind, round.offset, round.lead),
+                         outcome_text(round.allowed)));
+        if (written)
+          set_row(round.pair, 3, round.row, round.new_row);
+        outcomes = {outcomes, $sformatf(" %0d%s", round.offset, written ? "w" : "-")};
+      end
+      $display("  %0.0f ns: %0d rounds measured by %0d documents; offsets and rows written (w):%s", vif.clk_edge_time,
+               sweep_batch.size(), MEASURE_DOCUMENTS, outcomes);
+      reopen = resume || unsure_rows > 0;
+      if (reopen)
+        load_begin();
+      foreach (sweep_batch[index])
+        if (row_unsure(sweep_batch[index].pair, 3, sweep_batch[index].row))
+          ring_send(row_frame(sweep_batch[index].pair, 3, sweep_batch[index].row, sweep_batch[index].new_row));
+      ring_settle();
+      if (reopen && !resume)
+        load_end();
+      sweep_batch.delete();
+    endtask
+
+    // Resets in each cycle of the four phases of a ring-to-core hand-off
     task test_handoff();
       Model next;
-      int row;
       ensure_funnels();
       north_mode = NORTH_ALWAYS;
       next = hw.clone();
-      for (row = 14; row < TREES_PER_BLOCK; row++) begin
+      for (int row = HANDOFF_FIRST_ROW; row < TREES_PER_BLOCK; row++) begin
         funnel(next, 0, row);
         funnel(next, 3, row);
       end
@@ -2189,27 +2415,289 @@ package esc_bench;
       next.bound[2] = BOUND_RESET;
       load_update(next);
       load_begin();
-      row = 14;
-      $display("Core reset at each clk cycle of a pair 0 hand-off");
-      for (int offset = 0; offset < 32; offset++)
-        handoff_round(0, row++, 0, offset);
-      $display("Core reset across a pair 3 hand-off");
-      for (int offset = 20; offset < 64; offset += 8)
-        handoff_round(3, row++, 0, offset);
-      load_end();
-      score_check(30, 1'b0);
-      load_begin();
-      row = 14;
-      $display("Ring reset at each ring cycle of a hand-off");
-      for (int offset = 0; offset < 8; offset++)
-        handoff_round(0, row++, 1, offset);
-      for (int offset = 0; offset < 8; offset += 3)
-        handoff_round(3, row++, 1, offset);
-      $display("Both resets at each ring cycle of a hand-off");
-      for (int offset = 0; offset < 5; offset++)
-        handoff_round(0, row++, 2, offset);
-      load_end();
+
+      $display("Core reset in each clk cycle of a pair 0 hand-off");
+      for (int offset = 0; offset <= 45; offset++)
+        sweep_round(RESET_CORE, 0, offset);
+      sweep_measure(1'b1);
+
+      $display("Core reset in each clk cycle of a pair 3 hand-off");
+      for (int offset = 26; offset <= 72; offset++)
+        sweep_round(RESET_CORE, 3, offset);
+      sweep_measure(1'b1);
+
+      $display("Ring reset in each ring cycle from mid-frame to past a hand-off");
+      for (int offset = -7; offset <= 8; offset++)
+        sweep_round(RESET_RING, 0, offset);
+      sweep_measure(1'b1);
+      for (int offset = -2; offset <= 8; offset++)
+        sweep_round(RESET_RING, 3, offset);
+      sweep_measure(1'b1);
+
+      $display("Both resets in each ring cycle of a hand-off, rst_n 0 to 19 clk cycles behind ring_rst_n");
+      for (int offset = -1; offset <= 8; offset++)
+        for (int lead = 0; lead < RING_RESET_CYCLES * 5; lead++)
+          if ((offset >= 1 && offset <= 3) || lead == (offset + 1) * 7 % 20)
+            sweep_round(RESET_BOTH, 0, offset, lead);
+      sweep_measure(1'b0);
       score_check(30, 1'b1);
+    endtask
+
+    // Queue documents of alternating tags, the last of each tag closing its query when asked
+    function void send_traffic(int count, bit close);
+      for (int index = 0; index < count; index++)
+        send_document(new_document(rng.features(), random_id(), index % 2, close && index >= count - 2));
+    endfunction
+
+    // Each reset alone mid-traffic, with a beat offered, a ring word sent and north_ready low in the
+    // first cycle after it ends, and north_ready raised some cycles later
+    task test_access();
+      jitter_inputs = 1'b1;
+      north_percent = 80;
+
+      $display("Core reset mid-traffic with a record held on the north edge");
+      north_mode = NORTH_HOLD;
+      send_traffic(6, 1'b1);
+      while (north_valid_seen !== 1'b1)
+        @(posedge vif.clk);
+      send_traffic(20, 1'b0);
+      clocks(rng.range(3, 30));
+      fork
+        core_reset();
+        begin
+          wait (vif.rst_n === 1'b0);
+          send_traffic(8, 1'b0);
+          wait (vif.rst_n === 1'b1);
+          ring_status_word();
+          $display("  %0.0f ns: core reset ends, %0d beats waiting at the south port, STATUS queued", vif.clk_edge_time,
+                   south_queue.size() + (south_offer != null));
+        end
+      join
+      clocks(rng.range(10, 60));
+      north_mode = NORTH_RANDOM;
+      close_after_reset();
+      wait_quiet();
+
+      $display("Ring reset mid-document with a record held on the north edge");
+      north_mode = NORTH_HOLD;
+      send_traffic(6, 1'b1);
+      while (north_valid_seen !== 1'b1)
+        @(posedge vif.clk);
+      send_traffic(20, 1'b0);
+      while (partial_document == null)
+        @(posedge vif.clk);
+      ring_early_cycles = RING_FIRST_WORD - 1;
+      early_words_lost = 0;
+      ring_reset(RING_RESET_CYCLES, 1'b0);
+      repeat (RING_FIRST_WORD - 1)
+        ring_status_word();
+      ring_clocks(RING_FIRST_WORD + RING_LATENCY + 1);
+      ring_early_cycles = 0;
+      $display("  %0d of the %0d STATUS words sent in the first ring cycles after the release were lost",
+               early_words_lost, RING_FIRST_WORD);
+      clocks(rng.range(10, 60));
+      north_mode = NORTH_RANDOM;
+      wait_load_seen();
+      wait_drained();
+      load_end();
+      close_queries();
+      wait_quiet();
+    endtask
+
+    // Each reset alone at its minimum length, then both, rst_n falling in each clk cycle of the ring reset
+    task test_minimum();
+      jitter_inputs = 1'b1;
+      north_mode = NORTH_RANDOM;
+      north_percent = 80;
+
+      $display("Core reset alone, %0d clk cycles, mid-traffic", CORE_RESET_CYCLES);
+      send_traffic(30, 1'b0);
+      clocks(rng.range(100, 200));
+      core_reset(CORE_RESET_CYCLES);
+      close_after_reset();
+      wait_quiet();
+
+      $display("Ring reset alone, %0d ring cycles, mid-traffic", RING_RESET_CYCLES);
+      send_traffic(30, 1'b1);
+      clocks(rng.range(100, 200));
+      ring_reset(RING_RESET_CYCLES);
+      wait_load_seen();
+      wait_drained();
+      load_end();
+      wait_quiet();
+
+      $display("Both resets at their minimum lengths, rst_n falling 0 to %0d clk cycles after ring_rst_n",
+               RING_RESET_CYCLES * 5 - 1);
+      for (int lead = 0; lead < RING_RESET_CYCLES * 5; lead++) begin
+        send_traffic(8, 1'b0);
+        clocks(rng.range(20, 60));
+        both_resets(lead);
+        wait_load_seen();
+        wait_drained();
+        load_end();
+        close_after_reset();
+      end
+      wait_quiet();
+      score_check(12, 1'b0);
+    endtask
+
+    // BOUND[0] in its hand-off, a ring reset in each ring cycle from the word to past the exchange.
+    // The word reaches the south node ahead of the synchronized reset, so every write lands, which a
+    // probe against a full list shows.
+    task bound_ring_sweep();
+      TopList list;
+      Document document;
+      RingFrame frame;
+      score_t value;
+      probe_prepare(9);
+      probe_mode = 1'b1;
+      list = new();
+      for (int index = 0; index < LIST_LENGTH; index++) begin
+        document = new_document(probe_fill, 16'h4000 + 16'(index), 1'b0, 1'b0);
+        list.insert(probe_fill_score, document.id);
+        send_document(document);
+      end
+      wait_taken(document);
+      clocks(400);
+      for (int offset = 1; offset <= 9; offset++) begin
+        value = offset % 2 ? -24'sh400000 : BOUND_RESET;
+        load_begin();
+        frame = bound_frame(0, value);
+        ring_send(frame);
+        reset_at(frame, RESET_RING, offset, 0);
+        wait_load_seen();
+        wait_drained();
+        load_end();
+        hw.bound[0] = value;
+        bound_unsure[0] = 1'b0;
+        bounds_dirty = 1'b1;
+        $display("  ring offset %0d: BOUND[0] must now be %0d", offset, value);
+        probe_document(list, probe_pool[offset - 1], 16'h0100 + 16'(offset), 1'b0, 1'b0);
+      end
+      probe_document(list, probe_fill, 16'h7FF0, 1'b0, 1'b1);
+      wait_quiet();
+      probe_mode = 1'b0;
+    endtask
+
+    // BOUND[0] in its hand-off, a core reset in each clk cycle of the exchange. The reset may leave
+    // either value, so the next write must land without an error, and the last is probed.
+    task bound_core_sweep();
+      RingFrame frame;
+      probe_prepare(8);
+      load_begin();
+      for (int offset = 0; offset < 40; offset++) begin
+        frame = bound_frame(0, offset % 2 ? -24'sh400000 : BOUND_RESET);
+        ring_send(frame);
+        reset_at(frame, RESET_CORE, offset, 0);
+        wait_drained();
+        ring_send(bound_frame(0, offset == 39 ? probe_split(0) : BOUND_RESET));
+        ring_status_word();
+        ring_settle();
+      end
+      load_end();
+      probe_run(1'b1);
+    endtask
+
+    // Load enable on its way from the north node to the south port, with a reset in each cycle
+    task load_sweeps();
+      RingFrame frame;
+      Document document;
+      Document next;
+
+      $display("CLEAR_LOAD crossing into the core, a core reset in each clk cycle");
+      for (int offset = 40; offset <= 62; offset++) begin
+        load_begin();
+        document = new_document(rng.features(), random_id(), offset % 2, 1'b1);
+        send_document(document);
+        frame = command_frame(OP_CLEAR_LOAD);
+        ring_send(frame);
+        reset_at(frame, RESET_CORE, offset, 0);
+        next = new_document(rng.features(), random_id(), !document.tag, 1'b1);
+        send_document(next);
+        wait_taken(next, 400);
+        if (document.lost)
+          $display("  offset %0d: the document offered before CLEAR_LOAD was lost to the reset", offset);
+        wait_quiet();
+      end
+
+      $display("SET_LOAD crossing into the core, a core reset in each clk cycle");
+      for (int offset = 40; offset <= 62; offset++) begin
+        wait_clear_gap();
+        send_traffic(10, 1'b1);
+        clocks(rng.range(0, 20));
+        frame = command_frame(OP_SET_LOAD);
+        ring_send(frame);
+        while (!frame.sent)
+          @(posedge vif.ring_clk);
+        block_documents(load_reaches_port(RING_LATENCY * ring_period));
+        #(offset * clk_period + ring_period * 0.02);
+        core_reset(CORE_RESET_CYCLES, 1'b0);
+        wait_load_seen();
+        wait_drained();
+        load_end();
+        close_after_reset();
+        wait_quiet();
+      end
+
+      $display("CLEAR_LOAD on the ring, a ring reset in each ring cycle behind it");
+      for (int offset = 1; offset <= 12; offset++) begin
+        load_begin();
+        send_traffic(6, 1'b1);
+        frame = command_frame(OP_CLEAR_LOAD);
+        ring_send(frame);
+        reset_at(frame, RESET_RING, offset, 0);
+        wait_load_seen();
+        wait_drained();
+        load_end();
+        wait_quiet();
+      end
+    endtask
+
+    // Drained rising after SET_LOAD and crossing into the ring, with a reset in each cycle, then a write
+    // that must land
+    task drained_sweeps();
+      RingFrame frame;
+      int row;
+      row = 0;
+
+      $display("Drained rising, a core reset in each clk cycle");
+      for (int offset = 50; offset <= 90; offset++) begin
+        wait_clear_gap();
+        frame = command_frame(OP_SET_LOAD);
+        ring_send(frame);
+        reset_at(frame, RESET_CORE, offset, 0);
+        wait_drained();
+        ring_send(row_frame(offset % 4, 3, FUNNEL_ROWS[row++ % 6], funnel_leaves(offset % 4)));
+        ring_status_word();
+        load_end();
+      end
+
+      $display("Drained crossing into the ring, a ring reset in each ring cycle");
+      for (int offset = 8; offset <= 22; offset++) begin
+        wait_clear_gap();
+        frame = command_frame(OP_SET_LOAD);
+        ring_send(frame);
+        reset_at(frame, RESET_RING, offset, 0);
+        wait_drained();
+        ring_send(row_frame(offset % 4, 3, FUNNEL_ROWS[row++ % 6], funnel_leaves(offset % 4)));
+        ring_status_word();
+        load_end();
+      end
+      score_check(16, 1'b1);
+    endtask
+
+    // Resets in each cycle of the BOUND hand-off and of load enable and drained crossing clock domains
+    task test_crossings();
+      ensure_funnels();
+      north_mode = NORTH_ALWAYS;
+      jitter_inputs = 1'b0;
+      $display("BOUND hand-off, a ring reset in each ring cycle");
+      bound_ring_sweep();
+      $display("BOUND hand-off, a core reset in each clk cycle");
+      bound_core_sweep();
+      model_restore_bounds();
+      load_sweeps();
+      drained_sweeps();
     endtask
 
     // Documents that take leaf 0 or leaf 32 of every tree of the extreme model
@@ -2374,6 +2862,9 @@ package esc_bench;
         "spacing": test_spacing();
         "resets": test_resets();
         "handoff": test_handoff();
+        "access": test_access();
+        "minimum": test_minimum();
+        "crossings": test_crossings();
         "ports": test_ports();
         "latency": test_latency();
         default: fail($sformatf("unknown test %s", phase));
