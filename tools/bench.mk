@@ -12,11 +12,11 @@ BENCH_TOP = powassan_esc_tb
 BENCH_RTL = $(sort $(wildcard $(CURDIR)/rtl/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/macros/*.sv))
 BENCH_FILES = $(addprefix $(CURDIR)/, model/esc_model.sv tb/esc_bench_if.sv tb/esc_bench_pkg.sv tb/powassan_esc_tb.sv)
 # One word a run, its plusargs joined by %
-BENCH_RUNS ?= +test=workload,random,tags,exits +test=resets,handoff +test=ports,load,spacing +test=random,exits,latency%+seed=2
+BENCH_RUNS ?= +test=workload,random,tags,exits +test=resets,handoff +test=ports,load,spacing +test=random,exits,latency%+seed=2 +test=access,minimum,crossings%+seed=3%+verilator+rand+reset+2%+verilator+seed+3
 BENCH_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_CELLS = $(BENCH_BUILD)/kit_cells.v
 
-.PHONY: bench-verilator bench-four-state
+.PHONY: bench-verilator bench-four-state bench-random-start
 
 # Take the clock-gate cell and its latch primitive from the kit at run time.
 # The cell's function reads copies of its pins that only its timing checks
@@ -72,6 +72,30 @@ bench-four-state: $(BENCH_BUILD)/poppy/files.f
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep 'BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
 	    failed=1; echo "  FAIL after $$seconds s, $$log"; grep -m 3 'MISMATCH' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "  PASS in $$seconds s"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Run the random-start run in the simulator with every register of the design drawn at random,
+# once for each seed, and stop on any run without BENCH PASS at its end
+BENCH_RANDOM_RUN ?= +test=access,minimum,crossings +seed=3
+BENCH_RANDOM_SEEDS ?= 1 2 3
+
+bench-random-start: $(BENCH_BUILD)/poppy/files.f
+	@failed=0; \
+	for draw in $(BENCH_RANDOM_SEEDS); do \
+	  log=$(BENCH_BUILD)/poppy/random_start_$$draw.log; \
+	  echo "bench-random-start: $(BENCH_RANDOM_RUN), registers drawn with seed $$draw"; \
+	  start=$$(date +%s.%N); \
+	  $(POPPY) sim -f $(BENCH_BUILD)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    --two-state=random:$$draw --two-state-module powassan_esc \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	    $(BENCH_RANDOM_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep 'BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    failed=1; echo "  FAIL after $$seconds s, $$log"; grep -m 3 'MISMATCH\|rror' $$log | sed 's/^/  /'; \
 	  else \
 	    echo "  PASS in $$seconds s"; \
 	  fi; \

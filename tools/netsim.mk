@@ -23,9 +23,10 @@ NETSIM_TOP_FILES = $(NETSIM_ENGINE_FILES) $(abspath $(NETSIM_TOP_NETLIST))
 NETSIM_BENCH_FILES = $(addprefix $(CURDIR)/, model/esc_model.sv tb/esc_bench_if.sv tb/esc_bench_pkg.sv)
 NETSIM_SIM = $(POPPY) sim -nospecify --seed $(NETSIM_SEED) --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS)
 
-.PHONY: netsim scan_sim_engine scan_sim_top reset_sim_top latency_sim_top bench_sim_top netsim_bad_input
+.PHONY: netsim scan_sim_engine scan_sim_top reset_sim_top latency_sim_top bench_sim_top netsim_bad_input \
+  handoff_bench_sim_top crossings_bench_sim_top reset_bench_sim
 
-netsim: scan_sim_engine scan_sim_top reset_sim_top latency_sim_top
+netsim: scan_sim_engine scan_sim_top reset_sim_top latency_sim_top handoff_bench_sim_top crossings_bench_sim_top
 
 # Take the kit's cell models once for each threshold flavour. The kit ships the RVT models only,
 # and the LVT and SLVT cells have the same functions under other names.
@@ -101,6 +102,19 @@ bench_sim_top: $(NETSIM_CELLS)
 	mkdir -p $(NETSIM_DIR)/$@
 	printf '%s\n' $(NETSIM_TOP_FILES) $(NETSIM_BENCH_FILES) $(CURDIR)/tb/powassan_esc_tb.sv > $(NETSIM_DIR)/$@/files.f
 	$(call netsim_run,$(NETSIM_DIR)/$@,powassan_esc_tb,$(NETSIM_BENCH_RUN),BENCH PASS)
+
+# Run the RTL testbench's reset runs on the top's netlist, from X
+NETSIM_HANDOFF_RUN = +test=resets,handoff +period_ns=1
+NETSIM_CROSSINGS_RUN = +test=access,minimum,crossings +seed=3 +period_ns=1
+
+handoff_bench_sim_top crossings_bench_sim_top: $(NETSIM_CELLS)
+	$(call netsim_need,$(NETSIM_ENGINE_NETLIST))
+	$(call netsim_need,$(NETSIM_TOP_NETLIST))
+	mkdir -p $(NETSIM_DIR)/$@
+	printf '%s\n' $(NETSIM_TOP_FILES) $(NETSIM_BENCH_FILES) $(CURDIR)/tb/powassan_esc_tb.sv > $(NETSIM_DIR)/$@/files.f
+	$(call netsim_run,$(NETSIM_DIR)/$@,powassan_esc_tb,$(if $(filter handoff%,$@),$(NETSIM_HANDOFF_RUN),$(NETSIM_CROSSINGS_RUN)),BENCH PASS)
+
+reset_bench_sim: handoff_bench_sim_top crossings_bench_sim_top
 
 # Run each check on a broken input, expecting it to fail with the given message
 NETSIM_BAD = $(NETSIM_BUILD)/bad
