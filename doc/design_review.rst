@@ -379,9 +379,10 @@ engine-r4 and top-r6.
      - Routed netlists, from X
    * - ``+test=resets,handoff``
      - FAIL, miss M1 (6.1 s when it runs to the end, 4.1 s before the
-       hand-off sweep)
+       hand-off sweep); PASS once M1 was fixed in the RTL
      - not run
-     - FAIL, miss M1, 29 s
+     - FAIL, miss M1, 29 s, on engine-r4 and top-r6, whose RTL predates the
+       fix
    * - ``+test=access,minimum,crossings``
      - PASS, 7.9 s
      - PASS, 16 s (draw 1)
@@ -406,3 +407,11 @@ P0W's core has seen the request and writes the row before its reset. P0E's
 core is reset before it writes, and the ring reset then drops P0E's request
 while that core is still in reset, so its row is never written. A score then depends on which engine of pair 0 took
 the document.
+
+The fix, in the RTL: the core's acknowledge and row write now follow the
+synchronized request alone, and the core reset stops neither. The ring
+reset drops the request at the same ring cycle relative to the frame in
+both engines, so both cores see the request for the same number of ring
+cycles and both write the row or neither does. The specification's Register
+ring section says so. With the fix, ``+test=resets,handoff`` passes on the
+RTL, where it failed before on the same bench.

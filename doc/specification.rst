@@ -376,11 +376,13 @@ the spacing rule of 6 ring cycles (30 ns) holds that off until the hand-off is
 at rest. The spacing rule is checked by counting ring cycles, not by the
 acknowledge, so both engines of a pair drop the same frames.
 
-A ring reset drops the request and a core reset drops the acknowledge, so
-both start from a known state. A ring reset can therefore start no write,
-and a row whose request the core has seen is written whole. A request that is
-still raised when a core reset ends is written again, which rewrites the
-same row with the same data.
+A ring reset drops the request, and the core's acknowledge and write follow
+the synchronized request alone, so the ring reset brings both sides to a
+known state. A ring reset can therefore start no write, and a row whose
+request the core has seen is written whole. A core reset neither stops nor
+repeats a write. The two engines of a pair see a row's request one ring cycle
+apart, but the request stays raised for the same number of ring cycles in
+both, so both write the row or neither does, whenever a core reset falls.
 
 BOUND frames reach the core in the same way through
 the south node, and then travel north as a write message that each station

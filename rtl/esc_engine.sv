@@ -439,7 +439,6 @@ module esc_engine #(
     .ring_out_data  (ring_out_data),
     .scan_en        (scan_en),
     .clk            (clk),
-    .rst_n          (core_rst_n),
     .node_write     (node_write),
     .leaf_write     (leaf_write),
     .write_row      (write_row),

@@ -13,7 +13,6 @@ module esc_engine_ring (
 
   // Core side
   input  logic         clk,
-  input  logic         rst_n,
   output logic [2:0]   node_write,
   output logic [3:0]   leaf_write,
   output logic [5:0]   write_row,
@@ -183,28 +182,21 @@ module esc_engine_ring (
     .q     (request_seen)
   );
 
-  // Acknowledge a seen request; a core reset drops the acknowledge, so a
-  // request still raised after the reset writes its row again
+  // Acknowledge a seen request, and write the row in the cycle after the
+  // request is first seen. The core reset stops neither: the engines of a
+  // pair see a row's request one ring cycle apart, and a core reset that
+  // reached both between those cycles let one engine write the row and not
+  // the other. The ring reset, which drops the request, settles both.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= request_seen;
   end
 
-  // Write the row in the cycle after the request is first seen
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      node_write <= '0;
-      leaf_write <= '0;
-    end else begin
-      for (int memory = 0; memory < 3; memory++) begin
-        node_write[memory] <= request_seen && !acknowledge && !row_leaf && row_memory == 2'(memory);
-      end
-      for (int memory = 0; memory < 4; memory++) begin
-        leaf_write[memory] <= request_seen && !acknowledge && row_leaf && row_memory == 2'(memory);
-      end
+    for (int memory = 0; memory < 3; memory++) begin
+      node_write[memory] <= request_seen && !acknowledge && !row_leaf && row_memory == 2'(memory);
+    end
+    for (int memory = 0; memory < 4; memory++) begin
+      leaf_write[memory] <= request_seen && !acknowledge && row_leaf && row_memory == 2'(memory);
     end
   end
 
