@@ -31,6 +31,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export IO_CONSTRAINTS = $(ENGINE_DIR)/pins.tcl
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(ENGINE_DIR)/sram_vias.tcl
 
 # Scan swap after the floorplan, stitching after the first global placement
 export POST_FLOORPLAN_TCL = $(ENGINE_DIR)/scan.tcl

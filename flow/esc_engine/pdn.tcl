@@ -26,5 +26,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Join each SRAM's M4 supply pins to the M5 straps above it
+# The vias that pdngen makes here fill the 96 nm pins with M4, an even
+# multiple of the layer's width, which the deck forbids. POST_PDN_TCL
+# (sram_vias.tcl) cuts them to one cut in 72 nm of M4.
 define_pdn_grid -name sram -macro -cells {fakeram7_64x28 fakeram7_64x256} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
