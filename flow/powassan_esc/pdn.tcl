@@ -34,17 +34,23 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitc
 
 # Join the layers
 # Vias above M6 take wider cut pitches than pdngen's own arrays, which
-# break the V6 spacing and the M8 to M9 cut rules.
+# break the V6 spacing and the M8 to M9 cut rules. The stacks from M5 to
+# M8 are held to six rows of cuts. Across a whole 2.0 um M8 strap they drew
+# M6 1.93 um tall, where M6 may be 0.64 um at most, and their V7 arrays took
+# a row more than the V6 arrays below them, which left the end cuts without
+# their M7 enclosure. With six rows (M6 0.444 um tall), V6 and V7 arrays
+# have the same rows at every crossing of this grid.
+set stack_rows 6
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Stack vias from the mesh down to the engines' M5 straps
 define_pdn_grid -macro -cells esc_engine -name engine -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # Write the feed points, one a rail every 50 um on the M9 straps
 set block [ord::get_db_block]
