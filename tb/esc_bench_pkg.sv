@@ -130,6 +130,15 @@ package esc_bench;
     bit sent;
   endclass
 
+  // Documents and BOUND of a threshold-reach round
+  class ReachSet;
+    features_t best;
+    features_t low;
+    features_t fills [$];
+    score_t old_threshold;
+    Model next;
+  endclass
+
   // Stimulus, checks and tests of the top level
   class Bench;
     virtual esc_bench_if vif;
@@ -2001,11 +2010,11 @@ package esc_bench;
       score_check(20, 1'b0);
     endtask
 
-    // One query of 32 fill documents, then document A with the best score and B, the last, a set number
-    // of cycles after A. BOUND[0] is chosen so that B survives pair 0's test against the old 32nd score and
-    // is dropped against the one that A brings. Give whether B was dropped there, seen as an early list.
-    // Documents of the other tag can go just ahead of A, so that A meets pair 0 with that many lanes busy.
-    task latency_round(bit tag, int offset, int ahead, output bit dropped);
+    // Documents of a threshold-reach round: A with the best score of 60, B with the lowest partial score at
+    // pair 0 and the 32 best of the rest as fills, with BOUND[0] set so that B survives pair 0's test against
+    // the fills' 32nd score and is dropped against the one that A brings
+    function ReachSet reach_set(string round);
+      ReachSet set;
       features_t pool [$];
       score_t scores [$];
       score_t fill_scores [$];
@@ -2013,19 +2022,13 @@ package esc_bench;
       int low;
       int best;
       score_t new_threshold;
-      Document first;
-      Document second;
-      Document leader;
-      Query query;
-      Model next;
-      longint target;
-      longint streamed;
+      set = new();
       for (int index = 0; index < 60; index++) begin
         pool.push_back(rng.features());
         scores.push_back(hw.score(pool[index]));
       end
 
-      // Take A with the best score, B with the lowest partial score and the 32 best of the rest as fills
+      // Take A, B and the fills
       best = 0;
       for (int index = 1; index < 60; index++)
         if (scores[index] > scores[best])
@@ -2039,29 +2042,52 @@ package esc_bench;
           fills.push_back(index);
       fills.sort() with (-scores[item]);
       fills = fills[0:31];
-      foreach (fills[index])
+      foreach (fills[index]) begin
         fill_scores.push_back(scores[fills[index]]);
+        set.fills.push_back(pool[fills[index]]);
+      end
       fill_scores.sort();
       new_threshold = fill_scores[1];
       if (fill_scores[1] == fill_scores[0] || hw.partial_score(pool[low], 0) + hw.true_bound(0) >= new_threshold)
-        fail($sformatf("bench fault: no documents fit the latency round: fills %0d %0d, B partial %0d, true bound %0d",
-                       fill_scores[0], fill_scores[1], hw.partial_score(pool[low], 0), hw.true_bound(0)));
+        fail($sformatf("bench fault: no documents fit the %s round: fills %0d %0d, B partial %0d, true bound %0d",
+                       round, fill_scores[0], fill_scores[1], hw.partial_score(pool[low], 0), hw.true_bound(0)));
 
-      next = hw.clone();
-      next.bound[0] = new_threshold - hw.partial_score(pool[low], 0) - 24'sd1;
-      next.bound[1] = BOUND_RESET;
-      next.bound[2] = BOUND_RESET;
+      set.best = pool[best];
+      set.low = pool[low];
+      set.old_threshold = fill_scores[0];
+      set.next = hw.clone();
+      set.next.bound[0] = new_threshold - hw.partial_score(pool[low], 0) - 24'sd1;
+      set.next.bound[1] = BOUND_RESET;
+      set.next.bound[2] = BOUND_RESET;
+      return set;
+    endfunction
+
+    // One query of 32 fill documents, then document A with the best score and B, the last, a set number
+    // of cycles after A. BOUND[0] is chosen so that B survives pair 0's test against the old 32nd score and
+    // is dropped against the one that A brings. Give whether B was dropped there, seen as an early list.
+    // Documents of the other tag can go just ahead of A, so that A meets pair 0 with that many lanes busy.
+    task latency_round(bit tag, int offset, int ahead, output bit dropped);
+      ReachSet set;
+      Document first;
+      Document second;
+      Document leader;
+      Query query;
+      Model next;
+      longint target;
+      longint streamed;
+      set = reach_set("latency");
+      next = set.next;
       if (differences(next) > 0)
         load_update(next);
 
       // Fill the list and let every fill document reach it
-      foreach (fills[index])
-        send_document(new_document(pool[fills[index]], random_id(), tag, 1'b0));
+      foreach (set.fills[index])
+        send_document(new_document(set.fills[index], random_id(), tag, 1'b0));
       wait_quiet();
       clocks(400);
 
       // Send the documents ahead of A, then A, each taken AHEAD_SPACING cycles after the one before
-      first = new_document(pool[best], random_id(), tag, 1'b0);
+      first = new_document(set.best, random_id(), tag, 1'b0);
       for (int index = 0; index <= ahead; index++) begin
         if (index < ahead)
           leader = new_document(rng.features(), random_id(), !tag, index == ahead - 1);
@@ -2082,7 +2108,7 @@ package esc_bench;
       query = open_query[tag];
 
       // Offer B so that the port takes it exactly offset cycles after A
-      second = new_document(pool[low], random_id(), tag, 1'b1);
+      second = new_document(set.low, random_id(), tag, 1'b1);
       target = first.first_cycle + offset;
       do begin
         @(posedge vif.clk);
@@ -2124,7 +2150,91 @@ package esc_bench;
         if (!dropped[1])
           fail($sformatf("document B taken 238 cycles after A passed pair 0 with %0d documents ahead of A: the new 32nd score came late", ahead));
       end
+      buffer_wait_reach();
       model_restore_bounds();
+    endtask
+
+    // Four documents taken 4 cycles apart fill lanes 0 to 3 of pair 0's west engine: P and Q of the other
+    // tag take exit buffers 0 and 1, X and A of this tag wait. X takes buffer 0 when P's last beat has left
+    // and is then dropped, so A waits for buffer 1 until Q's last beat has left, 20 cycles after Q reserved
+    // it and 12 cycles after A's own request. A's new 32nd score then reaches pair 0's test 12 cycles later
+    // than in a round without the wait. Give whether B, taken offset cycles after A, was dropped there.
+    task buffer_wait_round(bit tag, int offset, output bit dropped);
+      ReachSet set;
+      int tries;
+      features_t drop_features;
+      Document group [4];
+      Document second;
+      Query query;
+      Model next;
+      longint target;
+      longint streamed;
+      set = reach_set("buffer wait");
+      next = set.next;
+
+      // Find X, which pair 0 drops against the 32nd score of the fills
+      tries = 0;
+      do begin
+        drop_features = rng.features();
+        tries++;
+      end while (!exit_drops(hw.partial_score(drop_features, 0), next.bound[0], set.old_threshold) && tries < 4000);
+      if (tries >= 4000)
+        fail("bench fault: no document found that pair 0 drops in the buffer wait round");
+
+      if (differences(next) > 0)
+        load_update(next);
+
+      // Fill the list and let every fill document reach it
+      foreach (set.fills[index])
+        send_document(new_document(set.fills[index], random_id(), tag, 1'b0));
+      wait_quiet();
+      clocks(400);
+
+      // Offer P, Q, X and A together, so that the port takes them back to back
+      group[0] = new_document(rng.features(), random_id(), !tag, 1'b0);
+      group[1] = new_document(rng.features(), random_id(), !tag, 1'b1);
+      group[2] = new_document(drop_features, random_id(), tag, 1'b0);
+      group[3] = new_document(set.best, random_id(), tag, 1'b0);
+      foreach (group[index])
+        send_document(group[index]);
+      wait_taken(group[3]);
+      for (int index = 1; index < 4; index++)
+        if (group[index].first_cycle != group[index - 1].first_cycle + 4)
+          fail($sformatf("bench fault: buffer wait document %0d taken in cycle %0d, not 4 cycles after cycle %0d",
+                         group[index].serial, group[index].first_cycle, group[index - 1].first_cycle));
+      query = open_query[tag];
+
+      // Offer B so that the port takes it exactly offset cycles after A
+      second = new_document(set.low, random_id(), tag, 1'b1);
+      target = group[3].first_cycle + offset;
+      do begin
+        @(posedge vif.clk);
+        #(clk_period * 0.25);
+      end while (vif.core_cycle < target - 1);
+      send_document(second);
+      wait_quiet();
+      if (second.first_cycle != target)
+        fail($sformatf("bench fault: document B taken in cycle %0d, not %0d", second.first_cycle, target));
+      streamed = query.first_record_cycle - second.first_cycle;
+      dropped = streamed < 200;
+      if (dropped)
+        $display("  B taken %0d cycles after A, which waited for exit buffer 1: the list streamed %0d cycles after B, so B was dropped at pair 0",
+                 offset, streamed);
+      else
+        $display("  B taken %0d cycles after A, which waited for exit buffer 1: the list streamed %0d cycles after B, so B passed pair 0",
+                 offset, streamed);
+    endtask
+
+    // Repeat the threshold reach with A waiting 12 cycles for an exit buffer whose survivor is streaming
+    task buffer_wait_reach();
+      bit dropped [2];
+      $display("Threshold reach with A waiting for exit buffer 1: B taken 249 and 250 cycles after A");
+      buffer_wait_round(1'b0, 238 + 12 - 1, dropped[0]);
+      buffer_wait_round(1'b1, 238 + 12, dropped[1]);
+      if (dropped[0])
+        fail("document B taken 249 cycles after A was dropped at pair 0: A left its exit buffer wait early");
+      if (!dropped[1])
+        fail("document B taken 250 cycles after A passed pair 0: A left its exit buffer wait late");
     endtask
 
     task model_restore_bounds();
