@@ -281,3 +281,91 @@ of cycles of each run.
 The proposed change to station 3 affects only the ``g_release`` branch of
 the station: the queue arrays drop to two entries, the count and its
 decrement to two bits, and the overflow check compares against 2.
+
+Mutants that survive
+--------------------
+
+The numbers below are those of the mutant runs made at the commit that added
+the buffer-wait rounds to the latency phase, with
+``signoff run signoff/esc_engine.toml --only bench,coverage,mutants -j 4``
+and ``signoff run signoff/powassan_esc.toml --only bench,coverage,mutants
+-j 4``. Each survivor is listed with the state that it changes and the
+reason that no output of the top depends on that state. None of them can be
+caught by a testbench that sees only the top's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - engine 97
+     - ``hand_id`` reloads from the exit buffer in every cycle, not only
+       when a stream starts.
+     - The ID differs only in beats 1 to 3 of a hand-off and while
+       ``hand_valid`` is low. Station b+1 registers it with every beat, but
+       a lane takes the ID with beat 0 only (interface, engine ports), and
+       the hand-off outputs of pair 3 are not connected.
+   * - engine 100
+     - The clock gate of leaf memory 1's row register stays open whenever
+       the core reset is released, instead of only after a read.
+     - The register then also loads in cycles after no read, but those
+       values are never used. A lane accumulates a leaf only while it
+       selects, and a lane that selects has been busy for at least three
+       cycles, so the gate's own enable has been high in the cycle before
+       and the register holds the same row as in the design.
+   * - top 0
+     - At station 3, bit 14 of the score that shifts from entry 2 into
+       entry 1 is held at 0.
+     - Entry 2 of the final score queue never holds a document (Station
+       queue depths above), so the value shifted into entry 1 is never
+       read: entry 1 holds a document after a pop only when a new exit is
+       written there in the same cycle.
+   * - top 26
+     - The reset no longer opens the clock gate of the beat 1 register in
+       lane 4 of pair 1's east engine.
+     - The register has no reset and is written by beat 1 of every
+       document. A lane selects and is copied only after beat 3 of a
+       stream whose beats arrive back to back, so the register's value
+       from reset is never read. The reset term exists for four-state
+       netlist simulation (case m1).
+   * - top 95
+     - At station 3, the condition that writes a new east exit into entry 3
+       is inverted, for the tag of entry 3 only.
+     - Entry 3 never holds a document, and its value can only shift into
+       entry 2, which never holds one either.
+   * - top 97
+     - ``state == SELECTING`` is dropped from the condition that sets
+       ``wants_buffer`` in lane 2 of pair 0's west engine.
+     - ``select_count`` is cleared in every cycle that the lane is not
+       selecting, so a count of 54 means that the lane selected in the
+       cycle before. A lane leaves selecting only at a count of 63 or on
+       the copy that follows its own reservation, which comes after the
+       count of 54. The term is therefore always true where the count
+       is 54.
+   * - top 102
+     - Bit 5 of the tree pointer is inverted at the input of its
+       increment in pair 1's east engine.
+     - The pointer then steps as (p XOR 32) + 1, which visits all 64 trees
+       in every 64 consecutive cycles. The leaf pointer still follows the
+       node pointer by one cycle, so every select reads the nodes and
+       leaves of one tree, and every lane sums the same 64 trees in another
+       order. The score is a sum, so it is unchanged.
+   * - top 107
+     - At station 1, the condition that writes a new east survivor into
+       entry 3 of the survivor queue is always true, so every east push
+       also writes entry 3.
+     - Entry 3 is read only while the queue holds four survivors, and it
+       becomes live only through a push to index 3, which writes the same
+       value in the design and in the mutant. In every other cycle with an
+       east push the queue holds at most three survivors after the update,
+       so the extra write lands in an entry that is not live.
+
+Engine mutant 108 (buffer 1 returns to FREE on the cycle after it starts
+streaming) survived the runs before these rounds. The latency phase now sends
+four documents to pair 0's west engine back to back, so that document A waits
+for exit buffer 1 until the survivor in it has streamed. A then reaches the
+list 12 cycles later than in a plain threshold-reach round, and B must pass
+pair 0 when taken 249 cycles after A and be dropped at 250. With the mutant, A
+leaves its wait three cycles early and B at 249 is dropped.
