@@ -190,8 +190,9 @@ the testbench run (its plusargs) or the layout run that covers the case;
      - minor
      - Two entries and a two-bit count at station 3. Proposed, not yet in
        the RTL.
-     - ``make bench-queue-depth`` over the four runs of the testbench
-       (station 3 at most 2 entries in each)
+     - ``make bench-queue-depth`` over the four runs of the testbench and
+       twelve runs of the phase ``bursts`` (station 3 at most 2 entries in
+       each)
 
 Station queue depths
 --------------------
@@ -230,7 +231,7 @@ least 4 cycles apart.
 The final score queue therefore receives at most two entries in any 4
 cycles, and it sends one to the list in every cycle that starts with an
 entry. Its occupancy never exceeds 2, and entries 2 and 3 are never written
-with a document. Two runs reach 2 and none reaches 3.
+with a document. Two sign-off runs reach 2 and none reaches 3.
 
 At stations 0 to 2 a survivor keeps its exit buffer while it waits, so the
 survivor queue can never hold more than the four buffers of its pair. A
@@ -240,11 +241,20 @@ survivors only while the credit pool of the next pair is empty. Three
 survivors need both engines of the pair to send exit messages less than 4
 cycles apart, which a survivor freed late and a drop freed early can
 arrange, because drops and grants free buffers at different delays. No
-bound below four follows from the rules alone. In every run the deepest
-occupancy is 2, although survivors wait on an empty credit pool in hundreds
-of cycles of each run.
+bound below four follows from the rules alone, and none has been found by
+other means. The phase ``bursts``, which no sign-off run includes, sends 30
+bursts of 4 to 24 documents after idle gaps, in queries that fill the lists,
+so that drops and survivors mix. In the four sign-off runs and in twelve
+runs of that phase the deepest occupancy is 2, although survivors wait on an
+empty credit pool in hundreds of cycles of most runs. Whether 3 or 4 entries
+can be reached at stations 0 to 2 is therefore open, and their depth stays
+at four.
 
-.. list-table:: Deepest queue occupancy (``make bench-queue-depth``)
+The table gives what ``make bench-queue-depth`` printed for the default
+runs, and with ``BENCH_RUNS`` set to the twelve runs of the phase
+``bursts``.
+
+.. list-table:: Deepest queue occupancy
    :header-rows: 1
 
    * - Run
@@ -276,7 +286,14 @@ of cycles of each run.
      - 2
      - 1
      - 2
-     - 946, 685, 7
+     - 1026, 735, 7
+   * - ``+test=bursts`` with ``+seed=1`` to 4 and ``+tag_change=100``, 50
+       and 15 (12 runs, the deepest of each station over all)
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1068, 747, 6 (sums)
 
 The proposed change to station 3 affects only the ``g_release`` branch of
 the station: the queue arrays drop to two entries, the count and its

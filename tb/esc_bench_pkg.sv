@@ -2237,6 +2237,45 @@ package esc_bench;
         fail("document B taken 250 cycles after A passed pair 0: A left its exit buffer wait late");
     endtask
 
+    // Bursts of 4 to 24 documents after idle gaps of up to 120 cycles, in queries long enough to fill the
+    // lists, so that the exit tests drop documents between survivors. The tag changes on +tag_change percent
+    // of the documents. No sign-off run uses this phase; make bench-queue-depth runs it to look for deep
+    // station queues.
+    task test_bursts();
+      int remaining [2];
+      int change = 50;
+      int size;
+      bit tag;
+      Model model;
+      void'($value$plusargs("tag_change=%d", change));
+      model = hw.clone();
+      model.set_true_bounds();
+      if (model.bound[0] != hw.bound[0] || model.bound[1] != hw.bound[1] || model.bound[2] != hw.bound[2])
+        load_update(model);
+      north_mode = NORTH_ALWAYS;
+      remaining[0] = 0;
+      remaining[1] = 0;
+      tag = 1'b0;
+      $display("30 bursts of 4 to 24 documents, tag changed on %0d%% of them", change);
+      for (int burst = 0; burst < 30; burst++) begin
+        size = rng.range(4, 24);
+        for (int index = 0; index < size; index++) begin
+          if (rng.chance(change))
+            tag = !tag;
+          if (remaining[tag] == 0)
+            remaining[tag] = rng.range(34, 120);
+          remaining[tag]--;
+          send_document(new_document(rng.features(), random_id(), tag, remaining[tag] == 0));
+        end
+        wait_source();
+        clocks(rng.range(0, 120));
+      end
+      for (int other = 0; other < 2; other++)
+        if (remaining[other] > 0)
+          send_document(new_document(rng.features(), random_id(), 1'(other), 1'b1));
+      wait_quiet();
+    endtask
+
     task model_restore_bounds();
       Model next;
       next = hw.clone();
@@ -2486,6 +2525,7 @@ package esc_bench;
         "handoff": test_handoff();
         "ports": test_ports();
         "latency": test_latency();
+        "bursts": test_bursts();
         default: fail($sformatf("unknown test %s", phase));
       endcase
       wait_quiet();
