@@ -201,8 +201,9 @@ the testbench run (its plusargs) or the layout run that covers the case;
      - minor
      - Two entries and a two-bit count at station 3, an RTL change after
        freeze; the queue's overflow assertion now holds it to two.
-     - ``make bench-queue-depth`` over the four runs of the testbench
-       (station 3 at most 2 entries in each)
+     - ``make bench-queue-depth`` over the four runs of the testbench and
+       twelve runs of the phase ``bursts`` (station 3 at most 2 entries in
+       each)
 
 Station queue depths
 --------------------
@@ -241,7 +242,7 @@ least 4 cycles apart.
 The final score queue therefore receives at most two entries in any 4
 cycles, and it sends one to the list in every cycle that starts with an
 entry. Its occupancy never exceeds 2, and entries 2 and 3 are never written
-with a document. Two runs reach 2 and none reaches 3.
+with a document. Two sign-off runs reach 2 and none reaches 3.
 
 At stations 0 to 2 a survivor keeps its exit buffer while it waits, so the
 survivor queue can never hold more than the four buffers of its pair. A
@@ -251,11 +252,20 @@ survivors only while the credit pool of the next pair is empty. Three
 survivors need both engines of the pair to send exit messages less than 4
 cycles apart, which a survivor freed late and a drop freed early can
 arrange, because drops and grants free buffers at different delays. No
-bound below four follows from the rules alone. In every run the deepest
-occupancy is 2, although survivors wait on an empty credit pool in hundreds
-of cycles of each run.
+bound below four follows from the rules alone, and none has been found by
+other means. The phase ``bursts``, which no sign-off run includes, sends 30
+bursts of 4 to 24 documents after idle gaps, in queries that fill the lists,
+so that drops and survivors mix. In the four sign-off runs and in twelve
+runs of that phase the deepest occupancy is 2, although survivors wait on an
+empty credit pool in hundreds of cycles of most runs. Whether 3 or 4 entries
+can be reached at stations 0 to 2 is therefore open, and their depth stays
+at four.
 
-.. list-table:: Deepest queue occupancy (``make bench-queue-depth``)
+The table gives what ``make bench-queue-depth`` printed for the default
+runs, and with ``BENCH_RUNS`` set to the twelve runs of the phase
+``bursts``.
+
+.. list-table:: Deepest queue occupancy
    :header-rows: 1
 
    * - Run
@@ -287,14 +297,109 @@ of cycles of each run.
      - 2
      - 1
      - 2
-     - 946, 685, 7
+     - 1026, 735, 7
+   * - ``+test=bursts`` with ``+seed=1`` to 4 and ``+tag_change=100``, 50
+       and 15 (12 runs, the deepest of each station over all)
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1068, 747, 6 (sums)
 
-The proposed change to station 3 affects only the ``g_release`` branch of
-the station: the queue arrays drop to two entries, the count and its
-decrement to two bits, and the overflow check compares against 2.
+The change to station 3 affects only the ``g_release`` branch of the
+station: the queue arrays drop to two entries, the count and its decrement
+to two bits, and the overflow check compares against 2.
+
+Mutants that survive
+--------------------
+
+The numbers below are those of the mutant runs made at the commit that added
+the buffer-wait rounds to the latency phase, with
+``signoff run signoff/esc_engine.toml --only bench,coverage,mutants -j 4``
+and ``signoff run signoff/powassan_esc.toml --only bench,coverage,mutants
+-j 4``. Each survivor is listed with the state that it changes and the
+reason that no output of the top depends on that state. None of them can be
+caught by a testbench that sees only the top's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - engine 97
+     - ``hand_id`` reloads from the exit buffer in every cycle, not only
+       when a stream starts.
+     - The ID differs only in beats 1 to 3 of a hand-off and while
+       ``hand_valid`` is low. Station b+1 registers it with every beat, but
+       a lane takes the ID with beat 0 only (interface, engine ports), and
+       the hand-off outputs of pair 3 are not connected.
+   * - engine 100
+     - The clock gate of leaf memory 1's row register stays open whenever
+       the core reset is released, instead of only after a read.
+     - The register then also loads in cycles after no read, but those
+       values are never used. A lane accumulates a leaf only while it
+       selects, and a lane that selects has been busy for at least three
+       cycles, so the gate's own enable has been high in the cycle before
+       and the register holds the same row as in the design.
+   * - top 0
+     - At station 3, bit 14 of the score that shifts from entry 2 into
+       entry 1 is held at 0.
+     - Entry 2 of the final score queue never holds a document (Station
+       queue depths above), so the value shifted into entry 1 is never
+       read: entry 1 holds a document after a pop only when a new exit is
+       written there in the same cycle.
+   * - top 26
+     - The reset no longer opens the clock gate of the beat 1 register in
+       lane 4 of pair 1's east engine.
+     - The register has no reset and is written by beat 1 of every
+       document. A lane selects and is copied only after beat 3 of a
+       stream whose beats arrive back to back, so the register's value
+       from reset is never read. The reset term exists for four-state
+       netlist simulation (case m1).
+   * - top 95
+     - At station 3, the condition that writes a new east exit into entry 3
+       is inverted, for the tag of entry 3 only.
+     - Entry 3 never holds a document, and its value can only shift into
+       entry 2, which never holds one either.
+   * - top 97
+     - ``state == SELECTING`` is dropped from the condition that sets
+       ``wants_buffer`` in lane 2 of pair 0's west engine.
+     - ``select_count`` is cleared in every cycle that the lane is not
+       selecting, so a count of 54 means that the lane selected in the
+       cycle before. A lane leaves selecting only at a count of 63 or on
+       the copy that follows its own reservation, which comes after the
+       count of 54. The term is therefore always true where the count
+       is 54.
+   * - top 102
+     - Bit 5 of the tree pointer is inverted at the input of its
+       increment in pair 1's east engine.
+     - The pointer then steps as (p XOR 32) + 1, which visits all 64 trees
+       in every 64 consecutive cycles. The leaf pointer still follows the
+       node pointer by one cycle, so every select reads the nodes and
+       leaves of one tree, and every lane sums the same 64 trees in another
+       order. The score is a sum, so it is unchanged.
+   * - top 107
+     - At station 1, the condition that writes a new east survivor into
+       entry 3 of the survivor queue is always true, so every east push
+       also writes entry 3.
+     - Entry 3 is read only while the queue holds four survivors, and it
+       becomes live only through a push to index 3, which writes the same
+       value in the design and in the mutant. In every other cycle with an
+       east push the queue holds at most three survivors after the update,
+       so the extra write lands in an entry that is not live.
+
+Engine mutant 108 (buffer 1 returns to FREE on the cycle after it starts
+streaming) survived the runs before these rounds. The latency phase now sends
+four documents to pair 0's west engine back to back, so that document A waits
+for exit buffer 1 until the survivor in it has streamed. A then reaches the
+list 12 cycles later than in a plain threshold-reach round, and B must pass
+pair 0 when taken 249 cycles after A and be dropped at 250. With the mutant, A
+leaves its wait three cycles early and B at 249 is dropped.
 
 Reset tests
-===========
+-----------
 
 The reset tests are phases of the top's testbench. You run them on the RTL
 in Verilator through the sign-off command's bench check (``make ci``), in
@@ -389,7 +494,7 @@ engine-r4 and top-r6.
      - PASS, 24 s
 
 Misses
-------
+~~~~~~
 
 M1. Both resets at their minimum lengths, ``ring_rst_n`` falling in the ring
 cycle after the last word of a LEAF frame for pair 0 and ``rst_n`` 2 to 6
