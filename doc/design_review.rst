@@ -286,8 +286,13 @@ engine-r4 and top-r6.
      - FAIL, miss M1, 29 s
    * - ``+test=access,minimum,crossings``
      - PASS, 7.9 s
-     - PASS, 16 s (draw 1)
+     - PASS, 16 s each (draws 1, 2 and 3)
      - PASS, 24 s
+
+In four states (``make bench-four-state``) the hand-off run fails on the same
+seven rounds and the other four runs pass. The broken netlist
+``bound_acknowledge_held`` of ``make netsim_bad_input`` shows the crossings
+run failing at gate level.
 
 Misses
 ------

@@ -2209,8 +2209,8 @@ package esc_bench;
         model.leaf[pair][slot - NODE_MEMORIES][row] = data;
     endfunction
 
-    // Hand-off sweeps. Each round writes one funnel row of leaf memory 0 with every leaf moved by the
-    // round's own power of two, so one document after a batch of rounds shows which rows were written.
+    // Hand-off sweeps. Each round moves every leaf of one funnel row by its own power of two, so one
+    // score after a batch of rounds shows which rows were written.
     SweepRound sweep_batch [$];
     int sweep_next_row [BLOCKS];
 
@@ -2443,14 +2443,13 @@ package esc_bench;
       score_check(30, 1'b1);
     endtask
 
-    // Queue documents of alternating tags, the last of each tag closing its query when asked
+    // Queue documents of alternating tags
     function void send_traffic(int count, bit close);
       for (int index = 0; index < count; index++)
         send_document(new_document(rng.features(), random_id(), index % 2, close && index >= count - 2));
     endfunction
 
-    // Each reset alone mid-traffic, with a beat offered, a ring word sent and north_ready low in the
-    // first cycle after it ends, and north_ready raised some cycles later
+    // Each reset alone mid-traffic, every port busy in the first cycle after it
     task test_access();
       jitter_inputs = 1'b1;
       north_percent = 80;
@@ -2598,7 +2597,7 @@ package esc_bench;
       probe_run(1'b1);
     endtask
 
-    // Load enable on its way from the north node to the south port, with a reset in each cycle
+    // Resets along load enable's way to the south port
     task load_sweeps();
       RingFrame frame;
       Document document;
@@ -2653,8 +2652,7 @@ package esc_bench;
       end
     endtask
 
-    // Drained rising after SET_LOAD and crossing into the ring, with a reset in each cycle, then a write
-    // that must land
+    // Resets across drained rising and crossing into the ring
     task drained_sweeps();
       RingFrame frame;
       int row;
@@ -2686,7 +2684,7 @@ package esc_bench;
       score_check(16, 1'b1);
     endtask
 
-    // Resets in each cycle of the BOUND hand-off and of load enable and drained crossing clock domains
+    // BOUND, load enable and drained crossings
     task test_crossings();
       ensure_funnels();
       north_mode = NORTH_ALWAYS;
