@@ -139,11 +139,13 @@ netsim_bad_input: $(NETSIM_CELLS)
 	$(NETSIM_BREAK) scan-enable-low '^tree_pointer\[2\]\$$' $(NETSIM_ENGINE_NETLIST) $(NETSIM_BAD)/engine_scan_enable_low.v
 	$(NETSIM_BREAK) hold-register '^u_north/north_valid\$$' $(NETSIM_TOP_NETLIST) $(NETSIM_BAD)/top_north_valid_held.v
 	$(NETSIM_BREAK) delay-register '^u_station1/(threshold_out|disp_)' $(NETSIM_TOP_NETLIST) $(NETSIM_BAD)/top_station1_delayed.v
+	$(NETSIM_BREAK) hold-register '^u_south/bound_acknowledge\$$' $(NETSIM_TOP_NETLIST) $(NETSIM_BAD)/top_bound_acknowledge_held.v
 	$(call netsim_expect_failure,scan_enable_low,scan_sim_engine,NETSIM_ENGINE_NETLIST=$(NETSIM_BAD)/engine_scan_enable_low.v,chain 0: scan_out is . in cycle)
 	$(call netsim_expect_failure,chain_polarity,scan_sim_engine,NETSIM_SCAN_EDIT="$(PYTHON) $(CURDIR)/tests/cases/netsim_edit_chains.py polarity 1",chain 1: shifting zeros gives)
 	$(call netsim_expect_failure,chain_length,scan_sim_engine,NETSIM_SCAN_EDIT="$(PYTHON) $(CURDIR)/tests/cases/netsim_edit_chains.py length 1 1",chain 1: the marker came out after 315 cycles. but the netlist counts 316)
 	$(call netsim_expect_failure,north_valid_held,reset_sim_top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/top_north_valid_held.v,north_valid is x)
 	$(call netsim_expect_failure,threshold_late,latency_sim_top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/top_station1_delayed.v,reached pair 0.s test after 7 cycles)
+	$(call netsim_expect_failure,bound_acknowledge_held,crossings_bench_sim_top,NETSIM_TOP_NETLIST=$(NETSIM_BAD)/top_bound_acknowledge_held.v,MISMATCH at)
 	@grep -q 'exit test 0 to pair 1 is 5 cycles' $(NETSIM_BUILD)/bad_threshold_late/latency_sim_top/run.log \
 	  && echo "  threshold_late: the hand-off into pair 1 also came out at 5 cycles" \
 	  || { echo "  threshold_late: no hand-off of 5 cycles into pair 1"; echo FAILED >> $(NETSIM_BAD)/summary; }
