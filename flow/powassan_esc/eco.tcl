@@ -171,65 +171,74 @@ proc measure_taps {taps table} {
     return $measured
 }
 
-set taps [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^clk_(tap|engine)_[a-z]+[0-3]?$} [$inst getName]]} {
-        dict set taps [$inst getName] [tap_sinks [$inst getName]]
-    }
-}
-set measured [measure_taps $taps $latency_table]
-
-# At the other corner, only write the measurements for the ECO to read
-if {[info exists ::env(ECO_MEASURE)]} {
-    set stream [open $::env(ECO_MEASURE) w]
-    dict for {tap values} $measured {
-        puts $stream "$tap $values"
-    }
-    close $stream
-    puts "ECO: tap arrivals at $corner written to $::env(ECO_MEASURE)"
-    exit
-}
-set stream [open $::env(ECO_TAPS)]
-set other [dict create]
-while {[gets $stream line] >= 0} {
-    dict set other [lindex $line 0] [lrange $line 1 2]
-}
-close $stream
-
-# Give each tap the number of delay buffers that brings it nearest, at both
-# corners, to the tap that arrives last at the other corner. The trees mix
-# delay cells with wires, whose delays scale apart between corners, so no
-# count holds both corners at once: take the smallest of the larger misses.
-set reference ""
-dict for {tap values} $other {
-    if {$reference eq "" || [lindex $values 0] > [lindex [dict get $other $reference] 0]} {
-        set reference $tap
-    }
-}
-lassign [dict get $measured $reference] here_target
-lassign [dict get $other $reference] there_target
-dict for {tap values} $measured {
-    lassign $values here here_gain
-    lassign [dict get $other $tap] there there_gain
-    set best 0
-    set best_miss ""
-    for {set count 0} {$count <= 12} {incr count} {
-        set miss [expr {max(abs($here + $count * $here_gain - $here_target), abs($there + $count * $there_gain - $there_target))}]
-        if {$best_miss eq "" || $miss < $best_miss} {
-            set best $count
-            set best_miss $miss
+# Trim the taps in the session that has the other corner's measurements,
+# or measure them; a session with neither repairs hold alone
+if {[info exists ::env(ECO_MEASURE)] || [info exists ::env(ECO_TAPS)]} {
+    set taps [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_(tap|engine)_[a-z]+[0-3]?$} [$inst getName]]} {
+            dict set taps [$inst getName] [tap_sinks [$inst getName]]
         }
     }
-    for {set count 0} {$count < $best} {incr count} {
-        set name ${tap}_trim$count
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins $tap/A]] -buffer_name $name -net_name ${name}_net
+    set measured [measure_taps $taps $latency_table]
+
+    # At the other corner, only write the measurements for the ECO to read
+    if {[info exists ::env(ECO_MEASURE)]} {
+        set stream [open $::env(ECO_MEASURE) w]
+        dict for {tap values} $measured {
+            puts $stream "$tap $values"
+        }
+        close $stream
+        puts "ECO: tap arrivals at $corner written to $::env(ECO_MEASURE)"
+        exit
     }
-    puts [format "ECO: %s with %d clock pins at %.1f ps here and %.1f ps at the other corner, %d delay buffers of %.1f and %.1f ps, %.1f ps from %s at most" \
-        $tap [llength [dict get $taps $tap]] $here $there $best $here_gain $there_gain $best_miss $reference]
+    set stream [open $::env(ECO_TAPS)]
+    set other [dict create]
+    while {[gets $stream line] >= 0} {
+        dict set other [lindex $line 0] [lrange $line 1 2]
+    }
+    close $stream
+
+    # Give each tap the number of delay buffers that brings it nearest, at both
+    # corners, to the tap that arrives last at the other corner. The trees mix
+    # delay cells with wires, whose delays scale apart between corners, so no
+    # count holds both corners at once: take the smallest of the larger misses.
+    set reference ""
+    dict for {tap values} $other {
+        if {$reference eq "" || [lindex $values 0] > [lindex [dict get $other $reference] 0]} {
+            set reference $tap
+        }
+    }
+    lassign [dict get $measured $reference] here_target
+    lassign [dict get $other $reference] there_target
+    dict for {tap values} $measured {
+        lassign $values here here_gain
+        lassign [dict get $other $tap] there there_gain
+        set best 0
+        set best_miss ""
+        for {set count 0} {$count <= 12} {incr count} {
+            set miss [expr {max(abs($here + $count * $here_gain - $here_target), abs($there + $count * $there_gain - $there_target))}]
+            if {$best_miss eq "" || $miss < $best_miss} {
+                set best $count
+                set best_miss $miss
+            }
+        }
+        for {set count 0} {$count < $best} {incr count} {
+            set name ${tap}_trim$count
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins $tap/A]] -buffer_name $name -net_name ${name}_net
+        }
+        puts [format "ECO: %s with %d clock pins at %.1f ps here and %.1f ps at the other corner, %d delay buffers of %.1f and %.1f ps, %.1f ps from %s at most" \
+            $tap [llength [dict get $taps $tap]] $here $there $best $here_gain $there_gain $best_miss $reference]
+    }
 }
 
-# Repair hold and legalize the new cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
+# Repair hold and legalize the new cells, from the cells that the flow uses
+set_dont_use $::env(ECO_DONT_USE)
+if {[info exists ::env(ECO_TAPS)]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
+} else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -260,13 +269,15 @@ dict for {name net} $nets {
     }
 }
 puts "ECO: [llength $touched] cells new or changed, [dict size $nets] nets to route again"
-if {[llength $touched] == 0} {
+if {[llength $touched] == 0 && [info exists ::env(ECO_TAPS)]} {
     error "ECO: nothing to repair"
 }
 
 # Route the changed nets and fill the rows again
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
+if {[llength $touched] > 0} {
+    detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
+}
 filler_placement $fillers
 global_connect
 if {![design_is_routed]} {
