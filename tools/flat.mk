@@ -26,7 +26,7 @@ FLAT_MODELS ?= netlist lib
 
 FLAT_NAME = $(FLAT_CORNER)_$(FLAT_MODE)$(if $(filter lib,$(FLAT_MODEL)),_lib)
 
-.PHONY: flat_timing flat_timing_all flat_summary flat_timing_bad_input
+.PHONY: flat_timing flat_timing_all flat_summary flat_judge flat_timing_bad_input
 
 # Time one corner and mode, with the engines as routed netlists or as views
 flat_timing:
@@ -58,6 +58,17 @@ flat_timing_all:
 	  done; \
 	done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat_summary
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat_judge
+
+# Fail on any negative worst slack among the rows, flat or with the views
+FLAT_JUDGE_ROWS ?= $(foreach case,$(FLAT_CASES),$(FLAT_OUT)/$(subst :,_,$(case)).rows $(FLAT_OUT)/$(subst :,_,$(case))_lib.rows)
+
+flat_judge:
+	awk -F'\t' 'NF < 9 || $$6 !~ /^-?[0-9.]+$$/ { bad = bad " unparsed:" FILENAME ":" FNR; next } \
+	  { rows++ } $$6 < 0 { bad = bad sprintf(" %s %s %s %s %s %s ps at %s;", $$1, $$2, $$3, $$4, $$5, $$6, $$9) } \
+	  END { if (rows == 0) bad = bad " no rows"; \
+	    if (bad != "") { print "FAIL flat timing:" bad; exit 1 } \
+	    print "PASS flat timing: no negative worst slack in " rows " rows" }' $(FLAT_JUDGE_ROWS)
 
 # Set the flat figures beside those with the engines' views
 flat_summary:
@@ -99,4 +110,11 @@ flat_timing_bad_input:
 	  fi; \
 	  grep -h "^Flat timing failed" $(FLAT_BAD)/$$name/*.txt || { echo "Bad input $$name: the run stopped without a reason"; exit 1; }; \
 	done
-	echo "Every bad input stopped the run"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat_timing FLAT_OUT=$(FLAT_BAD)/negative \
+	  FLAT_SDC=$(CURDIR)/tests/cases/handoff_tight_clock.sdc > $(FLAT_BAD)/negative.log 2>&1 \
+	  || { echo "Bad input negative: the timing run stopped"; exit 1; }
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat_judge \
+	  FLAT_JUDGE_ROWS=$(FLAT_BAD)/negative/$(FLAT_CORNER)_$(FLAT_MODE).rows; then \
+	  echo "Bad input negative: the judge passed 900 ps of setup uncertainty"; exit 1; \
+	fi
+	echo "Every bad input stopped the run, and the judge failed negative slack"

@@ -134,6 +134,10 @@ TOP_ECO_CORNER ?= fast
 TOP_ECO_MODE ?= shift
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_TAP_CORNER ?= slow
+# A second hold pass at SS, with a margin for the 4 to 8 ps by which flat
+# timing read SS shift-mode hold below the engine's views (run top-r9)
+TOP_ECO_SECOND_CORNER ?= slow
+TOP_ECO_SECOND_MARGIN ?= 8
 
 top_eco: top_final
 
@@ -157,10 +161,19 @@ top_eco_stage:
 	ECO_TAPS=$(TOP_ECO)/taps_$(TOP_ECO_TAP_CORNER).txt \
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
 	ECO_CORNER=$(TOP_ECO_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	|| { tail -30 $(TOP_ECO)/eco.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }
 	grep -E "^(ECO|worst slack)" $(TOP_ECO)/eco.log
+	PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	ECO_ODB=$(TOP_ECO)/powassan_esc.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
+	ECO_CORNER=$(TOP_ECO_SECOND_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_SECOND_MARGIN) \
+	ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco_second.log 2>&1 \
+	|| { tail -30 $(TOP_ECO)/eco_second.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }
+	grep -E "^(ECO|worst slack)" $(TOP_ECO)/eco_second.log
 	test -f $(TOP_ECO_RESULTS)/6_final.gds || { \
 	  cp $(TOP_ECO)/powassan_esc.def $(TOP_ECO_RESULTS)/6_final.def \
 	  && $(TOP_FLOW) FLOW_VARIANT=eco do-gds; }
