@@ -2,6 +2,8 @@
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include tools/flow.mk
 -include tools/flow_top.mk
@@ -14,34 +16,50 @@ include tools/flow.mk
 .PHONY: ci signoff_function signoff_engine_function signoff_top_function \
   signoff_engine_early signoff_top_early signoff_engine signoff_top signoff
 
-# Run every check that a landing needs, each step logged under build/ci
+# Run every check that a landing needs, each step logged under build/ci.
+# Steps run side by side unless one reads another's results.
 CI_STEPS ?= signoff_engine_function signoff_top_function engine_ci \
   signoff_engine_early top_synth signoff_top_early
 ci:
-	scripts/run_steps.sh build/ci $(CI_STEPS)
+	rm -rf build/ci
+	-$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(addprefix ci_,$(CI_STEPS))
+	scripts/ci_summary.sh build/ci $(CI_STEPS)
+
+# Wait for the placed engine and the top's netlist
+ci_signoff_engine_early ci_top_synth: ci_engine_ci
+ci_signoff_top_early: ci_top_synth
+
+# Share 15 cores. The mutants are the longest step, so they get most; the
+# engine's flow and the early checks run beside them on the rest.
+ci_signoff_top_function: CI_THREADS = SIGNOFF_JOBS=11
+ci_signoff_engine_function ci_signoff_engine_early ci_signoff_top_early: CI_THREADS = SIGNOFF_JOBS=1
+ci_engine_ci ci_top_synth: CI_THREADS = FLOW_THREADS=3 SYNTH_THREADS=3
+
+ci_%:
+	@scripts/run_step.sh build/ci $* $(CI_THREADS)
 
 # Check the lock, the design description and the testbench of each level,
 # and the testbench's coverage and mutants over the whole RTL at the top
 signoff_function: signoff_engine_function signoff_top_function
 
 signoff_engine_function:
-	$(SIGNOFF) run signoff/esc_engine.toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/esc_engine.toml --only lock,design,bench
 
 signoff_top_function:
-	$(SIGNOFF) run signoff/powassan_esc.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF_RUN) signoff/powassan_esc.toml --only lock,design,bench,coverage,mutants
 
 # Check the constraints and taps before routing
 signoff_engine_early:
-	$(SIGNOFF) run signoff/esc_engine.toml --early build/esc_engine/placed/esc_engine.def
+	$(SIGNOFF_RUN) signoff/esc_engine.toml --early build/esc_engine/placed/esc_engine.def
 
 signoff_top_early:
-	$(SIGNOFF) run signoff/powassan_esc.toml --early $(TOP_NETLIST)
+	$(SIGNOFF_RUN) signoff/powassan_esc.toml --early $(TOP_NETLIST)
 
 # Sign off each level in full, the engine first
 signoff_engine:
-	$(SIGNOFF) run signoff/esc_engine.toml
+	$(SIGNOFF_RUN) signoff/esc_engine.toml
 
 signoff_top:
-	$(SIGNOFF) run signoff/powassan_esc.toml
+	$(SIGNOFF_RUN) signoff/powassan_esc.toml
 
 signoff: signoff_engine signoff_top
