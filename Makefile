@@ -29,11 +29,12 @@ ci:
 ci_signoff_engine_early ci_top_synth: ci_engine_ci
 ci_signoff_top_early: ci_top_synth
 
-# Share 15 cores. The mutants are the longest step, so they get most; the
-# engine's flow and the early checks run beside them on the rest.
-ci_signoff_top_function: CI_THREADS = SIGNOFF_JOBS=11
-ci_signoff_engine_function ci_signoff_engine_early ci_signoff_top_early: CI_THREADS = SIGNOFF_JOBS=1
-ci_engine_ci ci_top_synth: CI_THREADS = FLOW_THREADS=3 SYNTH_THREADS=3
+# Share 15 cores. The mutants are the longest step and keep 8; the engine's
+# flow takes 4 and the other sign-off runs 3 each. Fewer than 3 jobs would
+# queue the early runs' timing sessions, which take minutes each.
+ci_signoff_top_function: CI_THREADS = SIGNOFF_JOBS=8
+ci_signoff_engine_function ci_signoff_engine_early ci_signoff_top_early: CI_THREADS = SIGNOFF_JOBS=3
+ci_engine_ci ci_top_synth: CI_THREADS = FLOW_THREADS=4 SYNTH_THREADS=4
 
 ci_%:
 	@scripts/run_step.sh build/ci $* $(CI_THREADS)

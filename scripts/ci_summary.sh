@@ -13,9 +13,9 @@ for step in "$@"; do
         read -r verdict seconds < "$logs/$step.verdict"
     else
         verdict="not run"
-        seconds=0
+        seconds=""
     fi
-    printf '%-26s %-8s %5d s\n' "$step" "$verdict" "$seconds"
+    printf '%-26s %-8s %s\n' "$step" "$verdict" "${seconds:+$seconds s}"
     if [ "$verdict" = PASS ]; then
         passed=$((passed + 1))
     else
