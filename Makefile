@@ -14,7 +14,7 @@ include tools/flow.mk
 -include tools/ir.mk
 -include tools/handoff.mk
 
-.PHONY: ci signoff_function signoff_engine_function signoff_top_function \
+.PHONY: ci own_checks release signoff_function signoff_engine_function signoff_top_function \
   signoff_engine_early signoff_top_early signoff_engine signoff_top signoff
 
 # Run every check that a landing needs, each step logged under build/ci.
@@ -57,11 +57,31 @@ signoff_engine_early:
 signoff_top_early:
 	$(SIGNOFF_RUN) signoff/powassan_esc.toml --early $(TOP_NETLIST)
 
-# Sign off each level in full, the engine first
+# Sign off each level in full, the engine first: the top's sign-off reads
+# the engine's report. SIGNOFF_FLAGS=--release applies the release bars.
 signoff_engine:
-	$(SIGNOFF_RUN) signoff/esc_engine.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/esc_engine.toml
 
 signoff_top:
-	$(SIGNOFF_RUN) signoff/powassan_esc.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/powassan_esc.toml
 
-signoff: signoff_engine signoff_top
+# Run the project's own checks on the final layouts of both levels
+OWN_CHECKS ?= netsim flat_timing_all layout_checks ir_split top_place_check handoff handoff_check
+
+own_checks:
+	scripts/run_checks.sh build/own_checks $(OWN_CHECKS)
+
+# Build both levels to GDS, sign off the engine, run the own checks and
+# sign off the top. Every step runs; the target fails if any of them did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory engine_views || exit 1; \
+	$(MAKE) --no-print-directory signoff_engine || status=1; \
+	$(MAKE) --no-print-directory top_eco || exit 1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory signoff_top || status=1; \
+	exit $$status
+
+# Build and sign off both levels under the release bars
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
