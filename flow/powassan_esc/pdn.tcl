@@ -9,7 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+# The M5 straps take the layer's table width of 0.216 um, which holds three
+# columns of cuts in the stacks up to M8 (see below).
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.5
 
 # Run the M6 straps midway between the mesh's M8 straps. At a pitch of
 # 4.32 um they drifted under the M8 straps of the other net and took the
@@ -34,12 +36,16 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitc
 
 # Join the layers
 # Vias above M6 take wider cut pitches than pdngen's own arrays, which
-# break the V6 spacing and the M8 to M9 cut rules. The stacks from M5 to
-# M8 are held to six rows of cuts. Across a whole 2.0 um M8 strap they drew
-# M6 1.93 um tall, where M6 may be 0.64 um at most, and their V7 arrays took
-# a row more than the V6 arrays below them, which left the end cuts without
-# their M7 enclosure. With six rows (M6 0.444 um tall), V6 and V7 arrays
-# have the same rows at every crossing of this grid.
+# break the V6 spacing and the M8 to M9 cut rules. A stack from M5 to M8
+# across the whole 2.0 um of an M8 strap drew M6 1.93 um tall, where M6
+# may be 0.64 um at most, and its V7 array took a row more than the V6
+# array below, which left the end cuts without M7 enclosure. The stacks
+# are held to six rows (M6 0.444 um tall), and V6 and V7 then have the
+# same rows at every crossing. At seven or more, crossings 0.511 um tall
+# fit one more row of V7 than of V6. Single cuts split apart broke the
+# router's M6 area, M7 end-of-line and M8 minimum-cut rules. Six rows in
+# one column, under straps of 0.12 um, raised the spine's VSS drop from
+# 2.31% to 2.54% on one placement (make ir_split), hence the wider straps.
 set stack_rows 6
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
