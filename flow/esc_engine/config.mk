@@ -66,8 +66,3 @@ export HOLD_SLACK_MARGIN = 20
 
 # Global routing, with more rounds to clear overflow
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
-
-# Detailed routing. With the router's default seed, two pins at the edge of a
-# leaf SRAM kept one end-of-line violation on M4 through every iteration;
-# seed 1 routes clean.
-export OR_SEED = 1
