@@ -99,7 +99,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(ENGINE_SDC)
 # later one
 ENGINE_STAGE_INPUTS = \
   floorplan=$(ENGINE_CONFIG),$(ENGINE_SDC),$(subst $(space),$(comma),$(strip \
-    $(addprefix $(ENGINE_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl scan.tcl) \
+    $(addprefix $(ENGINE_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl sram_vias.tcl scan.tcl) \
     $(wildcard $(CURDIR)/flow/common/*.tcl))) \
   cts=$(ENGINE_SCRIPTS)/cts.tcl
 
