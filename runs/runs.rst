@@ -193,7 +193,73 @@ on real tracks. Runs that decided something have a record beside this table.
      - 0
      - 28 checks pass, drc fails on three grid rules (``signoff_top_r6.rst``)
 
+   * - engine-r5
+     - engine, clock tree of BUFx8 and larger, latency table to the port
+       registers
+     - 51f26d5
+     - GDS
+     - +75.9
+     - 0
+     - +17.4 FF, +25.7 SS
+     -
+     - 0
+     - 200.0 x 121.0 um
+   * - top-r7
+     - top on engine-r5, taps balanced to the latency table and trimmed
+       after routing at SS and FF
+     - 7fc673e
+     - GDS and ECO
+     - +44.9
+     - 0
+     - +11.1 FF shift after the ECO
+     -
+     - 0
+     - clock report passes at SS, TT and FF (``clock_ports.rst``)
+   * - top-r8
+     - top-r7 without delay buffers at the engines' ring_clk pins
+     - a8221b5
+     - GDS and ECO
+     - +50.5
+     - 0
+     - +18.5 FF, +42.5 SS
+     -
+     - 0
+     - engines' ring registers up to 150.9 ps after the top's mean at SS
+   * - engine-r6, top-r9
+     - SRAM vias of 72 nm M4, six-row stacks at the top, station 3 queue of
+       two, row write free of the core reset, M9 supply pins
+     - f65ce54 to fea64da
+     - GDS and ECO
+     - +94.8 (engine)
+     - 0
+     - engine +16.0 FF, +36.7 SS; top flat SS shift -4.7 before the second
+       ECO pass, +3.5 after
+     -
+     - 0
+     - flat SS func setup +3.7 after the second pass
+   * - engine-r7
+     - engine-r6 with the router's default seed
+     - a949d91
+     - GDS
+     - +94.5
+     - 0
+     - +15.8 FF, +36.1 SS
+     - 3 edges over, free tracks
+     - 0
+     - 200.0 x 121.0 um
+   * - top-r10
+     - top on engine-r7, M5 straps of 0.216 um
+     - a949d91
+     - GDS and two ECO passes
+     - +69.4 before the ECO; flat +20.8
+     - 0
+     - ECO +6.0 FF shift, +8.4 SS shift; flat +14.7 SS, +8.9 FF
+     - 1578 edges over, free tracks
+     - 0
+     - 440.2 x 578.9 um (1.315); every own check passes
+
 Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``top_p1.rst``, ``top_r1.rst``, ``engine_r4.rst`` (engine-r3 and engine-r4),
-``top_r6.rst`` (top-r3 to top-r6), ``signoff_engine_r4.rst`` and
-``signoff_top_r6.rst``.
+``top_r6.rst`` (top-r3 to top-r6), ``signoff_engine_r4.rst``,
+``signoff_top_r6.rst``, ``clock_ports.rst`` (engine-r5 to top-r10),
+``fences.rst`` and ``pdn_drc.rst`` (the grid's drc faults).
