@@ -6,11 +6,11 @@ in ASAP7 that scores search documents against a tree ensemble at 1.0 GHz.
 You place twelve of them on the chip. Each one holds eight copies of the
 hardened engine (level ``esc_engine``) in four mirrored pairs around a
 spine, and 56 SRAMs. This page gives what you need to place, power, clock,
-reset, load and test the block. The figures come from the layouts of runs
-engine-r4 and top-r6 (the top after its hold ECO) unless another run or a
-make rule is named. The design is not signed off, because the top's drc
-check fails on three rules drawn by the power grids, as the Sign-off
-section of the README says.
+reset, load and test the block. The figures come from the final layouts,
+runs engine-r7 (``make engine_views``) and top-r10 (``make top_eco``, the
+top after its clock tap trim and hold ECO), both built at a949d91, and each
+names the make rule that measured it. This page quotes no sign-off run of
+these layouts. The README's Sign-off section gives the last recorded one.
 
 Hand-off views
 --------------
@@ -35,6 +35,9 @@ several corners loaded the fast views would get the slow clock to output.
    * - Timing views
      - ``esc_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``powassan_esc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Clock latency
+     - ``esc_engine_CORNER.latency``
+     - none (see Clocks)
    * - Netlist
      - ``esc_engine.v``
      - ``powassan_esc.v``
@@ -61,13 +64,16 @@ because the arrival differs by corner, and the notes list the arrivals.
 Because your clock is ideal at the port, the SDCs lose the credit that the
 flow gives for the clock path that the reference register shares with the
 block's own registers. Their input slacks equal the flow's, and their
-output slacks are tighter by up to 15.7 ps (setup) and 19.4 ps (hold) in
-the engine and 36.1 ps and 52.8 ps in the top at SS.
+output slacks are tighter by up to 26.5 ps (setup) and 20.9 ps (hold) in
+the engine and 42.5 ps and 59.9 ps in the top at SS (engine-r7 and
+top-r10, ``make handoff_check``). The tightest is the top's functional
+output setup slack at SS, +18.5 ps against the flow's +60.9 ps.
 
 The engine's timing views hold the functional and the scan arcs. The top's
 are timed in scan shift, which leaves every port timed, so they also hold
 the scan arcs. A model of top-r6 written at SS under the functional
-constraints, compared once by hand, had the same functional arcs.
+constraints, compared once by hand, had the same functional arcs. That
+comparison was not repeated on top-r10.
 
 ``make handoff_check`` reads every view back and fails on a mismatch:
 
@@ -83,8 +89,9 @@ constraints, compared once by hand, had the same functional arcs.
   SS and FF in both modes, overall and through the engines' pins (to
   0.01 ps).
 
-All of these passed on engine-r4 and top-r6. ``make handoff_bad_input``
-shows each check failing on an input made for it (a pin moved by 50 nm, a
+All of these passed on engine-r7 and top-r10 (``make handoff``, which
+runs ``make handoff_check``). ``make handoff_bad_input`` shows each check
+failing on an input made for it (a pin moved by 50 nm, a
 pin on the far edge, an input delay 1 ps off, an SDC that sources the
 sign-off installation, the fast Liberty labelled as the slow one, and an
 unmeetable setup uncertainty for the budget report).
@@ -99,7 +106,8 @@ clocks, both resets, ``scan_en`` and the scan chains of pairs 0 and 1 use
 the south edge. Results, the ring output and the scan chains of pairs 2
 and 3 use the north edge. The spine's two chains enter south and leave
 north. The pin placer interleaves the buses, so each row below gives the
-span from the first to the last pin of a port (``make handoff_pins``).
+span of pin centres from the first to the last pin of a port, read from
+the abstract of top-r10 that ``make handoff`` writes.
 
 .. list-table:: South edge (205 pins)
    :header-rows: 1
@@ -107,31 +115,31 @@ span from the first to the last pin of a port (``make handoff_pins``).
    * - Port
      - Pins
      - x (um)
-   * - ``scan_out`` (chains 0 to 7)
-     - 8
-     - 140.076 to 238.380
    * - ``ring_in_valid``, ``ring_in_data``
      - 33
-     - 198.828 to 203.532
+     - 199.020 to 206.796
    * - ``scan_in`` (chains 0 to 7, 16, 17)
      - 10
-     - 199.212 to 240.396
+     - 199.692 to 240.396
    * - ``ring_rst_n``
      - 1
-     - 200.844
+     - 201.420
+   * - ``scan_out`` (chains 0 to 7)
+     - 8
+     - 205.740 to 232.620
    * - ``south_data``, ``south_id``
      - 144
-     - 210.252 to 236.844
-   * - ``ring_clk``
-     - 1
-     - 216.012
-   * - ``scan_en``, ``clk``, ``rst_n``
-     - 3
-     - 218.892 to 220.428
-   * - ``south_ready``, ``south_valid``, ``south_first``, ``south_tag``,
+     - 210.828 to 236.844
+   * - ``clk``, ``ring_clk``
+     - 2
+     - 220.428 to 220.620
+   * - ``scan_en``, ``rst_n``
+     - 2
+     - 221.004 to 222.444
+   * - ``south_ready``, ``south_first``, ``south_valid``, ``south_tag``,
        ``south_last``
      - 5
-     - 221.772 to 227.916
+     - 223.404 to 227.052
 
 .. list-table:: North edge (101 pins)
    :header-rows: 1
@@ -141,26 +149,27 @@ span from the first to the last pin of a port (``make handoff_pins``).
      - x (um)
    * - ``scan_out`` (chains 8 to 17)
      - 10
-     - 151.212 to 237.996
+     - 140.268 to 239.148
    * - ``north_data``
      - 48
-     - 152.364 to 279.276
+     - 152.556 to 273.708
    * - ``scan_in`` (chains 8 to 15)
      - 8
-     - 199.788 to 240.396
+     - 199.788 to 240.300
    * - ``ring_out_data``, ``ring_out_valid``
      - 33
-     - 236.076 to 247.788
+     - 238.860 to 273.324
    * - ``north_ready``, ``north_valid``
      - 2
-     - 279.372 to 279.468
+     - 278.700 to 278.892
 
 Each pin is a 0.024 x 0.084 um shape at the edge. The pin order follows
 the placer, not a fixed order, so take it from the abstract of the final
-run. The west and east edges hold no signal pins.
+run. The west and east edges hold no signal pins, which ``make
+handoff_check`` confirms.
 
 Inside the block, the engine's 482 signal pins lie on M4 on its spine edge
-and on no other edge, as ``make handoff_pins`` checks. In the engine's
+and on no other edge, as ``make handoff_pins`` checks (engine-r7). In the engine's
 abstract (R0) that is the west edge, from ``disp_valid`` at 2.748 um to
 ``ring_clk`` at 118.188 um, in the order dispatch, credit and idle, exit
 message, exit result, hand-off, ring in, ring out, scan, ``rst_n`` and the
@@ -174,36 +183,57 @@ The top routes its signals on M2 to M7, and crosses the engines on M6 and
 M7 only, because the engines obstruct M1 to M5. M8 and M9 carry the power
 mesh alone. The abstract obstructs M1 to M9 over the whole outline, so no
 metal of the kit's nine is left free above the block, and your chip
-routing must go around it.
+routing must go around it. Your grid connects to the block through the M9
+supply pins below.
 
 Power
 -----
 
 The mesh is drawn on M8 (horizontal) and M9 (vertical), with straps 2.0 um
 wide every 10 um on each net, the two nets alternating every 5 um. The M9
-straps of VDD are centred on x = 5 + 10k um and those of VSS on
-x = 10 + 10k um, and they run from y = 4 to 576 um. Via stacks join the
-mesh to the engines' M5 straps (0.216 um every 2.7 um on each net, the
-engine's supply pins) and to the spine's M5 straps.
+straps are the block's supply pins. The abstract of top-r10 (``make
+handoff``) gives them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - M9 straps
+     - Centres
+     - Extent
+   * - ``VDD``
+     - 44, 2.0 um wide
+     - x = 5 + 10k um, k = 0 to 43
+     - the whole height of the outline
+   * - ``VSS``
+     - 43, 2.0 um wide
+     - x = 10 + 10k um, k = 0 to 42
+     - the whole height of the outline
+
+The abstract also gives the short ends of the M1, M2, M6 and M8 straps at
+the west and east edges as pins of the same nets. ``make handoff_check``
+found the supply pin shapes of every layer equal in the LEF and the GDS
+(100,728.252 um2 on M9).
+
+Via stacks join the mesh to the engines' M5 straps (0.216 um every 2.7 um
+on each net, the engine's supply pins) and to the spine's M5 straps
+(0.216 um, 2.16 um pitch). Each stack from M5 to M8 holds at most six rows
+of cuts, and the M5 straps are wide enough for three columns of cuts in
+them. Inside the engine, the SRAMs' supply vias take 72 nm of M4.
 
 The IR analysis feeds the mesh on M9 at one point a rail every 50 um: 108
 VDD points at x = 5 + 50i, y = 25 + 50j um and 99 VSS points at
-x = 30 + 50i, y = 50 + 50j um. Your grid must reach the M9 straps at least
+x = 30 + 50i, y = 50 + 50j um. Your grid must reach the M9 pins at least
 at these points. The 3% static drop of each rail is shared as 2.5% for the
 top's mesh and 0.5% inside the engine. With ideal sources at the feed
-points, ``make ir_split`` reads 0.17% (VDD) and 0.16% (VSS) inside the
-engine, 1.6% and 2.2% on the spine, and at most 1.23% in all at an engine.
-The sign-off run of top-r6 read 0.66% in its IR check and 291.3 mW in
-its power check. These figures rest on the SRAMs' assumed power (2.5 mW for each
-64x256 and 0.4 mW for each 64x28 at full rate) and are estimates. The drop
-of your own grid up to the feed points comes on top of them, so it must be
-budgeted against the chip's own limit.
-
-Note that the abstract does not give the M9 straps as pins. The top's
-supply pins in the LEF and the GDS are the short ends of the M1, M2, M6 and
-M8 straps at the west and east edges, and M9 is obstructed. Until the
-top's grid marks its M9 straps as pins, you must take the strap positions
-above from this page or from the top's DEF.
+points, ``make ir_split`` on engine-r7 and top-r10 at SS reads 0.18% (VDD)
+and 0.16% (VSS) inside the engine, 1.51% and 2.06% on the spine, and at
+most 1.28% in all at an engine. These figures rest on the SRAMs' assumed
+power (2.5 mW for each 64x256 and 0.4 mW for each 64x28 at full rate) and
+are estimates. The sign-off run of top-r6 read 0.66% in its IR check and
+291.3 mW in its power check, and no sign-off figures of top-r10 are
+quoted here. The drop of your own grid up to the feed points comes on top
+of these figures, so it must be budgeted against the chip's own limit.
 
 Clocks
 ------
@@ -211,9 +241,10 @@ Clocks
 ``clk`` runs at 1.0 GHz in the functional mode and ``ring_clk`` at
 200 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The setup
 uncertainty is 30 ps and the hold uncertainty 10 ps. Each clock has one
-tree inside the block, and its registers are clocked well after the edge
-at the pin. The mean arrivals over the top's own registers, which ``make
-handoff`` measures on the layout, are:
+tree inside the block, built from BUFx8 and larger buffers, and its
+registers are clocked well after the edge at the pin. The mean arrivals
+over the top's own registers, which ``make handoff`` measures on top-r10,
+are:
 
 .. list-table::
    :header-rows: 1
@@ -223,23 +254,29 @@ handoff`` measures on the layout, are:
      - TT
      - FF
    * - ``clk``
-     - 671.8 ps
-     - 481.1 ps
-     - 370.8 ps
+     - 730.2 ps
+     - 522.7 ps
+     - 402.3 ps
    * - ``ring_clk``
-     - 566.6 ps
-     - 393.6 ps
-     - 295.0 ps
+     - 537.7 ps
+     - 375.1 ps
+     - 282.7 ps
 
 Every port is registered inside the block, and its budget counts from the
-arrival of its clock at the block's registers. Balance your clock tree so
-that the registers that drive and take these ports are clocked that
-arrival after the edge at the block's clock pin. The budgets then hold as
-written. The hand-off SDCs and the Liberty views carry the arrival as
-numbers. For example, at SS the SDC's maximum input delay on ``south_data``
-is 500 + 723.4 = 1,223.4 ps after the edge at ``clk`` (723.4 ps being the
-late arrival at the reference register), and the Liberty view asks the
-south inputs to be held up to 650.9 ps after that edge.
+mean arrival of its clock at the block's registers. Balance your clock
+tree so that the registers that drive and take these ports are clocked
+that mean arrival after the edge at the block's clock pin. The budgets
+then hold as written. The budgets set aside 30 ps for a ``clk`` port
+register and 200 ps for a ``ring_clk`` port register between its own
+arrival and the mean, and ``make clock_report`` holds both levels to
+these allowances. On top-r10 the block's own port registers lie at most
+23.2 ps (``clk``) and 53.2 ps (``ring_clk``) from the mean at SS.
+
+The hand-off SDCs and the Liberty views carry the arrival as numbers. For
+example, at SS the SDC's maximum input delay on ``south_data`` is
+500 + 785.8 = 1,285.8 ps after the edge at ``clk`` (785.8 ps being the late
+arrival at the reference register), and the Liberty view asks the south
+inputs to be held up to 702.2 ps after that edge.
 
 .. list-table:: Port budgets, from the clock arrival at the registers
    :header-rows: 1
@@ -290,18 +327,152 @@ in these constraints. The south budget of 500 ps allows for a retrieval
 queue one block away, and the north budget of 400 ps for an adjacent result
 merger.
 
+Engine clock latency
+~~~~~~~~~~~~~~~~~~~~
+
+The engine publishes its clock latency beside its Liberty views, one file
+a corner (``esc_engine_CORNER.latency``). Each gives the mean arrival at
+the engine's port registers, from the clock pin, for three slews at the
+pin. Balance the tap that drives an engine's clock pin to the entry at the
+slew that the tap gives there, so that the engine's port registers are
+clocked at your own mean. The top of top-r10 balances its engine taps to
+these tables, and the hold ECO trims its routed ``clk`` taps at SS and FF.
+
+.. list-table:: Engine latency from the clock pin to the port registers (engine-r7, ``make engine_views``)
+   :header-rows: 1
+
+   * - Clock
+     - Slew at the pin
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (407 port registers)
+     - 10 ps
+     - 368.7 ps
+     - 266.8 ps
+     - 208.3 ps
+   * - 
+     - 20 ps
+     - 372.3 ps
+     - 270.1 ps
+     - 210.8 ps
+   * - 
+     - 40 ps
+     - 379.1 ps
+     - 275.2 ps
+     - 214.3 ps
+   * - ``ring_clk`` (313 port registers)
+     - 10 ps
+     - 292.6 ps
+     - 212.7 ps
+     - 166.8 ps
+   * - 
+     - 20 ps
+     - 296.2 ps
+     - 216.0 ps
+     - 169.3 ps
+   * - 
+     - 40 ps
+     - 303.0 ps
+     - 221.1 ps
+     - 172.8 ps
+
+With the slews that the engine's own constraints give at its pins, the
+port registers' mean arrival lay 2.0 to 4.2 ps after the table's entry in
+every corner (``make clock_report``).
+
+``make clock_report`` judges every port register against its clock's
+mean: the engine's against the engine's own mean, the top's against the
+top's, and the engines' port registers inside the top, at the pin arrival
+plus the published latency, against the top's mean. The table gives the
+largest distance in each case on engine-r7 and top-r10. Every case passed.
+
+.. list-table:: Port registers from the mean arrival (``make clock_report``)
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Mean at SS, TT, FF
+     - Largest distance at SS, TT, FF
+     - Allowance
+   * - Engine's own
+     - ``clk``
+     - 379.7, 271.9, 210.7 ps
+     - 10.1, 5.2, 4.7 ps
+     - 30 ps
+   * - Engine's own
+     - ``ring_clk``
+     - 300.3, 216.6, 169.0 ps
+     - 4.9, 6.2, 6.8 ps
+     - 200 ps
+   * - Top's own
+     - ``clk``
+     - 730.2, 522.7, 402.3 ps
+     - 23.2, 8.3, 21.3 ps
+     - 30 ps
+   * - Top's own
+     - ``ring_clk``
+     - 537.7, 375.1, 282.7 ps
+     - 53.2, 47.3, 43.8 ps
+     - 200 ps
+   * - Engines' in the top
+     - ``clk``
+     - the top's
+     - 7.4, 7.5, 12.2 ps
+     - 30 ps
+   * - Engines' in the top
+     - ``ring_clk``
+     - the top's
+     - 129.5, 109.8, 98.1 ps
+     - 200 ps
+
+The engines' ``ring_clk`` registers lie later the farther their pair is
+along the ring, from 5.5 ps after the top's mean in pair 0 to 129.5 ps in
+pair 3 at SS. The ring budgets of the engine allow for this (Engine
+budgets).
+
+Flat timing
+~~~~~~~~~~~
+
 Flat timing across both levels, with the engines' routed netlists and
-parasitics (``make flat_timing_all``), gives a worst setup slack of
-+51.1 ps at SS in the functional mode and a worst hold slack of +12.8 ps at
-SS in scan shift and +16.4 ps at FF. Paths through the engines' SRAMs rest
-on their typical-only views and are estimates.
+parasitics (``make flat_timing_all`` on engine-r7 and top-r10), gives the
+worst slacks below. No case has a negative slack. Paths through the
+engines' SRAMs rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Worst setup slack
+     - Worst hold slack
+   * - SS, functional
+     - +20.8 ps (``south_ready`` output)
+     - +14.7 ps (station 0's exit input register)
+   * - SS, scan shift
+     - +419.5 ps
+     - +14.7 ps
+   * - TT, functional
+     - +145.2 ps
+     - +12.8 ps (``north_data`` output)
+   * - FF, functional
+     - not in the run
+     - +8.9 ps (``north_data`` output)
+   * - FF, scan shift
+     - not in the run
+     - +8.9 ps
+
+With the engines' Liberty views in place of their netlists, the same run
+reads +30.9 ps of setup at SS and +15.6 ps of hold at FF in the
+functional mode.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins and active low, and each is
 synchronized by two stages in its own domain in the south band. The top
-bounds them with 500 ps from the pin and times no hold on them.
+bounds them with 500 ps from the pin and times no hold on them. The order
+and the minimum lengths below are those of the specification (Clocks,
+resets and modes).
 
 - Hold ``rst_n`` low for at least 100 ``clk`` cycles and ``ring_rst_n``
   for at least 4 ``ring_clk`` cycles.
@@ -316,6 +487,15 @@ bounds them with 500 ps from the pin and times no hold on them.
   The ring takes words from the fourth ring cycle after ``ring_rst_n``
   rises.
 
+A reset of either domain leaves a row write of the ring whole. The
+core's acknowledge and row write follow the synchronized request alone,
+so a core reset neither stops nor repeats a write, and both engines of a
+pair write the row or neither does (specification, Register ring). The
+RTL took this change after the freeze. ``make handoff_bench_sim_top`` ran
+the testbench's reset and hand-off run, with both resets around the last
+word of a LEAF frame, on the routed netlists of top-r10 and engine-r7, and
+it passed.
+
 The block has no ring reset output, so each scorer takes ``ring_rst_n``
 from your reset logic. The interface document's Resets section gives what
 a reset of one domain alone keeps and loses.
@@ -329,12 +509,13 @@ scorers chained ``ring_out`` to ``ring_in`` pass a word in 120 ring cycles
 (600 ns). ``ring_out_valid`` and ``ring_out_data`` are register outputs.
 
 A hop between two scorers has one ``ring_clk`` period of 5.0 ns. At SS the
-top's Liberty view gives ``ring_out`` at most 1,374.6 ps after the edge at
-``ring_clk`` and asks ``ring_in`` to be valid at most 227.2 ps after it
-(the worst entries of its tables), so with the 30 ps uncertainty about
-3.8 ns remain for the wire and for the skew of ``ring_clk`` between the two
-scorers. For hold, the earliest ``ring_out`` change at FF is 422.6 ps after
-the edge and ``ring_in`` must be held up to 266.3 ps after it.
+top's Liberty view of top-r10 (``make handoff``) gives ``ring_out`` at
+most 1,288.9 ps after the edge at ``ring_clk`` and asks ``ring_in`` to be
+valid at most 152.7 ps after it (the worst entries of its tables), so
+with the 30 ps uncertainty about 3.8 ns remain for the wire and for the
+skew of ``ring_clk`` between the two scorers. For hold, the earliest
+``ring_out`` change at FF is 391.2 ps after the edge and ``ring_in`` must
+be held up to 256.9 ps after it.
 
 The frames are those of the interface document's Register ring section.
 Three of its rules change in a chain:
@@ -367,8 +548,9 @@ Scan
 Each scorer has 18 chains. Every flip-flop is scanned and inverts, and a
 chain inverts end to end when its flip-flops and inverters add up to an odd
 number. ``scan_out`` is low while ``scan_en`` is low. Shift runs both
-clocks at 100 MHz. ``make scan_sim_top`` shifted all 18 chains of top-r6
-with engine-r4 for 12,424 cycles with every bit compared.
+clocks at 100 MHz. ``make scan_sim_top`` shifted all 18 chains of top-r10
+with engine-r7 for 12,424 cycles with every bit compared, and found each
+chain's length and polarity as the table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +572,8 @@ with engine-r4 for 12,424 cycles with every bit compared.
      - as above
    * - 16 (the spine's core chain)
      - ``clk``
-     - 4,853
-     - inverting
+     - 4,770
+     - non-inverting
      - in south, out north
    * - 17 (the spine's ring chain)
      - ``ring_clk``
@@ -407,22 +589,27 @@ Engine budgets
 --------------
 
 Inside the block, each engine is timed against port budgets that count
-from the mean clock arrival at its registers (353.1 ps for ``clk`` and
-313.9 ps for ``ring_clk`` at SS, 195.3 ps and 179.2 ps at FF, ``make
-handoff``). Every engine port is registered on both sides. The derivations
-take SS figures of RVT cells (flip-flop clock to output 80 ps, setup 41 ps,
-a BUFx4 65 ps into 12 fF and 90 ps into 23 fF), M4 and M5 wires of about
-20 ohm/um and 0.18 fF/um, 30 ps for a port register's distance from the
-mean arrival and 5% for OCV, rounded up to the next 50 ps. In scan shift
-every group has 2,500 ps in and out, the top's 2.0 ns and up to 0.5 ns of
-repeated wire across the block. Every input takes 30 ps and every output
-0 ps as its least delay.
+from the mean clock arrival at its registers (379.7 ps for ``clk`` and
+300.3 ps for ``ring_clk`` at SS, 210.7 ps and 169.0 ps at FF, engine-r7,
+``make handoff``). Every engine port is registered on both sides. The
+derivations take SS figures of RVT cells (flip-flop clock to output 80 ps,
+setup 41 ps, a BUFx4 65 ps into 12 fF and 90 ps into 23 fF), M4 and M5
+wires of about 20 ohm/um and 0.18 fF/um, and 5% for OCV, rounded up to the
+next 50 ps. A ``clk`` port register may lie 30 ps from the mean arrival
+and a ``ring_clk`` port register 200 ps. The larger ring allowance is
+needed because the top's ``ring_clk`` tree reaches the engines later
+along the ring, up to 129.5 ps after the top's mean at SS on top-r10
+(``make clock_report``). The engine's constraints give the same
+derivation in their header. In scan shift every group has 2,500 ps in and
+out, the top's 2.0 ns and up to 0.5 ns of repeated wire across the block.
+Every input takes 30 ps and every output 0 ps as its least delay.
 
 The slack columns are the worst of the eight engines in flat timing with
 the routed netlists and parasitics of both levels (``make budget_slack``,
-top-r6 with engine-r4, functional mode). No group has negative slack in
-either mode. In scan shift the least hold slack of any group is 26.8 ps
-(dispatch, FF) and the least setup slack 5,909.9 ps.
+top-r10 with engine-r7, functional mode). No group has negative slack in
+either mode at SS or FF. In scan shift the least hold slack of any group
+is 14.7 ps (exit message, SS) and the least setup slack 5,883.0 ps (reset
+and scan, SS).
 
 .. list-table::
    :header-rows: 1
@@ -430,50 +617,57 @@ either mode. In scan shift the least hold slack of any group is 26.8 ps
    * - Group
      - Ports
      - Budget, functional
-     - Derivation
+     - Derivation (ps)
      - SS setup
      - SS hold
+     - FF setup
      - FF hold
    * - Dispatch
      - ``disp_*`` in
      - 200 ps in
      - 80 register + 65 BUFx4 on 60 um + 7 wire + 30 skew + 8 OCV = 190
-     - +461.8
-     - +106.3
-     - +26.8
+     - +442.0
+     - +130.0
+     - +731.9
+     - +32.2
    * - Exit result
      - ``exit_result_*`` in
      - 200 ps in
      - as dispatch
-     - +481.3
-     - +113.3
-     - +40.9
+     - +463.6
+     - +139.3
+     - +738.9
+     - +39.2
    * - Reset and scan
      - ``rst_n``, ``scan_en``, ``scan_in[0]`` in
      - 200 ps in
      - as dispatch
-     - +212.5
-     - +150.8
-     - +52.8
+     - +167.2
+     - +231.2
+     - +596.5
+     - +93.9
    * - Credit
      - ``credit_*``, ``idle`` out
      - 100 ps out
      - 7 wire + 41 setup + 30 skew + 2 OCV = 80
-     - +343.8
-     - +109.9
-     - +69.4
+     - +417.1
+     - +102.4
+     - +690.3
+     - +70.1
    * - Exit message
      - ``exit_valid``, ``exit_buf``, ``exit_score``, ``exit_id``,
        ``exit_tag`` out
      - 100 ps out
      - as credit
-     - +316.0
-     - +106.7
-     - +49.9
+     - +347.6
+     - +14.7
+     - +634.8
+     - +15.5
    * - Scan out
      - ``scan_out[0]`` out
      - 100 ps out
      - as credit
+     - untimed
      - untimed
      - untimed
      - untimed
@@ -482,30 +676,35 @@ either mode. In scan shift the least hold slack of any group is 26.8 ps
      - 250 ps out
      - 7 wire + 90 repeater on 130 um M5 + 28 wire + 41 setup + 30 skew +
        8 OCV = 204
-     - +157.1
-     - +100.6
-     - +47.5
+     - +62.9
+     - +101.9
+     - +517.7
+     - +46.8
    * - Ring in
      - ``ring_in_*``, ``scan_in[1]`` in
-     - 450 ps in
-     - 80 register + 240 for three repeaters + 50 wire + 30 skew + 19 OCV =
-       419, over the longest hop of about 290 um
-     - +3,801.7
-     - +152.4
-     - +62.8
+     - 600 ps in
+     - 80 register + 240 for three repeaters + 50 wire + 200 skew + 19 OCV
+       = 589, over the longest hop of about 290 um
+     - +3,841.3
+     - +180.7
+     - +4,418.1
+     - +60.2
    * - Ring out
      - ``ring_out_*``, ``scan_out[1]`` out
-     - 400 ps out
-     - 240 repeaters + 50 wire + 41 setup + 30 skew + 17 OCV = 378
-     - +3,801.7
-     - +150.9
-     - +65.9
+     - 550 ps out
+     - 240 repeaters + 50 wire + 41 setup + 200 skew + 17 OCV = 548
+     - +3,841.3
+     - +180.7
+     - +4,418.1
+     - +75.3
 
 The two ring groups share their worst setup path, from one engine's ring
-output register to the next engine's ring input register.
-``scan_out[0]`` carries no timing path in the functional mode, because the
-top gates it with ``scan_en``. In scan shift it reaches +7,141.5 ps of
-setup and +138.9 ps of hold slack.
+output register to the next engine's ring input register. The hand-off
+group has the least setup slack at SS (+62.9 ps, into station 1's
+dispatch register), and the exit message the least hold slack (+14.7 ps
+at SS). ``scan_out[0]`` carries no timing path in the functional mode,
+because the top gates it with ``scan_en``. In scan shift it reaches
++7,050.5 ps of setup and +124.2 ps of hold slack (hold at FF).
 
 Estimates and open items
 ------------------------
@@ -519,10 +718,5 @@ Estimates and open items
   LVS.
 - The south-to-list latency of 308 cycles counts the SRAMs' read cycle as
   the project's SRAM model gives it.
-- The top's supply pins do not include its M9 straps (see Power).
-- The top's drc check fails on three rules of the power grids (M4.W.3,
-  M6.W.2 and V7.M7.EN.1), listed in the pending list with their causes.
-- The port registers lie up to 36.6 ps (engine) and 32.1 ps (top) from
-  their clock's mean arrival at SS, above the 30 ps that the budgets set
-  aside, and the top's ``ring_clk`` port registers up to 67.6 ps
-  (``make clock_report``). Every port path meets timing.
+- No sign-off run of engine-r7 and top-r10 is quoted on this page. The IR
+  check and power figures under Power are those of top-r6.
