@@ -7,7 +7,7 @@ Each bus is registered at both ends and covers one hop in one cycle, and no
 hop can gain a register without breaking a cycle count of the specification.
 This page gives you each hop's length, layers and repeater rule, the wire
 and repeater figures behind them, what the router made of each bus in the
-final top (run top-r6 with engine-r4), and the three fixed latencies as
+final top (run top-r10 with engine-r7), and the three fixed latencies as
 measured on the final netlists. Planned lengths rest on the floorplan below
 and are estimates. Routed figures come from ``make bus_check``.
 
@@ -149,7 +149,7 @@ that wires cross an engine only on M6 and M7. M8 and M9 carry the power mesh
 alone. The first plan gave the vertical buses in the spine M5 and M7, and
 the connections from the spine to the engines' pins M4 (the pin layer) and
 M6. The router cannot be held to layers bus by bus, and the routed top
-(runs top-r5 and top-r6) spreads each spine bus over M4 to M7, as the
+(runs top-r5, top-r6 and top-r10) spreads each spine bus over M4 to M7, as the
 section Buses as routed shows, so the plan now gives each bus the range
 that it may use. M2 and M3 are kept
 for pin access and the stations' own wiring, so ``buses.tcl`` holds back
@@ -233,7 +233,7 @@ station fence to engine pin or fence to fence. Bus b belongs to pair b.
      - none
    * - Final score
      - 41: score 24, ID 16, tag
-     - station 3's queue to the lists
+     - station 3's two-entry queue to the lists
      - station 3 queue, the list's input register
      - 65 to 100 um
      - M4, M5, M6 and M7
@@ -317,19 +317,22 @@ ends, and reports for each bus the registers at both ends, its repeaters,
 its length on each layer and its longest unbuffered run along the routed
 wire. It fails where a bus uses a layer above its lowest planned one that
 the table does not give, or where an unbuffered run is longer than the
-170 um repeater limit. On the final layouts every bus passed both.
+170 um repeater limit. On engine-r7 and top-r10 every bus passed both
+(9 checks of the engine and 30 of the top).
 
 Buses as routed
 ---------------
 
-The routed top of run top-r6 (after its hold ECO) and the routed engine of
-run engine-r4 give the figures below. Each hop was found between the
-registers that the plan names, at the stations of the Buses table:
-station b and the engines of pair b for the dispatch, exit and credit
-buses, the engines of pair b and station b+1 for the hand-off, the north
-band and stations 2, 1 and 0 for the southbound state, the south band,
-stations 0 to 3 and the lists for the northbound control, and the ten ring
-nodes in order for the ring.
+The routed top of run top-r10 (``make top_eco``, after its clock tap trim
+and hold ECO) and the routed engine of run engine-r7 (``make
+engine_views``) give the figures below, all from ``make bus_check``. Each
+hop was found between the registers that the plan names, at the stations
+of the Buses table: station b and the engines of pair b for the dispatch,
+exit and credit buses, the engines of pair b and station b+1 for the
+hand-off, the north band and stations 2, 1 and 0 for the southbound
+state, the south band, stations 0 to 3 and the lists for the northbound
+control, station 3's two-entry queue and the lists for the final score,
+and the ten ring nodes in order for the ring.
 
 .. list-table:: Stations and repeaters as routed
    :header-rows: 1
@@ -342,78 +345,79 @@ nodes in order for the ring.
    * - Dispatch
      - station b to pair b, 4
      - 680
-     - 2,506, 7
-     - 70.1 um
+     - 3,175, 8
+     - 68.2 um
    * - Exit message
      - engine to station b, 8
      - 248
-     - 811, 8
-     - 49.8 um
+     - 610, 6
+     - 50.9 um
    * - Exit result
      - station b to pair b, 4
      - 34
-     - 69, 4
-     - 45.7 um
+     - 110, 5
+     - 57.5 um
    * - Credit
      - engine to station b, 8
      - 40
-     - 72, 4
-     - 31.6 um
+     - 66, 7
+     - 31.8 um
    * - Hand-off
      - pair b to station b+1, 6
      - 1,056
-     - 2,709, 18
-     - 89.2 um
+     - 2,638, 19
+     - 89.9 um
    * - Southbound state
      - north band to station 2, then to stations 1 and 0 and the south
        band, 4
      - 166
-     - 804, 9
-     - 107.2 um
+     - 703, 8
+     - 122.5 um
    * - Northbound control
      - south band to station 0, on to station 3, then the lists, 5
      - 125
-     - 413, 6
-     - 99.9 um
+     - 437, 7
+     - 92.0 um
    * - Final score
      - station 3 to the lists, 1
      - 41
-     - 119, 4
-     - 82.7 um
+     - 179, 6
+     - 85.9 um
    * - Credit forward
      - station k to station k-1 and the south band, 4
      - 32
-     - 118, 5
-     - 74.1 um
+     - 93, 4
+     - 98.4 um
    * - Ring
      - south node, P0W to P3E, north node, 9
      - 306
-     - 539, 19
-     - 112.0 um
+     - 518, 18
+     - 150.6 um
    * - Leaf row (engine)
      - leaf row register to the lanes
      - 1,024
-     - 33, 3
-     - 43.7 um
+     - 42, 3
+     - 45.7 um
    * - Partial leaves (engine)
      - first select stage to the last
-     - 2,256
-     - 35, 1
+     - 2,248
+     - 24, 1
      - 36.0 um
    * - Leaf index and leaf (engine)
      - lanes to the channel and back
      - 110
-     - 96, 10
-     - 109.6 um
+     - 96, 5
+     - 105.2 um
 
 No unbuffered run reaches the 170 um at which the plan places a repeater,
 so no bus needed one for its length. The buffers counted are every buffer
-on a bus's nets. By their instance names in the routed top, the layout's
-repair placed 4,407 buffers for slew and load, 3,275 for hold, 1,560 for
-setup and 478 for wire length across the whole top, and these make up the
-buses' counts. The longest unbuffered runs are those of the ring's hops up
-to the next pair (112.0 um from P0E to P1W) and of the southbound state
-from the north band (107.2 um).
+on a bus's nets, placed by the layout's repair for slew, load, setup, hold
+and wire length. By their instance names in the routed netlist of
+top-r10, the whole top holds 5,658 buffers placed for slew and load,
+4,539 for hold, 3,473 for setup and 425 for wire length, and these make up
+the buses' counts. The longest unbuffered runs are the ring's hop from the
+south node into P0W (150.6 um) and the southbound state from the north
+band to station 2 (122.5 um).
 
 .. list-table:: Layers as routed (% of each bus's wire length)
    :header-rows: 1
@@ -427,108 +431,109 @@ from the north band (107.2 um).
      - M7
    * - Dispatch
      - 18
-     - 11
-     - 42
      - 12
-     - 14
-     - 3
-   * - Exit message
-     - 10
-     - 7
-     - 23
-     - 26
-     - 8
-     - 25
-   * - Exit result
-     - 14
-     - 28
-     - 32
+     - 36
+     - 12
      - 18
-     - 7
-     - 0
-   * - Credit
-     - 17
-     - 18
-     - 33
-     - 23
      - 4
+   * - Exit message
+     - 14
+     - 9
+     - 26
+     - 25
      - 6
+     - 21
+   * - Exit result
+     - 7
+     - 22
+     - 15
+     - 34
+     - 15
+     - 8
+   * - Credit
+     - 9
+     - 13
+     - 68
+     - 10
+     - 0
+     - 0
    * - Hand-off
      - 4
-     - 34
-     - 13
-     - 31
-     - 3
+     - 33
+     - 12
+     - 32
+     - 4
      - 15
    * - Southbound state
      - 2
-     - 33
-     - 3
-     - 36
-     - 3
-     - 24
-   * - Northbound control
-     - 2
-     - 36
+     - 25
      - 2
      - 35
      - 3
-     - 21
-   * - Final score
-     - 3
-     - 47
-     - 3
      - 34
+   * - Northbound control
      - 3
-     - 10
+     - 36
+     - 3
+     - 37
+     - 3
+     - 19
+   * - Final score
+     - 4
+     - 38
+     - 2
+     - 38
+     - 2
+     - 17
    * - Credit forward
+     - 3
+     - 16
      - 2
-     - 14
-     - 2
-     - 29
-     - 2
-     - 51
+     - 22
+     - 4
+     - 54
    * - Ring
      - 4
-     - 20
+     - 19
+     - 23
      - 25
-     - 30
-     - 8
-     - 12
+     - 13
+     - 16
    * - Leaf row (engine)
      - 13
-     - 50
-     - 12
-     - 24
+     - 49
+     - 13
+     - 25
      - 
      - 
    * - Partial leaves (engine)
+     - 15
+     - 54
      - 16
-     - 56
-     - 17
-     - 12
+     - 15
      - 
      - 
    * - Leaf index and leaf (engine)
      - 18
-     - 10
+     - 12
      - 59
-     - 14
+     - 12
      - 
      - 
 
 The long vertical buses in the spine (hand-off, southbound, northbound,
-final score and credit forward) run mostly on M3, M5 and M7. The buses
-between the stations and the engines' M4 pins have their largest share on
-M4, except the exit message, which spreads over M4, M5 and M7. M2 and M3
-carry pin access and the stations' own wiring, which the check reports but
-does not judge.
+final score and credit forward) run mostly on M3, M5 and M7. Of the buses
+between the stations and the engines' M4 pins, the dispatch and credit
+buses have their largest share on M4, the exit message spreads over M4,
+M5 and M7, and the exit result runs mostly on M5 and M3. M2 and M3 carry
+pin access and the stations' own wiring, which the check reports but does
+not judge.
 
 Latencies
 ---------
 
 The three fixed latencies of the specification are measured on the final
-netlists of top-r6 and engine-r4 by ``make latency_sim_top``, which
+netlists of top-r10 and engine-r7 by ``make latency_sim_top``, which
 simulates the routed netlists with the kit's cell models and counts the
 cycles between the registers named below.
 
@@ -538,7 +543,7 @@ cycles between the registers named below.
    * - Latency
      - Requirement
      - Specification
-     - Measured
+     - Measured, top-r10 with engine-r7
    * - A final score entering the list to pair 0's exit test on the new
        threshold
      - 7 cycles
@@ -558,5 +563,9 @@ Each measured count equals the specification's and lies within the
 requirement. The first two run through the spine's registers alone. The
 third passes the engines' node and leaf SRAMs, whose read cycle comes from
 the project's SRAM model, because the kit ships no model of these macros,
-so it is an estimate. The simulation is cycle-based, without timing; the
-hops' timing is given by the flat timing of both levels.
+so it is an estimate. Its parts were 3 cycles to pair 0, 77 from pair to
+pair, 71 from pair 3 to its exit output register and 3 into the list, as
+the specification counts them. Documents sent in a burst of 40, which the
+run does not judge, took 308 to 356 cycles. The simulation is
+cycle-based, without timing; the hops' timing is given by the flat timing
+of both levels.
