@@ -241,8 +241,8 @@ Clocks
 ``clk`` runs at 1.0 GHz in the functional mode and ``ring_clk`` at
 200 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The setup
 uncertainty is 30 ps and the hold uncertainty 10 ps. Each clock has one
-tree inside the block, built from BUFx8 and larger buffers, and its
-registers are clocked well after the edge at the pin. The mean arrivals
+tree inside the block, and its registers are clocked well after the edge
+at the pin. The mean arrivals
 over the top's own registers, which ``make handoff`` measures on top-r10,
 are:
 
@@ -266,11 +266,11 @@ Every port is registered inside the block, and its budget counts from the
 mean arrival of its clock at the block's registers. Balance your clock
 tree so that the registers that drive and take these ports are clocked
 that mean arrival after the edge at the block's clock pin. The budgets
-then hold as written. The budgets set aside 30 ps for a ``clk`` port
-register and 200 ps for a ``ring_clk`` port register between its own
-arrival and the mean, and ``make clock_report`` holds both levels to
-these allowances. On top-r10 the block's own port registers lie at most
-23.2 ps (``clk``) and 53.2 ps (``ring_clk``) from the mean at SS.
+then hold as written. ``make clock_report`` holds the port registers of
+both levels within 30 ps (``clk``) and 200 ps (``ring_clk``) of their
+clock's mean arrival, the allowances that the engine's budgets set aside.
+On top-r10 the block's own port registers lie at most 23.2 ps (``clk``)
+and 53.2 ps (``ring_clk``) from the mean at SS.
 
 The hand-off SDCs and the Liberty views carry the arrival as numbers. For
 example, at SS the SDC's maximum input delay on ``south_data`` is
@@ -330,13 +330,15 @@ merger.
 Engine clock latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The engine publishes its clock latency beside its Liberty views, one file
-a corner (``esc_engine_CORNER.latency``). Each gives the mean arrival at
-the engine's port registers, from the clock pin, for three slews at the
-pin. Balance the tap that drives an engine's clock pin to the entry at the
-slew that the tap gives there, so that the engine's port registers are
-clocked at your own mean. The top of top-r10 balances its engine taps to
-these tables, and the hold ECO trims its routed ``clk`` taps at SS and FF.
+The engine's clock trees are built from BUFx8 and larger buffers (556 of
+them in engine-r7). The engine publishes its clock latency beside its
+Liberty views, one file a corner (``esc_engine_CORNER.latency``). Each
+gives the mean arrival at the engine's port registers, from the clock pin,
+for three slews at the pin. Balance the tap that drives an engine's clock
+pin by the entry at the slew that the tap gives there, so that the
+engine's port registers are clocked at the mean arrival of the registers
+that face them. The top of top-r10 balances its engine taps to these
+tables, and its hold ECO trims the routed ``clk`` taps at SS and FF.
 
 .. list-table:: Engine latency from the clock pin to the port registers (engine-r7, ``make engine_views``)
    :header-rows: 1
@@ -487,11 +489,13 @@ resets and modes).
   The ring takes words from the fourth ring cycle after ``ring_rst_n``
   rises.
 
-A reset of either domain leaves a row write of the ring whole. The
-core's acknowledge and row write follow the synchronized request alone,
-so a core reset neither stops nor repeats a write, and both engines of a
-pair write the row or neither does (specification, Register ring). The
-RTL took this change after the freeze. ``make handoff_bench_sim_top`` ran
+No reset splits a row write of the ring between the engines of a pair. A
+ring reset starts no write, and a row whose request the core has seen is
+written whole. The core's acknowledge and row write follow the
+synchronized request alone, so a core reset neither stops nor repeats a
+write, and both engines of a pair write the row or neither does
+(specification, Register ring). The RTL took this change after the freeze
+(design review, finding M1). ``make handoff_bench_sim_top`` ran
 the testbench's reset and hand-off run, with both resets around the last
 word of a LEAF frame, on the routed netlists of top-r10 and engine-r7, and
 it passed.
@@ -583,7 +587,10 @@ chain's length and polarity as the table gives them.
 
 Chain 2k and 2k+1 belong to engine k, in the order P0W, P0E, P1W, P1E,
 P2W, P2E, P3W, P3E. The longest chain takes 6,068 shift cycles, or
-60.7 us at 100 MHz.
+60.7 us at 100 MHz. Chain 16 holds 83 flip-flops fewer than on top-r6,
+because station 3's final score queue now has two entries (design review,
+finding Q1), an RTL change after the freeze. With an odd number removed,
+the chain no longer inverts.
 
 Engine budgets
 --------------
