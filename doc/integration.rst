@@ -91,10 +91,11 @@ comparison was not repeated on top-r10.
 
 All of these passed on engine-r7 and top-r10 (``make handoff``, which
 runs ``make handoff_check``). ``make handoff_bad_input`` shows each check
-failing on an input made for it (a pin moved by 50 nm, a
-pin on the far edge, an input delay 1 ps off, an SDC that sources the
-sign-off installation, the fast Liberty labelled as the slow one, and an
-unmeetable setup uncertainty for the budget report).
+failing on an input made for it (a pin moved by 50 nm, a pin on the far
+edge, an input delay 1 ps off, an SDC that sources the sign-off
+installation, the fast Liberty labelled as the slow one, and an
+unmeetable setup uncertainty for the budget report). On the views of
+engine-r7 and top-r10 all six failed as intended.
 
 Outline and pins
 ----------------
