@@ -367,8 +367,9 @@ document in flight is lost without a record, both lists are emptied, both
 tags become free, BOUND returns to 0x7FFFFF and the core's copy of load
 enable is set until the ring's value has been synchronized again. The SRAM
 contents are kept. A row that the ring domain hands to the core while the
-core is in reset is written when the reset ends, unless a later row for that
-pair has replaced it first. The ring domain keeps running, and its error bits and
+core is in reset is written all the same, in both engines of the pair,
+because the core's side of the hand-off follows the ring's request alone.
+The ring domain keeps running, and its error bits and
 load enable are kept. After the reset you must restart each query with new
 documents, because a query that was open is forgotten.
 

@@ -450,7 +450,7 @@ an inverted output, so each flip-flop inverts, and so does each inverter
 that the layout puts on a chain. A chain inverts end to end when the sum of
 the two is odd. The scan shift simulation of the final netlists
 (``make netsim``) counts each chain and checks its polarity. In the engine
-of run engine-r4 and the top of runs top-r4 to top-r6 the chains are:
+of run engine-r7 and the top of run top-r10 the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -463,18 +463,18 @@ of run engine-r4 and the top of runs top-r4 to top-r6 the chains are:
    * - 0, 2, ..., 14 (each engine's core chain)
      - ``clk``
      - 6,068
-     - 44
+     - 58
      - non-inverting
    * - 1, 3, ..., 15 (each engine's ring chain)
      - ``ring_clk``
      - 315
-     - 2
+     - 4
      - inverting
    * - 16 (the spine's core chain)
      - ``clk``
-     - 4,853
+     - 4,770
      - 0
-     - inverting
+     - non-inverting
    * - 17 (the spine's ring chain)
      - ``ring_clk``
      - 116
