@@ -470,10 +470,11 @@ are asserted.
        The netlist runs start every register at X instead.
      - m1
 
-Results, on the branch's last commit of the bench. The RTL times are the
-run's wall time in the sign-off command's bench check (``--only bench``),
-and the netlist times those that ``make`` prints, on the routed netlists of
-engine-r4 and top-r6.
+Results. The RTL times are the run's wall time in the sign-off command's
+bench check (``--only bench``), and the netlist times those that ``make``
+prints. Before the fix of miss M1 the netlists were those of engine-r4 and
+top-r6; after it, those of engine-r7 and top-r10, in ``make signoff`` at
+a949d91.
 
 .. list-table::
    :header-rows: 1
@@ -483,20 +484,21 @@ engine-r4 and top-r6.
      - RTL, simulator, random start
      - Routed netlists, from X
    * - ``+test=resets,handoff``
-     - FAIL, miss M1 (6.1 s when it runs to the end, 4.1 s before the
-       hand-off sweep); PASS once M1 was fixed in the RTL
+     - FAIL before the fix, on miss M1 (6.1 s); PASS after it (sign-off
+       bench, 9 of 9 runs)
      - not run
-     - FAIL, miss M1, 29 s, on engine-r4 and top-r6, whose RTL predates the
-       fix
+     - FAIL before the fix, 29 s; PASS after it, 18 s
+       (``handoff_bench_sim_top``)
    * - ``+test=access,minimum,crossings``
      - PASS, 7.9 s
      - PASS, 16 s each (draws 1, 2 and 3)
-     - PASS, 24 s
+     - PASS, 24 s before the fix; PASS, 21 s after it
+       (``crossings_bench_sim_top``)
 
-In four states (``make bench-four-state``) the hand-off run fails on the same
-seven rounds and the other four runs pass. The broken netlist
-``bound_acknowledge_held`` of ``make netsim_bad_input`` shows the crossings
-run failing at gate level.
+Before the fix, in four states (``make bench-four-state``), the hand-off run
+failed on the same seven rounds and the other four runs passed; that run was
+not repeated after the fix. The broken netlist ``bound_acknowledge_held`` of
+``make netsim_bad_input`` shows the crossings run failing at gate level.
 
 Misses
 ~~~~~~
