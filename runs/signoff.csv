@@ -4,34 +4,35 @@ esc_engine,bench_load_ns,53901
 esc_engine,bench_threshold_reach,238
 esc_engine,bench_workload_from_ns,54590
 esc_engine,bench_workload_to_ns,56766
-esc_engine,cell_area_um2,5084.45
+esc_engine,cell_area_um2,5147.45
 esc_engine,core_area_um2,24193.9
 esc_engine,die_area_um2,24193.9
 esc_engine,excepted_endpoints,5282
 esc_engine,exceptions,5
-esc_engine,hold_slack_ns,0.015364
+esc_engine,hold_slack_ns,0.016545
 esc_engine,max_delays_ns,11
 esc_engine,period_ns,1
-esc_engine,power_mw,35.1774
-esc_engine,setup_slack_ns,0.114169
-esc_engine,synth_cells,22462
+esc_engine,power_mw,35.2465
+esc_engine,setup_slack_ns,0.102495
+esc_engine,synth_cells,22419
 esc_engine,timed_endpoints,34871
-esc_engine,wire_length_um,412000
+esc_engine,wire_length_um,433893
 powassan_esc,bench_doc_interval,6.809
 powassan_esc,bench_load_ns,53901
 powassan_esc,bench_threshold_reach,238
 powassan_esc,bench_workload_from_ns,54590
 powassan_esc,bench_workload_to_ns,56766
-powassan_esc,cell_area_um2,5067.44
+powassan_esc,cell_area_um2,4964.32
 powassan_esc,core_area_um2,254828
 powassan_esc,die_area_um2,254828
+powassan_esc,die_aspect,1.31501
 powassan_esc,excepted_endpoints,512
 powassan_esc,exceptions,8
-powassan_esc,hold_slack_ns,0.010404
+powassan_esc,hold_slack_ns,0.00719
 powassan_esc,max_delays_ns,11.5
 powassan_esc,period_ns,1
-powassan_esc,power_mw,291.259
-powassan_esc,setup_slack_ns,0.043471
-powassan_esc,synth_cells,23198
-powassan_esc,timed_endpoints,28405
-powassan_esc,wire_length_um,460769
+powassan_esc,power_mw,291.632
+powassan_esc,setup_slack_ns,0.031905
+powassan_esc,synth_cells,23434
+powassan_esc,timed_endpoints,27990
+powassan_esc,wire_length_um,457708
