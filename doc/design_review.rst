@@ -398,6 +398,37 @@ list 12 cycles later than in a plain threshold-reach round, and B must pass
 pair 0 when taken 249 cycles after A and be dropped at 250. With the mutant, A
 leaves its wait three cycles early and B at 249 is dropped.
 
+The whole sign-off of top-r10 at a949d91, after the RTL changes for findings
+Q1 and M1, drew its mutants afresh. Its survivors are 9 and 25 of the first
+draw and 96, 100, 101 and 106 of the control draw (93.3% and 85%, both above
+their bars). The engine's survivors in the sign-off of engine-r7 are 97 and
+100 of the control draw, the two argued above. The top's new survivors are
+not yet argued or caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mutant
+     - Change, as the sign-off command reports it
+   * - top 9
+     - ``u_p3e.u_ring.u_acknowledge_sync.first`` inverted (the first stage
+       of the last engine's acknowledge synchronizer)
+   * - top 25
+     - ``~rst_n`` stuck at 0 in the clock gate of
+       ``u_p1e.g_lane[4].u_lane.g_beat[1]``
+   * - top 96
+     - ``state == SELECTING`` stuck at 1 in ``wants_buffer`` of
+       ``u_p0w.g_lane[2]``
+   * - top 100
+     - ``rst_n`` inverted in the clock gate of ``g_lane[0].u_lane.g_beat[0]``
+       (the engine's control survivor 100 at the top)
+   * - top 101
+     - bit 5 of ``u_p1e.tree_pointer`` inverted in its increment
+   * - top 106
+     - the write select of entry 3 of station 1's survivor queue stuck at 1,
+       an entry that no run fills (Station queue depths)
+
 Reset tests
 -----------
 
