@@ -102,7 +102,7 @@ beat of that document.
 
 ``south_ready`` is low while the block is in reset, for 16 cycles after the
 core reset is released, and while the input stage is full. While load
-enable is set (see `Register ring`_) it is low only when the next beat would
+enable is set (see `Register ring (south to north)`_) it is low only when the next beat would
 be a first beat, so a document that has started is always taken whole.
 
 A query is the run of documents with one tag up to and including the one

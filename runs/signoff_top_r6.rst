@@ -75,8 +75,9 @@ with those rows (``--only drc``, ten cores, 26 minutes) drew the same 522
 windows and markers::
 
     OPEN  drc          3 of 6 items passed, 1536 s
-    SIGNOFF PARTIAL powassan_esc (not signed off): 0 passed; open: drc The fix is
-in the two grids' via settings, followed by a new layout of both levels.
+    SIGNOFF PARTIAL powassan_esc (not signed off): 0 passed; open: drc
+
+The fix is in the two grids' via settings, followed by a new layout of both levels.
 
 Six mutants survived at the top (0, 26, 95, 97, 102 and 107 of its draw).
 A build of the mutant bench for each showed logs equal to those without a
