@@ -71,6 +71,11 @@ package esc_bench;
   localparam int ROW_WRITTEN = 1;
   localparam int ROW_EITHER = 2;
 
+  // Survivor queue rounds, one character a document offered back to back: s survives every exit
+  // test, 0 to 2 name the exit block that drops it. A survivor and then a drop on one engine free both
+  // exit buffers in the same cycle, so the two lanes waiting behind them reach the station together.
+  localparam string QUEUE_PLANS [3] = '{"ssssssssssssss", "s1ssssssssss", "s2ssssssssss"};
+
   // Hand-off sweeps use the funnel trees from this row on, and decode up to 12 rounds with one document
   localparam int HANDOFF_FIRST_ROW = 14;
   localparam int BATCH_ROUNDS = 12;
@@ -2343,6 +2348,109 @@ package esc_bench;
       wait_quiet();
     endtask
 
+    // Survivor queues
+    features_t queue_drops [3][$];
+    score_t queue_threshold;
+
+    // Fill the tag 0 list with high scores, then draw documents that each exit block drops
+    task queue_fill();
+      features_t pool [$];
+      score_t scores [$];
+      int order [$];
+      features_t features;
+      int block;
+      int tries;
+      Model model;
+      model = hw.clone();
+      model.set_true_bounds();
+      if (differences(model) > 0)
+        load_update(model);
+      for (int index = 0; index < 400; index++) begin
+        pool.push_back(rng.features());
+        scores.push_back(hw.score(pool[index]));
+        order.push_back(index);
+      end
+      order.sort() with (-scores[item]);
+      queue_threshold = scores[order[LIST_LENGTH - 1]];
+      for (int index = 0; index < LIST_LENGTH; index++)
+        send_document(new_document(pool[order[index]], 16'h6000 + 16'(index), 1'b0, 1'b0));
+      wait_quiet();
+      clocks(400);
+
+      for (int exit_block = 0; exit_block < 3; exit_block++)
+        queue_drops[exit_block].delete();
+      tries = 0;
+      while ((queue_drops[0].size() < 8 || queue_drops[1].size() < 8 || queue_drops[2].size() < 8) && tries < 20000) begin
+        features = rng.features();
+        block = 3;
+        for (int exit_block = 2; exit_block >= 0; exit_block--)
+          if (exit_drops(hw.partial_score(features, exit_block), hw.bound[exit_block], queue_threshold))
+            block = exit_block;
+        if (block < 3)
+          queue_drops[block].push_back(features);
+        tries++;
+      end
+      if (queue_drops[0].size() == 0 || queue_drops[1].size() == 0 || queue_drops[2].size() == 0)
+        fail($sformatf("bench fault: no documents that exit blocks 0 to 2 drop against the 32nd score %0d", queue_threshold));
+    endtask
+
+    // Send one round, survivors as a tag 1 query and drops on tag 0, and check that every survivor streams once
+    task queue_round(int station);
+      string plan;
+      int survivors;
+      int count;
+      int records;
+      int lists;
+      Document document;
+      plan = QUEUE_PLANS[station];
+      survivors = 0;
+      for (int index = 0; index < plan.len(); index++)
+        if (plan[index] == "s")
+          survivors++;
+      $display("  %0.0f ns: round for station %0d, %0d documents, %0d survivors: %s", vif.clk_edge_time, station,
+               plan.len(), survivors, plan);
+      records = records_taken;
+      lists = lists_streamed;
+
+      // Give every survivor its own ID, so that a duplicate shows on the north edge
+      count = 0;
+      for (int index = 0; index < plan.len(); index++) begin
+        if (plan[index] == "s") begin
+          count++;
+          document = new_document(rng.features(), 16'h5000 + 16'(64 * station + index), 1'b1, count == survivors);
+        end else begin
+          document = new_document(queue_drops[plan[index] - "0"][index % queue_drops[plan[index] - "0"].size()],
+                                  16'h7000 + 16'(64 * station + index), 1'b0, 1'b0);
+          document.expect_drop = 1'b1;
+        end
+        send_document(document);
+      end
+      wait_quiet();
+
+      if (records_taken - records != survivors || lists_streamed - lists != 1)
+        fail($sformatf("station %0d round: %0d records in %0d lists on the north edge, expected %0d in 1",
+                       station, records_taken - records, lists_streamed - lists, survivors));
+      clocks(200);
+    endtask
+
+    // Drive each station's survivor queue to its deepest known occupancy, at a full list on tag 0
+    task test_queues();
+      Document document;
+      north_mode = NORTH_ALWAYS;
+      beat_gap_percent = 0;
+      document_gap_percent = 0;
+      $display("Survivor queues of stations 0 to 2: bursts of survivors and drops against a full list");
+      queue_fill();
+      for (int station = 0; station < 3; station++)
+        queue_round(station);
+
+      // Close the tag 0 query, whose list must still hold the fills
+      document = new_document(queue_drops[0][0], 16'h7FFF, 1'b0, 1'b1);
+      document.expect_drop = 1'b1;
+      send_document(document);
+      wait_quiet();
+    endtask
+
     task model_restore_bounds();
       Model next;
       next = hw.clone();
@@ -3015,6 +3123,7 @@ package esc_bench;
         "ports": test_ports();
         "latency": test_latency();
         "bursts": test_bursts();
+        "queues": test_queues();
         default: fail($sformatf("unknown test %s", phase));
       endcase
       wait_quiet();
