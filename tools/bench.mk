@@ -12,7 +12,7 @@ BENCH_TOP = powassan_esc_tb
 BENCH_RTL = $(sort $(wildcard $(CURDIR)/rtl/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/macros/*.sv))
 BENCH_FILES = $(addprefix $(CURDIR)/, model/esc_model.sv tb/esc_bench_if.sv tb/esc_bench_pkg.sv tb/powassan_esc_tb.sv)
 # One word a run, its plusargs joined by %
-BENCH_RUNS ?= +test=workload,random,tags,exits +test=resets,handoff +test=ports,load,spacing +test=random,exits,latency%+seed=2 +test=access,minimum,crossings%+seed=3%+verilator+rand+reset+2%+verilator+seed+3
+BENCH_RUNS ?= +test=workload,random,tags,exits +test=resets,handoff,queues +test=ports,load,spacing +test=random,exits,latency%+seed=2 +test=access,minimum,crossings%+seed=3%+verilator+rand+reset+2%+verilator+seed+3
 BENCH_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_CELLS = $(BENCH_BUILD)/kit_cells.v
 
