@@ -54,7 +54,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload,random,tags,exits",
-      "+test=resets,handoff",
+      "+test=resets,handoff,queues",
       "+test=ports,load,spacing",
       "+test=random,exits,latency +seed=2",
       "+test=access,minimum,crossings +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
