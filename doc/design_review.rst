@@ -261,9 +261,34 @@ empty credit pool in hundreds of cycles of most runs. Whether 3 or 4 entries
 can be reached at stations 0 to 2 is therefore open, and their depth stays
 at four.
 
+The phase ``queues`` drives the survivor queues from the ports alone. It
+fills the list of tag 0 with 32 high scores and then sends three rounds of
+documents back to back. Survivors go as one tag 1 query of at most 32, so
+that every one of them is compared on the north edge, and the other
+documents are tag 0 documents that exit block 0, 1 or 2 drops against the
+full list. A survivor and then a drop into one engine free both of its exit
+buffers in the same cycle, 20 and 16 cycles after reservations 4 cycles
+apart, and the two lanes waiting behind them reserve in consecutive cycles.
+The rounds reach 2 entries at stations 0 and 1 and 1 entry at station 2.
+With entry 1 of the queue given the wrong buffer, the phase fails on the
+north edge, because a survivor of the station 1 round is missing from its
+list. With entries 2 and 3 given the wrong buffer it passes, because no
+round writes them.
+
+No schedule that reaches 3 entries has been found. A cycle model of the four
+pairs was checked against the reservation, exit and grant cycles of the RTL
+for a burst of 14 survivors. It uses the rules above with the lowest waiting
+lane and the lowest free buffer first, a dropped buffer free 3 cycles after
+its test, a granted one 7 cycles after its grant, and a lane credited again
+67 cycles after its grant. About 200,000 schedules into one idle pair and
+12,000 into all four, of 6 to 80 documents with random mixes of survivors,
+drops and idle gaps, never exceed 2 entries at any station, and neither do
+some 7,000 bursts of the same kinds in the RTL under the queue harness. This
+is evidence and not a bound, so the depth stays at four.
+
 The table gives what ``make bench-queue-depth`` printed for the default
 runs, and with ``BENCH_RUNS`` set to the twelve runs of the phase
-``bursts``.
+``bursts`` and to ``+test=queues``.
 
 .. list-table:: Deepest queue occupancy
    :header-rows: 1
@@ -280,12 +305,12 @@ runs, and with ``BENCH_RUNS`` set to the twelve runs of the phase
      - 1
      - 2
      - 1631, 1358, 10
-   * - ``+test=resets,handoff``
+   * - ``+test=resets,handoff,queues``
      - 2
      - 2
      - 1
      - 1
-     - 535, 332, 0
+     - 494, 303, 0
    * - ``+test=ports,load,spacing``
      - 2
      - 2
@@ -305,6 +330,12 @@ runs, and with ``BENCH_RUNS`` set to the twelve runs of the phase
      - 2
      - 2
      - 1068, 747, 6 (sums)
+   * - ``+test=queues``
+     - 2
+     - 2
+     - 1
+     - 1
+     - 40, 25, 0
 
 The change to station 3 affects only the ``g_release`` branch of the
 station: the queue arrays drop to two entries, the count and its decrement
