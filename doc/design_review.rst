@@ -286,6 +286,21 @@ drops and idle gaps, never exceed 2 entries at any station, and neither do
 some 7,000 bursts of the same kinds in the RTL under the queue harness. This
 is evidence and not a bound, so the depth stays at four.
 
+One part of a bound does follow. Four entries need the credit pool of pair
+b+1 to be empty. In a cycle t with four entries every exit buffer of pair b
+holds a waiting survivor, so the survivor granted last, in cycle G, has
+finished streaming and t is at least G + 7. From G + 4 on the grant spacing
+blocks nothing. If the queue was empty in some cycle after G + 4, the first
+of the four survivors was offered in its exit cycle, where no drop of its
+own engine can meet it, because an engine sends one exit message a cycle,
+so only an empty pool kept it waiting. Otherwise the same head was offered
+in every cycle from G + 4 to t, at least four cycles, and a drop of its
+engine blocks a grant only in a cycle in which the engine's other buffer
+sends its exit message, at most once in any 16 cycles. Some cycle in between
+therefore found the pool empty. Whether pair b+1 can keep its pool empty
+while pair b fills all four buffers with survivors is the part that no
+argument has settled.
+
 The table gives what ``make bench-queue-depth`` printed for the default
 runs, and with ``BENCH_RUNS`` set to the twelve runs of the phase
 ``bursts`` and to ``+test=queues``.
@@ -344,13 +359,11 @@ to two bits, and the overflow check compares against 2.
 Mutants that survive
 --------------------
 
-The numbers below are those of the mutant runs made at the commit that added
-the buffer-wait rounds to the latency phase, with
-``signoff run signoff/esc_engine.toml --only bench,coverage,mutants -j 4``
-and ``signoff run signoff/powassan_esc.toml --only bench,coverage,mutants
--j 4``. Each survivor is listed with the state that it changes and the
-reason that no output of the top depends on that state. None of them can be
-caught by a testbench that sees only the top's ports.
+The survivors below are those of the mutant checks in the sign-off runs of
+release 1.0.1 (``runs/release_1_0_1.rst``). Each is listed
+with the state that it changes and the reason that no input sequence at
+the top's ports can change any output. None of them can be caught by a
+testbench that sees only the top's ports, so each stands as an argument.
 
 .. list-table::
    :header-rows: 1
@@ -374,91 +387,70 @@ caught by a testbench that sees only the top's ports.
        selects, and a lane that selects has been busy for at least three
        cycles, so the gate's own enable has been high in the cycle before
        and the register holds the same row as in the design.
-   * - top 0
-     - At station 3, bit 14 of the score that shifts from entry 2 into
-       entry 1 is held at 0.
-     - Entry 2 of the final score queue never holds a document (Station
-       queue depths above), so the value shifted into entry 1 is never
-       read: entry 1 holds a document after a pop only when a new exit is
-       written there in the same cycle.
-   * - top 26
+   * - top 9
+     - The first stage of the acknowledge synchronizer in P3E's ring node
+       is inverted, so the ring side sees the core's acknowledge inverted.
+     - The synchronized acknowledge only drops the request. With it
+       inverted, the request falls one ring cycle after it rises instead of
+       after the acknowledge returns. It is still high for a whole ring
+       cycle, five ``clk`` cycles, and the core's two-stage synchronizer
+       takes it in both cases, so the core writes the row in the same cycle
+       and once. The row registers hold until the pair's next row is
+       assembled, which the spacing rule of 6 ring cycles keeps until the
+       hand-off is at rest in both cases (specification, Register ring).
+       Nothing else reads the request or the acknowledge. The phase
+       ``handoff`` resets the block in each ``clk`` and ring cycle of a
+       pair 3 hand-off and scores documents that use the row, and it
+       passes with the mutant.
+   * - top 25
      - The reset no longer opens the clock gate of the beat 1 register in
-       lane 4 of pair 1's east engine.
+       lane 4 of P1E.
      - The register has no reset and is written by beat 1 of every
-       document. A lane selects and is copied only after beat 3 of a
-       stream whose beats arrive back to back, so the register's value
-       from reset is never read. The reset term exists for four-state
-       netlist simulation (case m1).
-   * - top 95
-     - At station 3, the condition that writes a new east exit into entry 3
-       is inverted, for the tag of entry 3 only.
-     - Entry 3 never holds a document, and its value can only shift into
-       entry 2, which never holds one either.
-   * - top 97
+       document. A lane selects only after beat 3 of a document whose
+       beats all reached it, so the value that the open gate loads during
+       reset is never read. The reset term exists for four-state netlist
+       simulation (case m1).
+   * - top 96
      - ``state == SELECTING`` is dropped from the condition that sets
-       ``wants_buffer`` in lane 2 of pair 0's west engine.
+       ``wants_buffer`` in lane 2 of P0W.
      - ``select_count`` is cleared in every cycle that the lane is not
        selecting, so a count of 54 means that the lane selected in the
        cycle before. A lane leaves selecting only at a count of 63 or on
        the copy that follows its own reservation, which comes after the
        count of 54. The term is therefore always true where the count
        is 54.
-   * - top 102
-     - Bit 5 of the tree pointer is inverted at the input of its
-       increment in pair 1's east engine.
-     - The pointer then steps as (p XOR 32) + 1, which visits all 64 trees
-       in every 64 consecutive cycles. The leaf pointer still follows the
-       node pointer by one cycle, so every select reads the nodes and
-       leaves of one tree, and every lane sums the same 64 trees in another
-       order. The score is a sum, so it is unchanged.
-   * - top 107
-     - At station 1, the condition that writes a new east survivor into
-       entry 3 of the survivor queue is always true, so every east push
-       also writes entry 3.
+   * - top 101
+     - Bit 5 of P1E's tree pointer is inverted at the input of its
+       increment.
+     - The pointer then steps as (p XOR 32) + 1 modulo 64: 0, 33, 2, 35,
+       ... 30, 63, 32, 1, 34, 3, ... 62, 31, and back to 0. Every 64
+       consecutive values hold each tree once, from any start. The leaf
+       pointer still follows the tree pointer by one cycle, so each select
+       reads the nodes and leaves of one tree, and every lane of P1E sums
+       the 64 trees of block 1 once, in another order. The end of the
+       block is set by the lane's own count of 64 selects, which does not
+       change. The sum is taken modulo 2^24 in both cases, so the score is
+       the same.
+   * - top 106
+     - At station 1, the buffer field of survivor queue entry 3 is also
+       written by every east push that is not a west push to entry 3.
      - Entry 3 is read only while the queue holds four survivors, and it
        becomes live only through a push to index 3, which writes the same
        value in the design and in the mutant. In every other cycle with an
        east push the queue holds at most three survivors after the update,
-       so the extra write lands in an entry that is not live.
+       so the extra write lands in an entry that is not live. This holds
+       whatever depth the queue reaches, so a run that filled entry 3 would
+       not catch it either.
 
-Engine mutant 108 (buffer 1 returns to FREE on the cycle after it starts
-streaming) survived the runs before these rounds. The latency phase now sends
-four documents to pair 0's west engine back to back, so that document A waits
-for exit buffer 1 until the survivor in it has streamed. A then reaches the
-list 12 cycles later than in a plain threshold-reach round, and B must pass
-pair 0 when taken 249 cycles after A and be dropped at 250. With the mutant, A
-leaves its wait three cycles early and B at 249 is dropped.
-
-The whole sign-off of top-r10 at a949d91, after the RTL changes for findings
-Q1 and M1, drew its mutants afresh. Its survivors are 9 and 25 of the first
-draw and 96, 100, 101 and 106 of the control draw (93.3% and 85%, both above
-their bars). The engine's survivors in the sign-off of engine-r7 are 97 and
-100 of the control draw, the two argued above. The top's new survivors are
-not yet argued or caught:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Mutant
-     - Change, as the sign-off command reports it
-   * - top 9
-     - ``u_p3e.u_ring.u_acknowledge_sync.first`` inverted (the first stage
-       of the last engine's acknowledge synchronizer)
-   * - top 25
-     - ``~rst_n`` stuck at 0 in the clock gate of
-       ``u_p1e.g_lane[4].u_lane.g_beat[1]``
-   * - top 96
-     - ``state == SELECTING`` stuck at 1 in ``wants_buffer`` of
-       ``u_p0w.g_lane[2]``
-   * - top 100
-     - ``rst_n`` inverted in the clock gate of ``g_lane[0].u_lane.g_beat[0]``
-       (the engine's control survivor 100 at the top)
-   * - top 101
-     - bit 5 of ``u_p1e.tree_pointer`` inverted in its increment
-   * - top 106
-     - the write select of entry 3 of station 1's survivor queue stuck at 1,
-       an entry that no run fills (Station queue depths)
+The draw depends on the version of the sign-off command. The top's sign-off
+of release 1.0 listed 9, 25, 96, 101 and 106 with the same changes as above,
+and also 100, which was the change of engine 100 in one engine at the top.
+The current draw numbers that change differently, and the argument for
+engine 100 covers it. Earlier draws, before the RTL changes for findings Q1
+and M1, left top 0, 26, 95, 97, 102 and 107. Top 0 and 95 changed entries 2
+and 3 of station 3's final score queue, which the change for finding Q1
+removed. The others are the changes of 25, 96, 101 and 106, each numbered
+one higher, with the same arguments.
 
 Reset tests
 -----------
