@@ -85,3 +85,12 @@ signoff:
 # Build and sign off both levels under the release bars
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# Write the top's pin table from a routed top DEF. Run it by hand only: the
+# table fixes the pins of every later build of the top.
+PIN_TABLE_DEF ?=
+PIN_TABLE_SOURCE ?=
+
+pin_table:
+	test -n "$(PIN_TABLE_DEF)" -a -n "$(PIN_TABLE_SOURCE)" || { echo "pin_table: give PIN_TABLE_DEF and PIN_TABLE_SOURCE"; exit 1; }
+	python3 flow/powassan_esc/pin_table.py --def $(PIN_TABLE_DEF) --source "$(PIN_TABLE_SOURCE)" --out flow/powassan_esc/pins.csv

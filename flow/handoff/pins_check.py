@@ -14,6 +14,7 @@ parser.add_argument("--liberty", nargs="*", default=[])
 parser.add_argument("--netlist")
 parser.add_argument("--edges", required=True, help="die edges that may hold signal pins")
 parser.add_argument("--tolerance", type=float, default=0.001, help="um")
+parser.add_argument("--table", help="pin table that fixes every signal pin's edge, layer, centre and size")
 args = parser.parse_args()
 
 failures = []
@@ -200,6 +201,39 @@ for side, names in sorted(sides.items()):
         print(f"  {side} {bus}: {len(members)} pins, {span[0]:.3f} to {span[1]:.3f} um")
     if side not in allowed:
         fail(f"{len(names)} pins on the {side} edge, for example {order[0]}; only {args.edges} may hold pins")
+
+# Compare each signal pin with its row of the pin table
+if args.table:
+    rows = {}
+    with open(args.table) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("name,") or not line.strip():
+                continue
+            name, edge, layer, x, y, pin_width, pin_height, direction = line.strip().split(",")
+            rows[name] = (edge, layer, float(x), float(y), float(pin_width), float(pin_height), direction)
+    for name in sorted(set(rows) - set(signals)):
+        fail(f"{name}: in the pin table, not in the LEF")
+    for name in sorted(set(signals) - set(rows)):
+        fail(f"{name}: in the LEF, not in the pin table")
+    matched = 0
+    for name in sorted(set(rows) & set(signals)):
+        edge, layer, x, y, pin_width, pin_height, direction = rows[name]
+        shapes = signals[name]["rects"]
+        lef_edges = [side for side, names in sides.items() if name in names]
+        if len(shapes) != 1:
+            fail(f"{name}: table {layer} at ({x:.3f}, {y:.3f}), LEF has {len(shapes)} shapes")
+            continue
+        lef_layer, (left, bottom, right, top_edge) = shapes[0]
+        lef = (lef_layer, (left + right) / 2, (bottom + top_edge) / 2, right - left, top_edge - bottom)
+        if (lef_layer != layer or lef_edges != [edge] or signals[name]["direction"] != direction
+                or any(abs(a - b) > args.tolerance for a, b in zip(lef[1:], (x, y, pin_width, pin_height)))):
+            fail(f"{name}: table {edge} {layer} at ({x:.3f}, {y:.3f}) size {pin_width:.3f} x {pin_height:.3f} "
+                 f"{direction}, LEF {'/'.join(lef_edges)} {lef_layer} at ({lef[1]:.3f}, {lef[2]:.3f}) "
+                 f"size {lef[3]:.3f} x {lef[4]:.3f} {signals[name]['direction']}")
+            continue
+        matched += 1
+    print(f"Pin table {args.table}: {matched} of {len(rows)} pins at their table position, "
+          f"within {args.tolerance} um")
 
 # Compare names and directions with the timing views and the netlist
 lef_ports = {name: pin["direction"].lower() for name, pin in signals.items()}

@@ -32,7 +32,7 @@ export TOP_SDC = $(SDC_FILE)
 export CORE_UTILIZATION  = 30
 export CORE_ASPECT_RATIO = 1.3
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
+export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pin_regions.tcl
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
 
@@ -42,6 +42,12 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # Scan swap before the floorplan, stitching after the first global placement
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
+
+# Pins from the pin table, in the pin step after the first global placement
+# that orders the scan chains. Placed with the floorplan, they moved that
+# placement, and the rebuilt top missed setup at SS by 51.5 ps (run record
+# top_pins).
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 
 # Routing layers
 # Engines obstruct M1 to M5, so the top crosses them on M6 and M7 only.

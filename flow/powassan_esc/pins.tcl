@@ -1,32 +1,57 @@
 # Top pins
 
+# Place every signal pin where the pin table puts it. The table was taken
+# from a released layout, so that a chip wired to that abstract fits every
+# later build and grade. The flow's pin placer then finds no pin to place.
+set table [file join [file dirname [info script]] pins.csv]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
-# Keep the pins within reach of the spine column
-set reach 80.0
-set span "[expr {round($middle - $reach)}]-[expr {round($middle + $reach)}]"
+# Read the table
+set handle [open $table]
+set rows {}
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "name,*" $line]} {
+        continue
+    }
+    lappend rows [split $line ","]
+}
+close $handle
 
-# Split the scan chains by edge. The chains of pairs 0 and 1 enter and leave
-# on the south edge and those of pairs 2 and 3 on the north edge, each near
-# its engines: from the far edge, scan_in missed its 500 ps budget into
-# pair 3 by 175 ps at placement. The spine's chains run south to north.
-set south_scan {scan_in[16] scan_in[17]}
-set north_scan {scan_out[16] scan_out[17]}
-for {set chain 0} {$chain < 16} {incr chain} {
-  if {$chain < 8} {
-    lappend south_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-  } else {
-    lappend north_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
+# Check that the table and the design name the same pins
+set signals {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set signals [$bterm getName] 1
+}
+foreach row $rows {
+    set name [lindex $row 0]
+    if {![dict exists $signals $name]} {
+        error "pin $name of the pin table is not a port of the design"
+    }
+    dict unset signals $name
+}
+if {[dict size $signals] > 0} {
+    error "ports missing from the pin table: [lsort [dict keys $signals]]"
 }
 
-# Place documents, ring input, clocks, resets and scan enable south
-set_io_pin_constraint -region bottom:$span \
-  -pin_names [concat {clk ring_clk rst_n ring_rst_n scan_en south_* ring_in_*} $south_scan]
-
-# Place results and ring output north
-set_io_pin_constraint -region top:$span \
-  -pin_names [concat {north_* ring_out_*} $north_scan]
+# Place each pin on its edge
+foreach row $rows {
+    lassign $row name edge layer x y pin_width pin_height
+    switch $edge {
+        south { set off [expr {$y - $pin_height / 2.0}] }
+        north { set off [expr {$height - $y - $pin_height / 2.0}] }
+        default { error "pin $name is on the $edge edge, which holds no top pins" }
+    }
+    if {abs($off) > 0.0005} {
+        error "pin $name lies $off um inside the $edge edge of a $width x $height um die"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+}
+puts "Pins: [llength $rows] placed from [file tail $table]"

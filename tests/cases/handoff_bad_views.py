@@ -36,6 +36,18 @@ if mode == "lef-move":
         return text[:start] + block + text[end:]
     rewrite(path, move)
 
+# Move one pin's rectangles along the x axis by a distance in um
+elif mode == "lef-shift":
+    pin, distance, path = sys.argv[2], float(sys.argv[3]), sys.argv[4]
+
+    def shift(text):
+        start, end = pin_block(text, pin)
+        block = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+)",
+                       lambda m: f"RECT  {float(m[1]) + distance:.3f} {m[2]} {float(m[3]) + distance:.3f} {m[4]}",
+                       text[start:end])
+        return text[:start] + block + text[end:]
+    rewrite(path, shift)
+
 # Move one pin to the far edge of the outline, keeping its height
 elif mode == "lef-edge":
     pin, path = sys.argv[2], sys.argv[3]
