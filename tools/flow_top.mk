@@ -57,7 +57,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_ENGINE_FILES)
 # content, and every later one
 TOP_STAGE_INPUTS = \
   floorplan=$(TOP_CONFIG),$(TOP_SDC),$(subst $(space),$(comma),$(strip $(TOP_ENGINE_FILES) \
-    $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl scan.tcl parasitics.tcl) \
+    $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pins.tcl pins.csv pin_regions.tcl pdn.tcl scan.tcl parasitics.tcl) \
     $(wildcard $(CURDIR)/flow/common/*.tcl))) \
   place=$(TOP_SCRIPTS)/buses.tcl \
   cts=$(TOP_SCRIPTS)/cts.tcl

@@ -34,6 +34,7 @@ HANDOFF_CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_TOLERANCE ?= 0.001
+HANDOFF_PIN_TABLE = $(CURDIR)/flow/powassan_esc/pins.csv
 
 HANDOFF_LAYPNR = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
@@ -120,15 +121,17 @@ handoff_sdc:
 handoff_check: handoff_pins handoff_sdc_check handoff_liberty_check
 
 # Hold each abstract's pins to its GDS, Liberty and netlist, the engine's
-# to its spine edge and the top's to its south and north edges
+# to its spine edge and the top's to its south and north edges and to the
+# pin table
 handoff_pins:
 	mkdir -p $(HANDOFF_WORK)
 	status=0; \
 	for level in esc_engine powassan_esc; do \
 	  edges=$$([ $$level = esc_engine ] && echo west || echo south,north); \
+	  table=$$([ $$level = esc_engine ] || echo --table $(HANDOFF_PIN_TABLE)); \
 	  log=$(HANDOFF_WORK)/pins_$$level.log; \
 	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/pins_check.py --lef $(HANDOFF_DIR)/$$level/$$level.lef \
-	    --gds $(HANDOFF_DIR)/$$level/$$level.gds --lyt $(HANDOFF_LYT) --edges $$edges --tolerance $(HANDOFF_TOLERANCE) \
+	    --gds $(HANDOFF_DIR)/$$level/$$level.gds --lyt $(HANDOFF_LYT) --edges $$edges --tolerance $(HANDOFF_TOLERANCE) $$table \
 	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$$level/$${level}_$(corner).lib) \
 	    --netlist $(HANDOFF_DIR)/$$level/$$level.v > $$log 2>&1 || status=1; \
 	  cat $$log; \
@@ -225,10 +228,10 @@ HANDOFF_EXPECT = bash $(CURDIR)/flow/checks/expect_failure.sh
 
 handoff_bad_input:
 	rm -rf $(HANDOFF_BAD)
-	mkdir -p $(HANDOFF_BAD)/lef_moved $(HANDOFF_BAD)/lef_edge $(HANDOFF_BAD)/liberty \
+	mkdir -p $(HANDOFF_BAD)/lef_moved $(HANDOFF_BAD)/lef_edge $(HANDOFF_BAD)/top_pin_moved $(HANDOFF_BAD)/liberty \
 	  $(HANDOFF_BAD)/sdc_value/esc_engine $(HANDOFF_BAD)/sdc_source/esc_engine
 	passed=0; failed=0; \
-	for target in bad_lef_moved bad_lef_edge bad_sdc_value bad_sdc_source bad_liberty bad_budgets; do \
+	for target in bad_lef_moved bad_lef_edge bad_top_pin_moved bad_sdc_value bad_sdc_source bad_liberty bad_budgets; do \
 	  if $(HANDOFF_MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -249,6 +252,16 @@ bad_lef_edge:
 	$(HANDOFF_EXPECT) lef_edge "^FAIL pins: 1 pins on the east edge" $(HANDOFF_BAD)/lef_edge.log \
 	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/pins_check.py --lef $(HANDOFF_BAD)/lef_edge/esc_engine.lef \
 	  --gds $(HANDOFF_BAD)/lef_edge/esc_engine.gds --lyt $(HANDOFF_LYT) --edges west --tolerance $(HANDOFF_TOLERANCE)
+
+# A top abstract, with its GDS, that has one pin two M5 tracks (96 nm) from its
+# place in the pin table
+bad_top_pin_moved:
+	cp $(HANDOFF_TOP)/powassan_esc.lef $(HANDOFF_TOP)/powassan_esc.gds $(HANDOFF_BAD)/top_pin_moved/
+	$(HANDOFF_EDIT) lef-shift 'south_data[17]' 0.096 $(HANDOFF_BAD)/top_pin_moved/powassan_esc.lef
+	$(HANDOFF_EXPECT) top_pin_moved "^FAIL pins: south_data\[17\]: table south M5" $(HANDOFF_BAD)/top_pin_moved.log \
+	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/pins_check.py --lef $(HANDOFF_BAD)/top_pin_moved/powassan_esc.lef \
+	  --gds $(HANDOFF_BAD)/top_pin_moved/powassan_esc.gds --lyt $(HANDOFF_LYT) --edges south,north \
+	  --tolerance $(HANDOFF_TOLERANCE) --table $(HANDOFF_PIN_TABLE)
 
 # A stand-alone SDC with one input budget 1 ps off, and one that sources the
 # sign-off installation's helper
