@@ -106,9 +106,17 @@ it is wide. Its signal pins lie on M5 on the south and north edges, within
 clocks, both resets, ``scan_en`` and the scan chains of pairs 0 and 1 use
 the south edge. Results, the ring output and the scan chains of pairs 2
 and 3 use the north edge. The spine's two chains enter south and leave
-north. The pin placer interleaves the buses, so each row below gives the
-span of pin centres from the first to the last pin of a port, read from
-the abstract of top-r10 that ``make handoff`` writes.
+north.
+
+Every pin is placed from the pin table (``flow/powassan_esc/pins.csv``),
+which gives each pin's name, edge, layer, centre, size and direction. It
+was taken from the layout of release 1.0.1 (top-r10), so every later build
+and grade presents the same pins, and you can wire your chip to the table
+or to the abstract of release 1.0.1. ``make handoff_check`` compares the abstract
+with the table pin by pin. The order within each edge is the one that the
+pin placer chose for top-r10, which interleaves the buses, so each row
+below gives the span of pin centres from the first to the last pin of a
+port.
 
 .. list-table:: South edge (205 pins)
    :header-rows: 1
@@ -164,10 +172,8 @@ the abstract of top-r10 that ``make handoff`` writes.
      - 2
      - 278.700 to 278.892
 
-Each pin is a 0.024 x 0.084 um shape at the edge. The pin order follows
-the placer, not a fixed order, so take it from the abstract of the final
-run. The west and east edges hold no signal pins, which ``make
-handoff_check`` confirms.
+Each pin is a 0.024 x 0.084 um shape at the edge. The west and east edges
+hold no signal pins, which ``make handoff_check`` confirms.
 
 Inside the block, the engine's 482 signal pins lie on M4 on its spine edge
 and on no other edge, as ``make handoff_pins`` checks (engine-r7). In the engine's

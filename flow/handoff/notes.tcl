@@ -86,9 +86,10 @@ foreach level {esc_engine powassan_esc} {
     # Copy the checks' verdicts
     puts $notes "Checks\n------\n"
     puts $notes "``make handoff_check`` read the views back. The abstract's pins were"
-    puts $notes "held to the GDS pin shapes within the tolerance that the log gives, and"
-    puts $notes "to the Liberty views and the netlist by name and direction:\n"
-    set lines [matching $work/pins_$level.log {^(PASS|FAIL|Edge|Signal|Supply|Liberty|Netlist|GDS cells)}]
+    puts $notes "held to the GDS pin shapes within the tolerance that the log gives, the"
+    puts $notes "top's also to the pin table, and to the Liberty views and the netlist by"
+    puts $notes "name and direction:\n"
+    set lines [matching $work/pins_$level.log {^(PASS|FAIL|Edge|Signal|Supply|Pin table|Liberty|Netlist|GDS cells)}]
     block $notes [lmap line $lines { regsub -all {/\S*/} $line "" }]
     puts $notes "Each SDC was read alone, written back and compared with the flow's own"
     puts $notes "constraints, resolved on the same layout. Its worst port slacks may be"
