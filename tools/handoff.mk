@@ -20,7 +20,7 @@ HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/results/asap7/powassan_esc/eco/6_final.d
 HANDOFF_TOP_LYT ?= $(HANDOFF_TOP_BUILD)/objects/asap7/powassan_esc/eco/klayout.lyt
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_BUILD)/eco/powassan_esc.v
 HANDOFF_ENGINE_RUN ?= engine-r7
-HANDOFF_TOP_RUN ?= top-r10
+HANDOFF_TOP_RUN ?= top-r11
 
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_ENGINE = $(HANDOFF_DIR)/esc_engine
