@@ -257,6 +257,38 @@ on real tracks. Runs that decided something have a record beside this table.
      - 1578 edges over, free tracks
      - 0
      - 440.2 x 578.9 um (1.315); every own check passes
+   * - top-r11a
+     - top-r10 with every pin placed from the pin table in the floorplan
+     - b259a87 with a local change
+     - GDS and two ECO passes
+     - -13.7 at global routing; -51.5 after the ECO (SS func)
+     - -2.108 after the ECO
+     - ECO +7.1 FF shift, +13.4 SS shift
+     - 6 edges over, free tracks
+     - 0
+     - stopped: the first placement moved (``top_pins.rst``)
+   * - top-r11b
+     - pins from the table in the pin step, without regions
+     - b259a87 with a local change
+     - GDS and two ECO passes
+     - +45.8 at global routing; +14.3 after the ECO (SS func)
+     - 0
+     - +8.1 FF func after the ECO; +13.9 SS shift
+     - 21 edges over, free tracks
+     - 0
+     - stopped: the first placement moved (``top_pins.rst``)
+   * - top-r11
+     - pins from the table in the pin step, regions kept for the first
+       placement
+     - b259a87
+     - GDS and two ECO passes
+     - +69.5 at global routing; +46.2 after the ECO (SS func)
+     - 0
+     - as top-r10
+     - as top-r10
+     - 0
+     - as top-r10: netlist and SPEF byte-identical, DEF differing in the
+       306 pins' status
 
 Release 1.0.1 rebuilt engine-r7 and top-r10 in a clean clone at 8c57749,
 whose RTL, constraints and layout scripts are those of a949d91, with the
@@ -266,4 +298,5 @@ Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``top_p1.rst``, ``top_r1.rst``, ``engine_r4.rst`` (engine-r3 and engine-r4),
 ``top_r6.rst`` (top-r3 to top-r6), ``signoff_engine_r4.rst``,
 ``signoff_top_r6.rst``, ``clock_ports.rst`` (engine-r5 to top-r10),
-``fences.rst`` and ``pdn_drc.rst`` (the grid's drc faults).
+``fences.rst`` and ``pdn_drc.rst`` (the grid's drc faults), ``top_pins.rst``
+(top-r11a to top-r11).
