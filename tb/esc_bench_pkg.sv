@@ -47,9 +47,11 @@ package esc_bench;
   // one for south_ready and one for the transfer
   localparam int LOAD_CORE_CYCLES = 8;
 
-  // Core cycles around a document in which STATUS must not read drained: from its first beat,
-  // allowing for the ring's synchronizer, to its earliest drop after its last beat
-  localparam int FLIGHT_START = 25;
+  // Window around a document in which STATUS must not read drained. It opens 10 clk cycles after the
+  // first beat, which the increment needs to reach the list, plus 3 ring cycles for the north node's
+  // synchronizer and output register, and closes at the earliest drop, 70 clk cycles after the last beat.
+  localparam int FLIGHT_START_CYCLES = 10;
+  localparam int FLIGHT_SYNC_RING_CYCLES = 3;
   localparam int FLIGHT_END = 70;
 
   // Documents of the other tag sent ahead of A in a latency round, and their spacing in cycles. Spaced
@@ -75,6 +77,26 @@ package esc_bench;
   // test, 0 to 2 name the exit block that drops it. A survivor and then a drop on one engine free both
   // exit buffers in the same cycle, so the two lanes waiting behind them reach the station together.
   localparam string QUEUE_PLANS [3] = '{"ssssssssssssss", "s1ssssssssss", "s2ssssssssss"};
+
+  // Core reset windows, in ring cycles from the ring edge at which the south node takes the last word.
+  // Each is a span of time, so the bench turns it into clk cycles from both periods.
+  // A row hand-off runs its request, acknowledge and release in both engines of pair 0 within 9 ring
+  // cycles, and reaches pair 3 six nodes later.
+  localparam real PAIR0_HANDOFF_TO = 9.0;
+  localparam real PAIR3_HANDOFF_FROM = 5.2;
+  localparam real PAIR3_HANDOFF_TO = 14.4;
+  // The BOUND hand-off in the south node, and the time a BOUND or row may still be waiting there
+  localparam real BOUND_HANDOFF_RING = 8.0;
+  localparam real HANDOFF_PENDING_RING = 12.0;
+  // Load enable from the south node to the north node and across into the core
+  localparam real LOAD_CROSSING_FROM = 8.0;
+  localparam real LOAD_CROSSING_TO = 12.4;
+  // Drained rising in the core after SET_LOAD and crossing back into the south node
+  localparam real DRAINED_CROSSING_FROM = 10.0;
+  localparam real DRAINED_CROSSING_TO = 18.0;
+
+  // Core cycles from load enable clear in the core to drained low there, with one to spare
+  localparam int DRAINED_FALL_CYCLES = 6;
 
   // Hand-off sweeps use the funnel trees from this row on, and decode up to 12 rounds with one document
   localparam int HANDOFF_FIRST_ROW = 14;
@@ -433,11 +455,13 @@ package esc_bench;
     function int drained_guess();
       if (core_window)
         return DRAINED_ANY;
-      if (!ring_load && vif.ring_cycle - clear_load_cycle >= 5)
+      // Behind CLEAR_LOAD, allow the north node's synchronizer, a ring cycle to spare and the core's cycles
+      if (!ring_load && vif.ring_cycle - clear_load_cycle >= 3 + ring_ceil(DRAINED_FALL_CYCLES * clk_period))
         return DRAINED_LOW;
       if (ring_load && ring_load_was_clear && vif.ring_cycle - set_load_cycle <= 2)
         return DRAINED_LOW;
-      if (partial_document != null || vif.core_cycle - last_first_beat <= 20)
+      // A first beat this recent is still in flight when the word passes the north node
+      if (partial_document != null || vif.core_cycle - last_first_beat <= FLIGHT_END - clk_ceil(RING_LATENCY * ring_period))
         return DRAINED_LOW;
       return DRAINED_ANY;
     endfunction
@@ -546,7 +570,8 @@ package esc_bench;
         if (core_window && (frame.outcome == LANDED || frame.outcome == UNSURE))
           foreach (recent_frames[index])
             if (recent_frames[index].pair == frame.pair && recent_frames[index].kind != FRAME_BOUND
-                && recent_frames[index].outcome == LANDED && recent_frames[index].end_core_cycle >= core_fall_cycle - 60)
+                && recent_frames[index].outcome == LANDED
+                && recent_frames[index].end_core_cycle >= core_fall_cycle - clk_ceil(HANDOFF_PENDING_RING * ring_period))
               mark_row(frame.pair, recent_frames[index].slot, recent_frames[index].row, 1'b1);
         pair_state[frame.pair] = frame.outcome;
         if (frame.outcome == LANDED) begin
@@ -711,6 +736,10 @@ package esc_bench;
           south_queue[index].document = null;
     endfunction
 
+    function int flight_start();
+      return FLIGHT_START_CYCLES + clk_ceil(FLIGHT_SYNC_RING_CYCLES * ring_period);
+    endfunction
+
     // Score a document as it is taken and file it under its query
     function void first_beat_taken(Document document);
       if (core_load_blocked && vif.core_cycle >= load_blocked_from)
@@ -722,8 +751,8 @@ package esc_bench;
       document.score = hw.score(document.features);
       last_first_beat = vif.core_cycle;
       document.first_cycle = vif.core_cycle;
-      if (vif.core_cycle + FLIGHT_START > flight_to)
-        flight_from = vif.core_cycle + FLIGHT_START;
+      if (vif.core_cycle + flight_start() > flight_to)
+        flight_from = vif.core_cycle + flight_start();
       flight_to = NEVER;
       flight_document = document;
       first_beats.push_back(vif.core_cycle);
@@ -974,6 +1003,34 @@ package esc_bench;
         default: north_ready_driven = rng.chance(north_percent);
       endcase
       vif.north_ready = north_ready_driven;
+    endfunction
+
+    // Periods
+    // Round a window's first clk cycle down and its last up, so that the window keeps every clk cycle of
+    // its span at any ratio. The small term keeps an exact multiple of the period from rounding past it.
+    function int clk_floor(real ns);
+      return int'($floor(ns / clk_period + 1.0e-6));
+    endfunction
+
+    function int clk_ceil(real ns);
+      return int'($ceil(ns / clk_period - 1.0e-6));
+    endfunction
+
+    function int ring_ceil(real ns);
+      return int'($ceil(ns / ring_period - 1.0e-6));
+    endfunction
+
+    // Clk cycles that start within the minimum ring reset
+    function int ring_reset_leads();
+      return clk_ceil(RING_RESET_CYCLES * ring_period);
+    endfunction
+
+    function string clk_span(int first, int last);
+      return $sformatf("%0d to %0d clk cycles (%0.1f to %0.1f ns)", first, last, first * clk_period, last * clk_period);
+    endfunction
+
+    function string ring_span(int first, int last);
+      return $sformatf("%0d to %0d ring cycles (%0.1f to %0.1f ns)", first, last, first * ring_period, last * ring_period);
     endfunction
 
     // Waits
@@ -1444,7 +1501,7 @@ package esc_bench;
       // A BOUND still in its hand-off is written after the reset value
       foreach (recent_frames[index])
         if (recent_frames[index].kind == FRAME_BOUND && recent_frames[index].outcome == LANDED
-            && vif.core_cycle - recent_frames[index].end_core_cycle < 60)
+            && vif.core_cycle - recent_frames[index].end_core_cycle < clk_ceil(HANDOFF_PENDING_RING * ring_period))
           bound_unsure[recent_frames[index].exit_block] = 1'b1;
     endfunction
 
@@ -1776,6 +1833,7 @@ package esc_bench;
       Document document;
       score_t low_bound;
       logic [31:0] word;
+      int phases;
       ensure_funnels();
       jitter_inputs = 1'b1;
       north_mode = NORTH_RANDOM;
@@ -1843,8 +1901,10 @@ package esc_bench;
       load_end();
       wait_quiet();
 
-      $display("Load enable arriving while a first beat waits on a busy tag, STATUS read in every ring cycle");
-      for (int trial = 0; trial < 10; trial++)
+      phases = clk_ceil(ring_period);
+      $display("Load enable arriving while a first beat waits on a busy tag, STATUS read in every ring cycle, released %s into a ring cycle",
+               clk_span(0, phases - 1));
+      for (int trial = 0; trial < 2 * phases; trial++)
         busy_tag_round(trial % 2, trial / 2);
       wait_clear_gap();
       ring_send(command_frame(OP_SET_LOAD));
@@ -1866,7 +1926,7 @@ package esc_bench;
         clocks(rng.range(30, 90));
         wait_clear_gap();
         ring_clocks(rng.range(0, 3));
-        #(rng.range(0, 4) * clk_period);
+        #(rng.range(0, phases - 1) * clk_period);
         ring_send(command_frame(OP_SET_LOAD));
         wait_drained();
         next = hw.clone();
@@ -2073,7 +2133,7 @@ package esc_bench;
       for (int index = 0; index < 60; index++)
         send_document(new_document(rng.features(), random_id(), index % 2, 1'b0));
       clocks(rng.range(250, 350));
-      both_resets(rng.range(0, 20));
+      both_resets(rng.range(0, ring_reset_leads()));
       wait_load_seen();
       wait_drained();
       load_end();
@@ -2660,6 +2720,9 @@ package esc_bench;
     // Resets in each cycle of the four phases of a ring-to-core hand-off
     task test_handoff();
       Model next;
+      int first;
+      int last;
+      int leads;
       ensure_funnels();
       north_mode = NORTH_ALWAYS;
       next = hw.clone();
@@ -2673,17 +2736,22 @@ package esc_bench;
       load_update(next);
       load_begin();
 
-      $display("Core reset in each clk cycle of a pair 0 hand-off");
-      for (int offset = 0; offset <= 45; offset++)
+      first = 0;
+      last = clk_ceil(PAIR0_HANDOFF_TO * ring_period);
+      $display("Core reset in each clk cycle of a pair 0 hand-off, %s after the last word", clk_span(first, last));
+      for (int offset = first; offset <= last; offset++)
         sweep_round(RESET_CORE, 0, offset);
       sweep_measure(1'b1);
 
-      $display("Core reset in each clk cycle of a pair 3 hand-off");
-      for (int offset = 26; offset <= 72; offset++)
+      first = clk_floor(PAIR3_HANDOFF_FROM * ring_period);
+      last = clk_ceil(PAIR3_HANDOFF_TO * ring_period);
+      $display("Core reset in each clk cycle of a pair 3 hand-off, %s after the last word", clk_span(first, last));
+      for (int offset = first; offset <= last; offset++)
         sweep_round(RESET_CORE, 3, offset);
       sweep_measure(1'b1);
 
-      $display("Ring reset in each ring cycle from mid-frame to past a hand-off");
+      $display("Ring reset in each ring cycle from mid-frame to past a hand-off, pair 0 %s and pair 3 %s from the last word",
+               ring_span(-7, 8), ring_span(-2, 8));
       for (int offset = -7; offset <= 8; offset++)
         sweep_round(RESET_RING, 0, offset);
       sweep_measure(1'b1);
@@ -2691,10 +2759,13 @@ package esc_bench;
         sweep_round(RESET_RING, 3, offset);
       sweep_measure(1'b1);
 
-      $display("Both resets in each ring cycle of a hand-off, rst_n 0 to 19 clk cycles behind ring_rst_n");
+      // Run every lead at ring offsets 1 to 3 and one lead, stepped by 7, at each other offset
+      leads = ring_reset_leads();
+      $display("Both resets in each ring cycle of a hand-off, %s, rst_n %s behind ring_rst_n",
+               ring_span(-1, 8), clk_span(0, leads - 1));
       for (int offset = -1; offset <= 8; offset++)
-        for (int lead = 0; lead < RING_RESET_CYCLES * 5; lead++)
-          if ((offset >= 1 && offset <= 3) || lead == (offset + 1) * 7 % 20)
+        for (int lead = 0; lead < leads; lead++)
+          if ((offset >= 1 && offset <= 3) || lead == (offset + 1) * 7 % leads)
             sweep_round(RESET_BOTH, 0, offset, lead);
       sweep_measure(1'b0);
       score_check(30, 1'b1);
@@ -2782,9 +2853,8 @@ package esc_bench;
       load_end();
       wait_quiet();
 
-      $display("Both resets at their minimum lengths, rst_n falling 0 to %0d clk cycles after ring_rst_n",
-               RING_RESET_CYCLES * 5 - 1);
-      for (int lead = 0; lead < RING_RESET_CYCLES * 5; lead++) begin
+      $display("Both resets at their minimum lengths, rst_n %s behind ring_rst_n", clk_span(0, ring_reset_leads() - 1));
+      for (int lead = 0; lead < ring_reset_leads(); lead++) begin
         send_traffic(8, 1'b0);
         clocks(rng.range(20, 60));
         both_resets(lead);
@@ -2815,6 +2885,7 @@ package esc_bench;
       end
       wait_taken(document);
       clocks(400);
+      $display("  ring reset %s after the BOUND word", ring_span(1, 9));
       for (int offset = 1; offset <= 9; offset++) begin
         value = offset % 2 ? -24'sh400000 : BOUND_RESET;
         load_begin();
@@ -2839,14 +2910,17 @@ package esc_bench;
     // either value, so the next write must land without an error, and the last is probed.
     task bound_core_sweep();
       RingFrame frame;
+      int last;
+      last = clk_ceil(BOUND_HANDOFF_RING * ring_period) - 1;
+      $display("  core reset %s after the BOUND word", clk_span(0, last));
       probe_prepare(8);
       load_begin();
-      for (int offset = 0; offset < 40; offset++) begin
+      for (int offset = 0; offset <= last; offset++) begin
         frame = bound_frame(0, offset % 2 ? -24'sh400000 : BOUND_RESET);
         ring_send(frame);
         reset_at(frame, RESET_CORE, offset, 0);
         wait_drained();
-        ring_send(bound_frame(0, offset == 39 ? probe_split(0) : BOUND_RESET));
+        ring_send(bound_frame(0, offset == last ? probe_split(0) : BOUND_RESET));
         ring_status_word();
         ring_settle();
       end
@@ -2859,9 +2933,13 @@ package esc_bench;
       RingFrame frame;
       Document document;
       Document next;
+      int first;
+      int last;
+      first = clk_floor(LOAD_CROSSING_FROM * ring_period);
+      last = clk_ceil(LOAD_CROSSING_TO * ring_period);
 
-      $display("CLEAR_LOAD crossing into the core, a core reset in each clk cycle");
-      for (int offset = 40; offset <= 62; offset++) begin
+      $display("CLEAR_LOAD crossing into the core, a core reset in each clk cycle, %s after CLEAR_LOAD", clk_span(first, last));
+      for (int offset = first; offset <= last; offset++) begin
         load_begin();
         document = new_document(rng.features(), random_id(), offset % 2, 1'b1);
         send_document(document);
@@ -2876,8 +2954,8 @@ package esc_bench;
         wait_quiet();
       end
 
-      $display("SET_LOAD crossing into the core, a core reset in each clk cycle");
-      for (int offset = 40; offset <= 62; offset++) begin
+      $display("SET_LOAD crossing into the core, a core reset in each clk cycle, %s after SET_LOAD", clk_span(first, last));
+      for (int offset = first; offset <= last; offset++) begin
         wait_clear_gap();
         send_traffic(10, 1'b1);
         clocks(rng.range(0, 20));
@@ -2895,7 +2973,7 @@ package esc_bench;
         wait_quiet();
       end
 
-      $display("CLEAR_LOAD on the ring, a ring reset in each ring cycle behind it");
+      $display("CLEAR_LOAD on the ring, a ring reset in each ring cycle behind it, %s", ring_span(1, 12));
       for (int offset = 1; offset <= 12; offset++) begin
         load_begin();
         send_traffic(6, 1'b1);
@@ -2913,10 +2991,14 @@ package esc_bench;
     task drained_sweeps();
       RingFrame frame;
       int row;
+      int first;
+      int last;
       row = 0;
+      first = clk_floor(DRAINED_CROSSING_FROM * ring_period);
+      last = clk_ceil(DRAINED_CROSSING_TO * ring_period);
 
-      $display("Drained rising, a core reset in each clk cycle");
-      for (int offset = 50; offset <= 90; offset++) begin
+      $display("Drained rising, a core reset in each clk cycle, %s after SET_LOAD", clk_span(first, last));
+      for (int offset = first; offset <= last; offset++) begin
         wait_clear_gap();
         frame = command_frame(OP_SET_LOAD);
         ring_send(frame);
@@ -2927,7 +3009,7 @@ package esc_bench;
         load_end();
       end
 
-      $display("Drained crossing into the ring, a ring reset in each ring cycle");
+      $display("Drained crossing into the ring, a ring reset in each ring cycle, %s after SET_LOAD", ring_span(8, 22));
       for (int offset = 8; offset <= 22; offset++) begin
         wait_clear_gap();
         frame = command_frame(OP_SET_LOAD);
