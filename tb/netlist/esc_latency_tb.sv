@@ -331,6 +331,7 @@ module esc_latency_tb;
     Model model;
     Document document;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
     bench = new(ports, clk_period);
     bench.rng = new(longint'(seed) * 1000003 + 17);
     fork

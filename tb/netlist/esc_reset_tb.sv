@@ -82,7 +82,10 @@ module esc_reset_tb;
   endfunction
 
   // Run both clocks from time 0
-  initial forever #(clk_period / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(ring_phase);
@@ -134,6 +137,12 @@ module esc_reset_tb;
     end
   end
 
+  function automatic int settle_limit(int cycles);
+    int trip;
+    trip = int'($ceil((RING_DEFINED + 2) * ring_period / clk_period - 1.0e-6));
+    return cycles > trip ? cycles : trip;
+  endfunction
+
   function automatic string last_text(longint cycle, longint fall, string clock);
     if (cycle < 0) return "never";
     if (fall < 0 || cycle < fall) return $sformatf("%s cycle %0d, before its reset fell", clock, cycle);
@@ -146,6 +155,11 @@ module esc_reset_tb;
     void'($value$plusargs("settle_cycles=%d", settle_cycles));
     $display("reset: power-up with every register X, rst_n low for %0d clk cycles, ring_rst_n low for %0d ring cycles",
              core_reset_cycles, ring_reset_cycles);
+
+    // Wait long enough in clk cycles for the STATUS word's trip round the ring at any ratio
+    settle_cycles = settle_limit(settle_cycles);
+    $display("reset: clk %0.3f ns, ring_clk %0.3f ns, settling for %0d clk cycles (%0.1f ns) after the STATUS word",
+             clk_period, ring_period, settle_cycles, settle_cycles * clk_period);
 
     // Run the clocks for a while with neither reset asserted
     repeat (3) @(posedge ring_clk);
