@@ -431,6 +431,52 @@ starts no earlier outlasts that, so the core's copy of load enable, which the
 core reset sets, is next taken from a north node that the ring reset has
 already set.
 
+The two clocks have no fixed ratio. Every synchronizer (``esc_sync``, two
+stages), every request and acknowledge of the row, BOUND, load enable and
+drained crossings, and every reset stage is counted in the cycles of its own
+clock. You can run ``ring_clk`` at 3 to 7.5 times the ``clk`` period. The
+lower end keeps the core's part of each handshake, at most three ``clk``
+cycles from a request edge to the acknowledge edge, within one ring cycle,
+which the four ring cycles of the minimum ring reset count on. The upper end
+keeps the minimum core reset longer than the ring reset's way to the north
+node, with a ring cycle to spare for the first synchronizer edge
+(100 ``clk`` cycles against 13 ring cycles).
+
+The minimum reset lengths hold at ratios 5 and 5.5 as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ratio 5 (``clk`` 1.0 ns)
+     - Ratio 5.5 (``clk`` 0.909 ns)
+   * - Minimum core reset
+     - 100 ns
+     - 90.9 ns
+   * - Ring reset reaches the north node (12 ring cycles)
+     - 60 ns
+     - 60 ns
+   * - Core reset left after that
+     - 40 ns
+     - 30.9 ns
+   * - Core's part of a handshake that a ring reset settles (3 ``clk``
+       cycles)
+     - 3.0 ns, inside one ring cycle
+     - 2.7 ns, inside one ring cycle
+   * - Deepest core reset stage (engine of pair 3, 6 ``clk`` cycles)
+       against ``south_ready`` low (16 ``clk`` cycles)
+     - 6 ns against 16 ns
+     - 5.5 ns against 14.5 ns
+
+Both orderings hold at ratio 5.5. The core's pipelines and reset stages are
+counted in ``clk`` cycles, so 100 cycles clear them at any ratio. The ring's
+synchronizers and nodes are counted in ring cycles, so 4 ring cycles clear
+them at any ratio, and the core's part of the handshakes that a ring reset
+drops ends within the same ring cycle at both ratios. The core's copy of load
+enable is therefore still next taken from a north node that the ring reset
+has set. The testbench runs at ratios 4, 5 and 5.5 with ``ring_clk`` at
+5.0 ns.
+
 Clock gates are ICGx1 cells behind the ``esc_clock_gate`` wrapper, with the
 test enable on ``scan_en``. The wrapper forces the enable while its domain's
 reset is asserted, so that gated registers reset too. The feature buffers
