@@ -479,14 +479,16 @@ are asserted.
    * - ``+test=resets,handoff``, phase handoff (``test_handoff``,
        ``sweep_round``, ``sweep_measure``)
      - A LEAF row in each round, with a reset in each cycle of its
-       hand-off. A core reset in each ``clk`` cycle 0 to 45 after the last
-       word enters the block (pair 0) and 26 to 72 (pair 3) must leave the
+       hand-off. A core reset in each ``clk`` cycle of the first 9 ring
+       cycles (45 ns) after the last word enters the block (pair 0) and
+       from 5.2 to 14.4 ring cycles (26 to 72 ns, pair 3) must leave the
        row written. A ring reset in each ring cycle from 7 cycles before
        the last word to 8 after must leave it unwritten when it cuts the
        frame and written when it falls after the last word. Both resets,
-       ``rst_n`` 0 to 19 ``clk`` cycles behind at ring offsets 1 to 3, may
-       leave either. Ten documents that fill both engines of the pair show
-       which rows were written, and both engines must agree.
+       with ``rst_n`` behind by each ``clk`` cycle that starts within the
+       20 ns minimum ring reset at ring offsets 1 to 3, may leave either.
+       Ten documents that fill both engines of the pair show which rows
+       were written, and both engines must agree.
      - R4, R6
    * - ``+test=access,minimum,crossings``, phase access (``test_access``)
      - Each reset alone mid-traffic with a record held on the north edge.
@@ -498,22 +500,24 @@ are asserted.
      - m2, S1, S4
    * - ``+test=access,minimum,crossings``, phase minimum (``test_minimum``)
      - Each reset alone at its minimum length mid-traffic, then both, with
-       ``rst_n`` falling in each of the 20 ``clk`` cycles of the ring
-       reset. No document may be taken until the loader clears load enable.
+       ``rst_n`` falling in each ``clk`` cycle that starts within the 20 ns
+       minimum ring reset. No document may be taken until the loader clears
+       load enable.
      - R6, S4
    * - ``+test=access,minimum,crossings``, phase crossings
        (``test_crossings``)
      - BOUND[0]: a ring reset in each ring cycle 1 to 9 after the BOUND
        word, each write probed against a full list (every write lands); a
-       core reset in each ``clk`` cycle 0 to 39, after which the next BOUND
-       must land without an error bit, the last one probed. Load enable: a
-       core reset in each ``clk`` cycle 40 to 62 after CLEAR_LOAD (the next
-       document is taken within 400 cycles) and after SET_LOAD (no document
-       once load enable can reach the port), a ring reset in each ring
-       cycle 1 to 12 behind CLEAR_LOAD. Drained: a core reset in each
-       ``clk`` cycle 50 to 90 after SET_LOAD and a ring reset in each ring
-       cycle 8 to 22, each followed by a row write that must land without
-       an error bit.
+       core reset in each ``clk`` cycle of the first 8 ring cycles (40 ns),
+       after which the next BOUND must land without an error bit, the last
+       one probed. Load enable: a core reset in each ``clk`` cycle from 8 to
+       12.4 ring cycles (40 to 62 ns) after CLEAR_LOAD (the next document is
+       taken within 400 cycles) and after SET_LOAD (no document once load
+       enable can reach the port), a ring reset in each ring cycle 1 to 12
+       behind CLEAR_LOAD. Drained: a core reset in each ``clk`` cycle from
+       10 to 18 ring cycles (50 to 90 ns) after SET_LOAD and a ring reset in
+       each ring cycle 8 to 22, each followed by a row write that must land
+       without an error bit.
      - R4, R6, S3
    * - ``+test=access,minimum,crossings +seed=3 +verilator+rand+reset+2
        +verilator+seed+3``; ``make bench-random-start``
@@ -523,6 +527,95 @@ are asserted.
        from the eighth and ``ring_out`` checked from the first STATUS word.
        The netlist runs start every register at X instead.
      - m1
+
+Each window that spans both clocks is a span of time, given in ring cycles
+from the ring edge that starts it. The testbench turns it into ``clk`` cycles
+from ``clk_period`` and ``ring_period``, rounding the first cycle down and the
+last up, and prints the range as each sweep starts. Counts that belong to the
+core alone, such as its pipeline stages and the 16 cycles of ``south_ready``
+low, stay in ``clk`` cycles. You set the ``clk`` period with ``+period_ns``
+(``BENCH_PERIOD_NS`` in ``make bench-verilator``). The five runs printed the
+ranges below at commit 4df585b, with ``ring_clk`` at 5.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - ``clk`` 1.0 ns
+     - ``clk`` 0.909 ns
+     - ``clk`` 1.25 ns
+   * - Core reset, pair 0 hand-off
+     - 0 to 45 (0.0 to 45.0 ns)
+     - 0 to 50 (0.0 to 45.5 ns)
+     - 0 to 36 (0.0 to 45.0 ns)
+   * - Core reset, pair 3 hand-off
+     - 26 to 72 (26.0 to 72.0 ns)
+     - 28 to 80 (25.5 to 72.7 ns)
+     - 20 to 58 (25.0 to 72.5 ns)
+   * - ``rst_n`` behind ``ring_rst_n`` (hand-off and minimum)
+     - 0 to 19 (0.0 to 19.0 ns)
+     - 0 to 22 (0.0 to 20.0 ns)
+     - 0 to 15 (0.0 to 18.8 ns)
+   * - Core reset, BOUND hand-off
+     - 0 to 39 (0.0 to 39.0 ns)
+     - 0 to 44 (0.0 to 40.0 ns)
+     - 0 to 31 (0.0 to 38.8 ns)
+   * - Core reset behind CLEAR_LOAD and SET_LOAD
+     - 40 to 62 (40.0 to 62.0 ns)
+     - 44 to 69 (40.0 to 62.7 ns)
+     - 32 to 50 (40.0 to 62.5 ns)
+   * - Core reset, drained rising
+     - 50 to 90 (50.0 to 90.0 ns)
+     - 55 to 100 (50.0 to 90.9 ns)
+     - 40 to 72 (50.0 to 90.0 ns)
+   * - Busy-tag release within a ring cycle (phase load)
+     - 0 to 4 (0.0 to 4.0 ns)
+     - 0 to 5 (0.0 to 4.5 ns)
+     - 0 to 3 (0.0 to 3.8 ns)
+
+The ranges are in ``clk`` cycles. The ring reset sweeps are in ring cycles and
+the same at every period (hand-off -7 to 8 for pair 0 and -2 to 8 for pair 3,
+both resets -1 to 8, BOUND 1 to 9, CLEAR_LOAD 1 to 12, drained 8 to 22).
+
+At 1.0 ns the logs of the five runs were compared with those of the testbench
+before the change (a2c2d6e). Every reset fell at the same time, 264 in the
+hand-off run and 208 in the crossings run, and only the sweeps' headings
+differ. The FIGURE lines are the same (``bench_doc_interval`` 6.809,
+``bench_load_ns`` 53901, ``bench_threshold_reach`` 238). All five runs pass
+at each period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - ``make bench-verilator``
+     - Sign-off bench check
+     - Routed netlists (``handoff_bench_sim_top``, ``crossings_bench_sim_top``)
+   * - 1.0 ns, before the change
+     - PASS, 27.4 s
+     - PASS, 32.8 s for the runs (35 s for the check)
+     - not run again
+   * - 1.0 ns
+     - PASS, 26.6 s
+     - PASS, 30.1 s for the runs (35.7 s for the check)
+     - PASS, 29 s and 32 s
+   * - 0.909 ns
+     - PASS, 28.7 s
+     - not run (the sign-off command takes the period from the locked limits)
+     - PASS, 28 s and 29 s
+   * - 1.25 ns
+     - PASS, 23.9 s
+     - not run (as above)
+     - PASS, 17 s and 18 s
+
+The netlists were the routed engine and top of the current build, run in
+the simulator from X. The power-up run (``reset_sim_top``) and the latency
+run (``latency_sim_top``) passed on them at all three periods, with the
+latencies unchanged in ``clk`` cycles (308, 4 and 6). The wider sweeps found
+no mismatch at 0.909 or 1.25 ns. The broken netlist ``bound_acknowledge_held``
+of ``make netsim_bad_input`` still fails the crossings run at 0.909 ns
+(``ring_out_data 0x3000000X`` on a STATUS word, then ``STATUS never showed
+drained``).
 
 Results. The RTL times are the run's wall time in the sign-off command's
 bench check (``--only bench``), and the netlist times those that ``make``
