@@ -608,6 +608,11 @@ at each period.
      - not run (as above)
      - PASS, 17 s and 18 s
 
+The engine's sign-off bench check (four of the runs, 1.0 ns) passed in
+26.8 s before the change (20.7 s for the runs) and 29.2 s after it (19.6 s).
+Verilator rounds delays to the 1 ps time precision, so ``+period_ns=0.909``
+gives a half period of 455 ps and ``clk`` runs at 0.910 ns (ratio 5.49).
+
 The netlists were the routed engine and top of the current build, run in
 the simulator from X. The power-up run (``reset_sim_top``) and the latency
 run (``latency_sim_top``) passed on them at all three periods, with the
