@@ -573,6 +573,11 @@ ranges below at commit 4df585b, with ``ring_clk`` at 5.0 ns.
      - 0 to 5 (0.0 to 4.5 ns)
      - 0 to 3 (0.0 to 3.8 ns)
 
+Each window still covers its crossing with room to spare. Probed in the RTL
+at the three periods, both engines of pair 0 finished every row hand-off
+(acknowledge low in the ring) within 7 ring cycles of the last word, and the
+south node finished every BOUND hand-off within 6 ring cycles of the word.
+
 The ranges are in ``clk`` cycles. The ring reset sweeps are in ring cycles and
 the same at every period (hand-off -7 to 8 for pair 0 and -2 to 8 for pair 3,
 both resets -1 to 8, BOUND 1 to 9, CLEAR_LOAD 1 to 12, drained 8 to 22).

@@ -80,12 +80,13 @@ package esc_bench;
 
   // Core reset windows, in ring cycles from the ring edge at which the south node takes the last word.
   // Each is a span of time, so the bench turns it into clk cycles from both periods.
-  // A row hand-off runs its request, acknowledge and release in both engines of pair 0 within 9 ring
-  // cycles, and reaches pair 3 six nodes later.
+  // Both engines of pair 0 finish a row hand-off, acknowledge low in the ring, within 7 ring cycles of
+  // the last word at clk periods of 0.909 to 1.25 ns. Pair 3's hand-off starts six ring cycles later.
   localparam real PAIR0_HANDOFF_TO = 9.0;
   localparam real PAIR3_HANDOFF_FROM = 5.2;
   localparam real PAIR3_HANDOFF_TO = 14.4;
-  // The BOUND hand-off in the south node, and the time a BOUND or row may still be waiting there
+  // The BOUND hand-off in the south node, which ends within 6 ring cycles of the word, and the time a
+  // BOUND or row may still be waiting there
   localparam real BOUND_HANDOFF_RING = 8.0;
   localparam real HANDOFF_PENDING_RING = 12.0;
   // Load enable from the south node to the north node and across into the core
