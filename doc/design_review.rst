@@ -205,6 +205,97 @@ the testbench run (its plusargs) or the layout run that covers the case;
        twelve runs of the phase ``bursts`` (station 3 at most 2 entries in
        each)
 
+Review of the speed grade
+-------------------------
+
+The plan of a 1.1 GHz grade (``clk`` at 0.909 ns at SS, the function, the
+outlines and the pins of the 1.0 GHz grade) was reviewed in the same way
+before its work started. Release 1.0.2 covers the two findings that must
+hold before the grade's testbench is locked (S1 and S2). The others are
+covered by the grade's own release, 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The testbench counted its crossing sweeps in ``clk`` cycles at a
+       ratio of 5. At 0.909 ns the minimum ring reset of 20 ns is 22
+       ``clk`` cycles, so ``rst_n`` leads of 20 and 21 cycles (18.2 and
+       19.1 ns) were never run, and other sweeps skipped cycles of their
+       transfer.
+     - serious
+     - Every window, count and spacing that spans both clocks is derived
+       from the two clock periods, and each sweep prints its range. At
+       1.0 ns each sweep runs the rounds that it ran before.
+     - The five sign-off runs at 1.0, 0.909 and 1.25 ns (Reset tests
+       below); the sign-off bench, coverage and mutants at both levels in
+       release 1.0.2
+   * - S2
+     - The pin placer chose the top's pin order within its regions, so a
+       top placed again (at another clock, or after an ECO) would present
+       other pins to a chip wired to the released abstract. The ``clk``
+       mean arrival and the chain polarity also follow the build.
+     - serious
+     - Every top pin is placed from the pin table taken from the release
+       1.0.1 layout. ``make handoff_check`` holds the abstract to it pin
+       by pin, and the integration notes give each build's mean arrival
+       and chain polarity.
+     - ``make handoff_check`` on top-r11 (306 of 306 pins at their table
+       position); ``make handoff_bad_input`` (one pin moved by 96 nm
+       fails); run record ``top_pins.rst``. The 1.1 GHz top: release 1.1
+   * - S3
+     - The drafted 1.1 GHz engine limits kept 2.5 and 0.4 mW per SRAM,
+       the 1.0 GHz figures, instead of 2.75 and 0.44 mW.
+     - serious
+     - The 1.1 GHz limits and the project's IR split use 2.75 and
+       0.44 mW.
+     - Release 1.1 (sign-off ir at both 1.1 GHz levels, ``make
+       ir_split`` on the 1.1 GHz build)
+   * - S4
+     - CI for the grade could read as replacing the checks that CI runs
+       now, and both SDCs fixed the period at 1000 ps.
+     - serious
+     - CI keeps every check and adds lock, design, bench and the early
+       checks of both 1.1 GHz levels. The SDCs take the period from the
+       level.
+     - Release 1.1 (CI on a clean clone, with its time)
+   * - s1
+     - Repeater spacing was named as a lever, but the optimum spacing has
+       no period term (about 124 um on M5).
+     - minor
+     - Dropped. The levers are the paths' own: a register copy for the
+       pin, placement, M7 for the longest hops, sizing and SLVT.
+     - Release 1.1 (the run records of the fixes)
+   * - s2
+     - RTL changes were allowed only on SRAM read paths, which keep about
+       578 ps of slack at 0.909 ns, while the failing paths are in the
+       spine.
+     - minor
+     - RTL changes are allowed on any failing path that keeps every cycle
+       count.
+     - Release 1.1 (the locked testbench on the changed RTL, equivalence
+       of each grade's netlist)
+   * - s3
+     - The 1.0 GHz grade was said to stay as released, yet shared changes
+       move it.
+     - minor
+     - Release 1.1 rebuilds and signs off both grades at one commit, and
+       says where the 1.0 GHz figures moved.
+     - Release 1.1 (``make signoff`` at all four levels)
+   * - s4
+     - The engine's placement check holds utilization to 46 +/- 1%, and
+       upsizing at 0.909 ns can exceed it in the fixed outline.
+     - minor
+     - The 1.1 GHz engine keeps the outline, and its window is derived and
+       written down.
+     - Release 1.1 (the placement check on the 1.1 GHz engine)
+
 Station queue depths
 --------------------
 
@@ -604,7 +695,7 @@ at each period.
      - PASS, 26.6 s
      - PASS, 30.1 s for the runs (35.7 s for the check)
      - PASS, 29 s and 32 s
-   * - 0.909 ns
+   * - 0.909 ns, run at 0.910 ns (below)
      - PASS, 28.7 s
      - not run (the sign-off command takes the period from the locked limits)
      - PASS, 28 s and 29 s
@@ -612,11 +703,41 @@ at each period.
      - PASS, 23.9 s
      - not run (as above)
      - PASS, 17 s and 18 s
+   * - 1.0 ns, edges timed from zero
+     - PASS, 27.0 s, logs equal to those of the 1.0 ns row above
+     - in ``make signoff`` (Results below)
+     - in ``make signoff``
+   * - 0.909 ns, edges timed from zero
+     - FAIL in four of the five runs before the fix below; PASS, 31.3 s,
+       after it
+     - not run (as above)
+     - PASS, 25 s and 26 s
+   * - 1.25 ns, edges timed from zero
+     - PASS, 24.7 s
+     - not run (as above)
+     - not run
 
 The engine's sign-off bench check (four of the runs, 1.0 ns) passed in
 26.8 s before the change (20.7 s for the runs) and 29.2 s after it (19.6 s).
-Verilator rounds delays to the 1 ps time precision, so ``+period_ns=0.909``
-gives a half period of 455 ps and ``clk`` runs at 0.910 ns (ratio 5.49).
+Verilator rounds each delay to the 1 ps time precision, so a clock that
+waits half a period after each edge ran ``+period_ns=0.909`` at 0.910 ns
+(ratio 5.49). The testbenches now time each ``clk`` edge from time zero,
+which keeps edges on whole picoseconds and the mean period at 0.909 ns. At
+1.0 and 1.25 ns the edges are the same as before.
+
+With the exact mean, four of the five runs failed at 0.909 ns with a word
+on ``ring_out`` that no word on ``ring_in`` had caused (``ring_out_valid 1,
+expected 0 for the word sent in ring cycle 14851`` in the first run). The
+cause was the testbench, not the design. Its input jitter, which scrambles
+``ring_in`` a quarter of a ``clk`` cycle after a ``clk`` edge while
+``ring_clk`` is high, could fall in the same picosecond as a rising
+``ring_clk`` edge, and the ring's first register then took the scrambled
+word. That can happen only where a quarter period past a ``clk`` edge meets
+a ring edge (0.3 ns plus a multiple of 2.5 ns). At 0.8 ns the same run
+failed, and at 0.91, 0.95, 1.0 and 1.25 ns, where it cannot happen, it
+passed. The jitter now skips the instant of a ring edge. It draws the same
+random numbers, so the 1.0 ns logs are unchanged, and every run passes at
+0.8, 0.909, 0.9091 and 0.95 ns (the first run) and at 0.909 ns (all five).
 
 The netlists were the routed engine and top of the current build, run in
 the simulator from X. The power-up run (``reset_sim_top``) and the latency

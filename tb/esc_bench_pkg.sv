@@ -202,6 +202,7 @@ package esc_bench;
     virtual esc_bench_if vif;
     real clk_period;
     real ring_period = 5.0;
+    real ring_phase = 0.3;
 
     // Run state
     string test_name = "workload";
@@ -897,7 +898,9 @@ package esc_bench;
           south_scramble();
           vif.north_ready = rng.chance(50);
           vif.scan_in = 18'(rng.next());
-          if (vif.ring_rst_n === 1'b1 && vif.ring_clk === 1'b1) begin
+          // Never write at a ring_clk edge itself, where the ring registers may
+          // take the new value in the same time step
+          if (vif.ring_rst_n === 1'b1 && vif.ring_clk === 1'b1 && !at_ring_edge()) begin
             vif.ring_in_valid = rng.chance(50);
             vif.ring_in_data = rng.next();
           end
@@ -1032,6 +1035,16 @@ package esc_bench;
 
     function string ring_span(int first, int last);
       return $sformatf("%0d to %0d ring cycles (%0.1f to %0.1f ns)", first, last, first * ring_period, last * ring_period);
+    endfunction
+
+    // Tell whether the time is one of ring_clk's edges
+    function bit at_ring_edge();
+      real half;
+      real offset;
+      half = ring_period / 2.0;
+      offset = $realtime - ring_phase;
+      offset = offset - half * $floor(offset / half + 0.5);
+      return offset > -0.0005 && offset < 0.0005;
     endfunction
 
     // Waits

@@ -74,10 +74,17 @@ module powassan_esc_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     bench = new(ports, clk_period);
+    bench.ring_phase = ring_phase;
     fork
-      forever begin
-        #(clk_period / 2.0);
-        ports.clk = ~ports.clk;
+      // Time each edge from zero, so that a period that is not a whole
+      // number of picoseconds (0.909 ns) keeps its mean and the ring ratio
+      begin
+        longint half = 0;
+        forever begin
+          half++;
+          #(half * clk_period / 2.0 - $realtime);
+          ports.clk = ~ports.clk;
+        end
       end
       begin
         #(ring_phase);

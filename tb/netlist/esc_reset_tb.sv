@@ -83,8 +83,14 @@ module esc_reset_tb;
 
   // Run both clocks from time 0
   initial begin
+    longint half = 0;
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    // Time each edge from zero, so that 0.909 ns keeps its mean
+    forever begin
+      half++;
+      #(half * clk_period / 2.0 - $realtime);
+      clk = ~clk;
+    end
   end
 
   initial begin
