@@ -12,6 +12,11 @@ top after its clock tap trim and hold ECO), both built at a949d91, and each
 names the make rule that measured it. This page quotes no sign-off run of
 these layouts. The README's Sign-off section gives the last recorded one.
 
+Release 1.0.2 built the top again as top-r11, with every pin placed from
+the pin table (Outline and pins). Its netlist and parasitics are
+byte-identical to those of top-r10, and its DEF differs only in each pin's
+placement status, so every top-r10 figure on this page holds for top-r11.
+
 Hand-off views
 --------------
 
@@ -249,22 +254,31 @@ Clocks
 200 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The setup
 uncertainty is 30 ps and the hold uncertainty 10 ps. Each clock has one
 tree inside the block, and its registers are clocked well after the edge
-at the pin. The mean arrivals
-over the top's own registers, which ``make handoff`` measures on top-r10,
-are:
+at the pin. Each build has its own mean arrivals over the top's own
+registers, because they follow its clock trees, so take the row of the
+build that you integrate. ``make handoff`` measures them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``clk``
+   * - Build (releases)
+     - ``clk`` SS
+     - ``clk`` TT
+     - ``clk`` FF
+     - ``ring_clk`` SS
+     - ``ring_clk`` TT
+     - ``ring_clk`` FF
+   * - top-r10 (1.0, 1.0.1)
      - 730.2 ps
      - 522.7 ps
      - 402.3 ps
-   * - ``ring_clk``
+     - 537.7 ps
+     - 375.1 ps
+     - 282.7 ps
+   * - top-r11 (1.0.2)
+     - 730.2 ps
+     - 522.7 ps
+     - 402.3 ps
      - 537.7 ps
      - 375.1 ps
      - 282.7 ps
@@ -559,9 +573,12 @@ Scan
 Each scorer has 18 chains. Every flip-flop is scanned and inverts, and a
 chain inverts end to end when its flip-flops and inverters add up to an odd
 number. ``scan_out`` is low while ``scan_en`` is low. Shift runs both
-clocks at 100 MHz. ``make scan_sim_top`` shifted all 18 chains of top-r10
-with engine-r7 for 12,424 cycles with every bit compared, and found each
-chain's length and polarity as the table gives them.
+clocks at 100 MHz. A chain's polarity follows the build, because the
+layout can add inverters to it, so check the build that you integrate.
+``make scan_sim_top`` shifted all 18 chains with engine-r7 for 12,424
+cycles with every bit compared, on top-r10 (releases 1.0 and 1.0.1) and on
+top-r11 (release 1.0.2, in ``make signoff`` at 18e1c2f), and found each
+chain's length and polarity as the table gives them in both builds.
 
 .. list-table::
    :header-rows: 1
