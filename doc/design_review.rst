@@ -451,7 +451,10 @@ Mutants that survive
 --------------------
 
 The survivors below are those of the mutant checks in the sign-off runs of
-release 1.0.1 (``runs/release_1_0_1.rst``). Each is listed
+release 1.0.1 (``runs/release_1_0_1.rst``) and, with the testbench whose
+sweeps follow both clock periods, of release 1.0.2
+(``runs/release_1_0_2.rst``), which gave the same figures and survivors.
+Each is listed
 with the state that it changes and the reason that no input sequence at
 the top's ports can change any output. None of them can be caught by a
 testbench that sees only the top's ports, so each stands as an argument.
@@ -752,7 +755,9 @@ Results. The RTL times are the run's wall time in the sign-off command's
 bench check (``--only bench``), and the netlist times those that ``make``
 prints. Before the fix of miss M1 the netlists were those of engine-r4 and
 top-r6; after it, those of engine-r7 and top-r10, in ``make signoff`` at
-a949d91.
+a949d91. With the sweeps derived from both periods, ``make signoff`` at
+18e1c2f (release 1.0.2) ran both netlist runs on engine-r7 and top-r11 at
+1.0 ns, and each passed in 28 s.
 
 .. list-table::
    :header-rows: 1

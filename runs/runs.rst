@@ -293,6 +293,8 @@ on real tracks. Runs that decided something have a record beside this table.
 Release 1.0.1 rebuilt engine-r7 and top-r10 in a clean clone at 8c57749,
 whose RTL, constraints and layout scripts are those of a949d91, with the
 same sign-off figures to the digit (``release_1_0_1.rst``).
+Release 1.0.2 built engine-r7 and top-r11 in a clean clone at 18e1c2f,
+again with the same sign-off figures to the digit (``release_1_0_2.rst``).
 
 Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``top_p1.rst``, ``top_r1.rst``, ``engine_r4.rst`` (engine-r3 and engine-r4),
