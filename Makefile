@@ -5,6 +5,27 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
+# Speed grade. GRADE=1000 builds and signs off the 1.0 GHz levels, esc_engine
+# and powassan_esc; GRADE=1100 the 1.1 GHz levels, esc_engine_1100 and
+# powassan_esc_1100. Both share the RTL, the constraints and the layout
+# scripts; the constraints take the core clock's period in ps from
+# CORE_PERIOD, and each grade builds in folders of its own under build/.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+GRADE_SUFFIX :=
+CORE_PERIOD := 1000
+GRADE_PERIOD_NS := 1
+else ifeq ($(GRADE),1100)
+GRADE_SUFFIX := _1100
+CORE_PERIOD := 909
+GRADE_PERIOD_NS := 0.909
+else
+$(error GRADE must be 1000 or 1100)
+endif
+export CORE_PERIOD
+ENGINE_LEVEL := esc_engine$(GRADE_SUFFIX)
+TOP_LEVEL := powassan_esc$(GRADE_SUFFIX)
+
 include tools/flow.mk
 -include tools/flow_top.mk
 -include tools/bench.mk
@@ -15,74 +36,114 @@ include tools/flow.mk
 -include tools/handoff.mk
 
 .PHONY: ci own_checks release signoff_function signoff_engine_function signoff_top_function \
-  signoff_engine_early signoff_top_early signoff_engine signoff_top signoff
+  signoff_top_bench signoff_engine_early signoff_top_early signoff_engine signoff_top signoff \
+  signoff_grade signoff_grade_1000 signoff_grade_1100
 
 # Run every check that a landing needs, each step logged under build/ci.
 # Steps run side by side unless one reads another's results.
 CI_STEPS ?= signoff_engine_function signoff_top_function engine_ci \
-  signoff_engine_early top_synth signoff_top_early
+  signoff_engine_early top_synth signoff_top_early \
+  signoff_engine_function_1100 signoff_top_bench_1100 engine_ci_1100 \
+  signoff_engine_early_1100 top_synth_1100 signoff_top_early_1100
 ci:
 	rm -rf build/ci
 	-$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(addprefix ci_,$(CI_STEPS))
 	scripts/ci_summary.sh build/ci $(CI_STEPS)
 
-# Wait for the placed engine and the top's netlist
+# Wait for the placed engine and the top's netlist of each grade
 ci_signoff_engine_early ci_top_synth: ci_engine_ci
 ci_signoff_top_early: ci_top_synth
+ci_signoff_engine_early_1100 ci_top_synth_1100: ci_engine_ci_1100
+ci_signoff_top_early_1100: ci_top_synth_1100
 
-# Share 15 cores. The mutants are the longest step and keep 8; the engine's
+# Share 15 cores. The mutants are the longest step and keep 8; each engine
 # flow takes 4 and the other sign-off runs 3 each. Fewer than 3 jobs would
 # queue the early runs' timing sessions, which take minutes each.
 ci_signoff_top_function: CI_THREADS = SIGNOFF_JOBS=8
 ci_signoff_engine_function ci_signoff_engine_early ci_signoff_top_early: CI_THREADS = SIGNOFF_JOBS=3
-ci_engine_ci ci_top_synth: CI_THREADS = FLOW_THREADS=4 SYNTH_THREADS=4
+ci_signoff_engine_function_1100 ci_signoff_top_bench_1100: CI_THREADS = SIGNOFF_JOBS=2
+ci_signoff_engine_early_1100 ci_signoff_top_early_1100: CI_THREADS = SIGNOFF_JOBS=3
+ci_engine_ci ci_top_synth ci_engine_ci_1100 ci_top_synth_1100: CI_THREADS = FLOW_THREADS=4 SYNTH_THREADS=4
 
 ci_%:
 	@scripts/run_step.sh build/ci $* $(CI_THREADS)
+
+# Run a target for the 1.1 GHz grade: make engine_ci_1100 is make engine_ci
+# GRADE=1100
+GRADE_TARGETS = engine_synth engine_global_place engine_place engine_cts engine_grt engine_route \
+  engine_final engine_views engine_timing engine_place_check engine_pictures engine_equiv_placed \
+  engine_equiv_final engine_ci top_synth top_global_place top_place top_cts top_grt top_route \
+  top_final top_eco top_timing top_place_check top_pictures top_ci \
+  signoff_engine_function signoff_top_function signoff_top_bench signoff_engine_early \
+  signoff_top_early signoff_engine signoff_top own_checks \
+  netsim flat_timing_all layout_checks ir_split handoff handoff_check bench-verilator
+
+$(addsuffix _1100,$(GRADE_TARGETS)): %_1100:
+	$(MAKE) --no-print-directory $* GRADE=1100
 
 # Check the lock, the design description and the testbench of each level,
 # and the testbench's coverage and mutants over the whole RTL at the top
 signoff_function: signoff_engine_function signoff_top_function
 
 signoff_engine_function:
-	$(SIGNOFF_RUN) signoff/esc_engine.toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/$(ENGINE_LEVEL).toml --only lock,design,bench
 
 signoff_top_function:
-	$(SIGNOFF_RUN) signoff/powassan_esc.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF_RUN) signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants
+
+# The 1.1 GHz levels share the RTL with the 1.0 GHz ones, whose runs take
+# its coverage and mutants
+signoff_top_bench:
+	$(SIGNOFF_RUN) signoff/$(TOP_LEVEL).toml --only lock,design,bench
 
 # Check the constraints and taps before routing
 signoff_engine_early:
-	$(SIGNOFF_RUN) signoff/esc_engine.toml --early build/esc_engine/placed/esc_engine.def
+	$(SIGNOFF_RUN) signoff/$(ENGINE_LEVEL).toml --early build/$(ENGINE_LEVEL)/placed/esc_engine.def
 
 signoff_top_early:
-	$(SIGNOFF_RUN) signoff/powassan_esc.toml --early $(TOP_NETLIST)
+	$(SIGNOFF_RUN) signoff/$(TOP_LEVEL).toml --early $(TOP_NETLIST)
 
 # Sign off each level in full, the engine first: the top's sign-off reads
 # the engine's report. SIGNOFF_FLAGS=--release applies the release bars.
 signoff_engine:
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/esc_engine.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(ENGINE_LEVEL).toml
 
 signoff_top:
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/powassan_esc.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(TOP_LEVEL).toml
 
 # Run the project's own checks on the final layouts of both levels
 OWN_CHECKS ?= netsim flat_timing_all layout_checks ir_split top_place_check handoff handoff_check
 
 own_checks:
-	scripts/run_checks.sh build/own_checks $(OWN_CHECKS)
+	scripts/run_checks.sh build/own_checks$(GRADE_SUFFIX) $(OWN_CHECKS)
 
-# Build both levels to GDS, sign off the engine, run the own checks and
-# sign off the top. Every step runs; the target fails if any of them did.
+# Build and sign off both grades side by side, each as signoff_grade does,
+# with its log in build/signoff_GRADE.log. The two tops' sign-off runs take
+# turns, since each can take most of the machine's memory.
 signoff:
+	$(MAKE) --no-print-directory -k -j 2 signoff_grade_1000 signoff_grade_1100
+
+signoff_grade_1000 signoff_grade_1100: signoff_grade_%:
+	@mkdir -p build
+	@echo "signoff: grade $*, log build/signoff_$*.log"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff_grade GRADE=$* > build/signoff_$*.log 2>&1; status=$$?; \
+	grep -h "^SIGNOFF " build/signoff_$*.log; \
+	echo "signoff: grade $* exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Build one grade's levels to GDS, sign off the engine, run the own checks
+# and sign off the top. Every step runs; the target fails if any of them did.
+signoff_grade:
 	status=0; \
 	$(MAKE) --no-print-directory engine_views || exit 1; \
 	$(MAKE) --no-print-directory signoff_engine || status=1; \
 	$(MAKE) --no-print-directory top_eco || exit 1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory signoff_top || status=1; \
+	flock $(CURDIR)/build/.signoff_top.lock $(MAKE) --no-print-directory signoff_top || status=1; \
 	exit $$status
 
-# Build and sign off both levels under the release bars
+# Build and sign off all four levels under the release bars
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 

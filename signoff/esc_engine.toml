@@ -12,10 +12,12 @@ gds = "$build/final/esc_engine.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/esc_engine.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/esc_engine.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[macro]]
 name = "fakeram7_64x28"

@@ -14,10 +14,12 @@ gds = "$build/final/powassan_esc.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/powassan_esc.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/powassan_esc.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[macro]]
 name = "fakeram7_64x28"

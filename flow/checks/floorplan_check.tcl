@@ -3,8 +3,17 @@
 # Reads the placed engine as DEF (CHECK_DEF) and its layout settings
 # (CHECK_CONFIG), and exits 1 on any miss.
 
+# The utilization window: 46 +/- 1% for the 1.0 GHz grade, whose target
+# fixed the outline, and as the build's rules give it for another grade
+# (CHECK_UTILIZATION_TARGET, CHECK_UTILIZATION_TOLERANCE)
 set target_utilization 46.0
 set utilization_tolerance 1.0
+if {[info exists ::env(CHECK_UTILIZATION_TARGET)] && $::env(CHECK_UTILIZATION_TARGET) ne ""} {
+    set target_utilization $::env(CHECK_UTILIZATION_TARGET)
+}
+if {[info exists ::env(CHECK_UTILIZATION_TOLERANCE)] && $::env(CHECK_UTILIZATION_TOLERANCE) ne ""} {
+    set utilization_tolerance $::env(CHECK_UTILIZATION_TOLERANCE)
+}
 set halo 2.0
 set top_layer_limit 5
 

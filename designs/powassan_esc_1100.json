@@ -1,0 +1,85 @@
+{
+  "top": "powassan_esc",
+  "files": [
+    "rtl/esc_check_enable.sv",
+    "rtl/esc_sync.sv",
+    "rtl/esc_clock_gate.sv",
+    "rtl/esc_sram_64x28.sv",
+    "rtl/esc_sram_64x256.sv",
+    "rtl/esc_lane.sv",
+    "rtl/esc_exit_buffer.sv",
+    "rtl/esc_engine_ring.sv",
+    "rtl/esc_engine.sv",
+    "rtl/esc_spine_south.sv",
+    "rtl/esc_station.sv",
+    "rtl/esc_topk.sv",
+    "rtl/esc_spine_north.sv",
+    "rtl/powassan_esc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "powassan_esc_tb",
+    "files": [
+      "model/esc_model.sv",
+      "tb/esc_bench_if.sv",
+      "tb/esc_bench_pkg.sv",
+      "tb/powassan_esc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload,random,tags,exits +period_ns=0.909",
+      "+test=resets,handoff,queues +period_ns=0.909",
+      "+test=ports,load,spacing +period_ns=0.909",
+      "+test=random,exits,latency +seed=2 +period_ns=0.909",
+      "+test=access,minimum,crossings +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +period_ns=0.909"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/esc_model.sv",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_64x256",
+    "esc_engine"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/powassan_esc/config.mk",
+    "sdc": [
+      "flow/constraints/powassan_esc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_doc_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
