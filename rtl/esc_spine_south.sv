@@ -115,7 +115,9 @@ module esc_spine_south (
   logic [LANE_BITS-1:0] document_lane;
 
   logic                 take;
+  logic                 push_first;
   logic                 push;
+  logic                 ready_take;
   logic                 pop;
   logic                 pop_first;
   logic                 credit_any;
@@ -123,18 +125,29 @@ module esc_spine_south (
   logic [1:0]           write_place;
   logic [1:0]           fifo_count_next;
   logic [1:0]           expect_beat_next;
+  logic [1:0]           fifo_count_push;
+  logic [1:0]           expect_beat_push;
+  logic                 ready_hold;
+  logic                 ready_push;
+  logic                 ready_next;
 
-  // Count beats at the port
-  assign take = south_valid & south_ready;
-  assign push = take & ((expect_beat != 2'd0) | south_first);
-  assign expect_beat_next = push ? expect_beat + 2'd1 : expect_beat;
+  // Count beats at the port. Each count and flag is worked out from
+  // registers for a beat pushed and for none, and south_valid and
+  // south_first only choose between the two, so that the port's inputs
+  // reach the registers through one multiplexer.
+  assign take = south_valid & ready_take;
+  assign push_first = (expect_beat != 2'd0) | south_first;
+  assign push = take & push_first;
+  assign expect_beat_push = expect_beat + 2'd1;
+  assign expect_beat_next = push ? expect_beat_push : expect_beat;
 
   // Pop a first beat only for a free tag with a credit
   assign pop = (fifo_count != 2'd0) & ((head_beat != 2'd0) | (~busy[head_tag] & credit_any));
   assign pop_first = pop & (head_beat == 2'd0);
 
   assign write_place = fifo_count - {1'b0, pop};
-  assign fifo_count_next = write_place + {1'b0, push};
+  assign fifo_count_push = write_place + 2'd1;
+  assign fifo_count_next = push ? fifo_count_push : write_place;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -183,12 +196,20 @@ module esc_spine_south (
 
   assign settled = (hold_count == 4'd15);
 
-  // Register the ready
+  // Register the ready twice: south_ready drives the port alone, so that
+  // it can sit by its pin, and its copy ready_take counts the beats. Both
+  // take the same value in every cycle.
+  assign ready_hold = settled & (write_place != 2'd2) & ~(load & (expect_beat == 2'd0));
+  assign ready_push = settled & (fifo_count_push != 2'd2) & ~(load & (expect_beat_push == 2'd0));
+  assign ready_next = push ? ready_push : ready_hold;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       south_ready <= 1'b0;
+      ready_take <= 1'b0;
     end else begin
-      south_ready <= settled & (fifo_count_next != 2'd2) & ~(load & (expect_beat_next == 2'd0));
+      south_ready <= ready_next;
+      ready_take <= ready_next;
     end
   end
 
@@ -288,7 +309,7 @@ module esc_spine_south (
   assign increment_valid = pop_first;
   assign increment_tag = head_tag;
   assign increment_last = head_last;
-  assign empty = (fifo_count_next == 2'd0);
+  assign empty = push ? (fifo_count_push == 2'd0) : (write_place == 2'd0);
 
   // South ring node
 
@@ -470,6 +491,8 @@ module esc_spine_south (
     if (reset_n && checks_on) begin
       assert (!(push && fifo_count == 2'd2 && !pop))
         else $error("south FIFO overflow");
+      assert (south_ready == ready_take)
+        else $error("south_ready and its copy differ");
       assert ((pool & arriving) == '0)
         else $error("pair 0 credit for a lane already in the pool");
       assert (!(credit_west_valid && credit_west_lane >= 3'(LANES)))
