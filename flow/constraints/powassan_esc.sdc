@@ -28,12 +28,26 @@ if {$mode ni {flow func shift}} {
     error "unknown mode $mode"
 }
 
+# Take the core clock's period in ps from the level: 1000 for the 1.0 GHz
+# grade, 909 for the 1.1 GHz grade. The sign-off configuration of each level
+# and the build's rules set CORE_PERIOD; there is no default.
+if {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+} else {
+    error "CORE_PERIOD is not set: give the core clock's period in ps"
+}
+if {$func_period ni {1000 909}} {
+    error "CORE_PERIOD $func_period is not a grade's period (1000 or 909 ps)"
+}
+
 # Create clocks
 if {$mode eq "shift"} {
     set core_period 10000
     set ring_period 10000
 } else {
-    set core_period 1000
+    set core_period $func_period
     set ring_period 5000
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -94,8 +108,16 @@ set_load $port_load [all_outputs]
 
 # Count port delays from the mean clock arrival
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+if {[info exists ::PORT_REFERENCE]} {
+    # Flat timing with the engines' netlists names a reference register of
+    # the top's own for each clock, since the mean at every register there
+    # counts the engines' too
+    set core [list -clock clk -reference_pin [get_pins [dict get $::PORT_REFERENCE clk]]]
+    set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::PORT_REFERENCE ring_clk]]]
+} else {
+    set core [at_mean_arrival clk]
+    set ring [at_mean_arrival ring_clk]
+}
 
 # Set port delays for scan shift
 if {$mode eq "shift"} {

@@ -92,6 +92,41 @@ report_bus ring [engine_nets {u_p0w u_p0e u_p1w u_p1e u_p2w u_p2e u_p3w u_p3e} {
 report_bus southbound [register_nets {^u_station[0-3][./](threshold|full|free|load|drained)_out}]
 report_bus northbound [register_nets {^u_station[0-3][./](increment|empty|drops|idle|bound)_\w*out}]
 
+# Put each port's buffer on its pin. The first placement places the
+# buffers by the pin regions that order the scan chains, before the pin
+# table places the pins, and the placement after it left some of them far
+# from their pins: north_data[5]'s buffer stood 65 um from its pin, with
+# three more buffers on the way back (run top-f1).
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "Port buffers: $moved placed at their pins"
+}
+place_port_buffers
+
 # Buffer every wire longer than the repeater spacing
 # A repeater pays only on wires longer than 1.4 times the optimum spacing,
 # which is 120 um on M4 and M5, so the bound is 170 um.

@@ -10,7 +10,7 @@ PROJECT_ROOT := $(realpath $(TOP_FLOW_DIR)/../..)
 # Engine views, written by the engine's own flow from the routed engine
 export ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/esc_engine/views
 export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/esc_engine.lef
-export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/esc_engine/final/esc_engine.gds
+export ADDITIONAL_GDS  = $(abspath $(ENGINE_VIEWS)/../final/esc_engine.gds)
 
 # Cell flavours, RVT first for taps, ties and fillers
 export ASAP7_USE_VT    = RVT LVT SLVT

@@ -225,6 +225,15 @@ for {set chain 0} {$chain < 18} {incr chain} {
 }
 set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_inputs
+
+# Leave the ports' hold to the ECO on the routed top. Repaired here, on the
+# taps' estimated arrivals and with the margin that the engines' borders
+# need, the port paths took up to 110 ps of hold buffers at SS that the
+# routed top did not need, and the south and north ports missed setup at
+# 0.909 ns by up to 62 ps (run top-f1). The ECO repairs every hold miss
+# at FF and at SS on the routed and trimmed taps.
+set_false_path -hold -from [concat $core_inputs $ring_inputs]
+set_false_path -hold -to [all_outputs]
 estimate_parasitics -placement
 
 # Repair timing and legalize

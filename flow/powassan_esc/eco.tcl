@@ -7,31 +7,74 @@
 # only the nets whose pins changed are routed again.
 
 set platform $::env(PLATFORM_DIR)
-set corner $::env(ECO_CORNER)
-set process [dict get {slow SS fast FF typical TT} $corner]
 
-# Read one corner's views and the engine's view of the same corner
-foreach flavour {R L SL} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${process}_nldm_2*.lib*]] {
-        read_liberty $lib
-    }
+# Read each corner's views and the engine's view of the same corner. A hold
+# session may take both SS and FF ("slow fast"), so that its repairs see
+# hold and setup at both; the taps are measured and trimmed at one corner.
+set corners $::env(ECO_CORNER)
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $::env(ENGINE_VIEWS)/esc_engine_$corner.lib
+foreach corner $corners {
+    set process [dict get {slow SS fast FF typical TT} $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour {R L SL} {
+        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${process}_nldm_2*.lib*]] {
+            read_liberty {*}$scene $lib
+        }
+    }
+    read_liberty {*}$scene $::env(ENGINE_VIEWS)/esc_engine_$corner.lib
+}
+set corner [join $corners " and "]
 
-# Read the routed top and the mode's constraints after the tree
+# Read the routed top and extract its wires. With two corners, each reads
+# the extracted wires as SPEF, since one extraction annotates one corner.
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
-set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source [file dirname [info script]]/parasitics.tcl
-
-# Extract the routed wires
 proc eco_extract {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    if {[llength $::corners] > 1} {
+        write_spef $::env(ECO_DIR)/extracted.spef
+        foreach name $::corners {
+            read_spef -corner $name $::env(ECO_DIR)/extracted.spef
+        }
+    }
 }
 eco_extract
+
+# Read the mode's constraints after the tree, on the extracted wires, so
+# that the port delays count from the mean arrival of the routed clock
+set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+# In the flow's own mode, time setup at the functional clock and hold as in
+# scan shift: every input may change at the mean clock arrival itself. Hold
+# repair then adds no buffer that breaks functional setup at its corner; a
+# repair in the shift mode, whose clock is 10 ns, put three hold buffers on
+# south_valid that missed setup at SS by 13 ps (run top-f4).
+set core_inputs [get_ports {south_valid south_first south_data[*] south_id[*] south_tag south_last north_ready scan_en}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+for {set chain 0} {$chain < 18} {incr chain} {
+    if {$chain % 2 == 0} {
+        lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    } else {
+        lappend ring_inputs [get_ports "scan_in\[$chain\]"]
+    }
+}
+if {$::env(ECO_MODE) eq "flow"} {
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
+    set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_inputs
+}
+
+# In the shift mode, repair only what the flow's mode leaves untimed, the
+# paths to the scan outputs, so that no repair here takes functional setup
+if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SCAN_OUT_ONLY)] && $::env(ECO_SCAN_OUT_ONLY)} {
+    set_false_path -hold -to [all_registers -data_pins]
+    set_false_path -hold -to [get_ports {south_ready north_valid north_data[*] ring_out_valid ring_out_data[*]}]
+}
 puts "ECO: $corner corner, $::env(ECO_MODE) mode, before"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
@@ -94,7 +137,7 @@ foreach bterm [$block getBTerms] {
 # balanced on estimated wires before routing, and the routed groups came out
 # up to 100 ps apart at SS (run top-r7).
 source [file dirname [info script]]/../common/clock_latency.tcl
-set latency_table $::env(ENGINE_VIEWS)/esc_engine_$corner.latency
+set latency_table $::env(ENGINE_VIEWS)/esc_engine_[lindex $corners 0].latency
 
 # Collect the clock pins below a tap, through clock buffers and gates
 proc tap_sinks {tap} {
@@ -232,12 +275,23 @@ if {[info exists ::env(ECO_MEASURE)] || [info exists ::env(ECO_TAPS)]} {
     }
 }
 
-# Repair hold and legalize the new cells, from the cells that the flow uses
+# Repair hold and legalize the new cells, from the cells that the flow uses.
+# With ECO_TAPS_ONLY, the session that trims the taps repairs nothing: the
+# trims' wires are not extracted before they are routed, and repairing on
+# them put up to 60 ps more of hold delay on the south inputs at FF than
+# the routed top needed (run top-f1). A later session then repairs hold on
+# the routed trims.
 set_dont_use $::env(ECO_DONT_USE)
 if {[info exists ::env(ECO_TAPS)]} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
+    if {![info exists ::env(ECO_TAPS_ONLY)] || !$::env(ECO_TAPS_ONLY)} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
+    }
 } else {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+    # Keep a setup margin, so that hold buffers leave the functional paths
+    # some slack at SS: with none, the repair spent it to 0.3 ps on the
+    # south inputs at 0.909 ns (run top-f6)
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -hold_missed_only
 }
 detailed_placement
 foreach inst $locked {

@@ -124,6 +124,48 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
+# Count the port budgets from the mean clock arrival at the top's own
+# registers, as the sign-off and the views' timing do, where the engines are
+# blocks: read the constraints again with a reference register of the top
+# nearest that mean. With the engines' 48,000 registers in the mean, the
+# reference was an engine register, whose clock path shares only the trunk
+# with the port registers, and south_ready read 37 ps less setup slack at
+# SS than on the views (run top-f7).
+if {$model eq "netlist"} {
+  set reference {}
+  foreach clock {clk ring_clk} {
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] != 1} {
+      fail "no single corner of $clock arrivals"
+    }
+    set total 0.0
+    set own {}
+    dict for {pin time} [lindex $found 1] {
+      set name [get_full_name $pin]
+      set total [expr {$total + $time}]
+      if {![regexp {^u_p[0-3][we]/} $name]} {
+        dict set own $name $time
+      }
+    }
+    if {[dict size $own] == 0} {
+      fail "no register of the top's own on $clock"
+    }
+    set all_mean [expr {$total / [dict size [lindex $found 1]]}]
+    set own_mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+    set nearest ""
+    dict for {name time} $own {
+      if {$nearest eq "" || abs($time - $own_mean) < abs([dict get $own $nearest] - $own_mean)} {
+        set nearest $name
+      }
+    }
+    dict set reference $clock $nearest
+    puts [format "Port budgets of %s from the mean at the top's %d registers, %.1f ps (every register's %.1f ps), by %s" \
+      $clock [dict size $own] $own_mean $all_mean $nearest]
+  }
+  set ::PORT_REFERENCE $reference
+  read_sdc $::env(FLAT_SDC)
+}
+
 # Check that the SRAM derate of the constraints found its cells
 set srams [get_lib_cells -quiet {*/fakeram7_64x28 */fakeram7_64x256}]
 if {[llength $srams] != 2} {
