@@ -5,9 +5,9 @@ VERILATOR ?= verilator
 POPPY ?= poppy
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
-BENCH_PERIOD_NS ?= 1
+BENCH_PERIOD_NS ?= $(GRADE_PERIOD_NS)
 
-BENCH_BUILD = $(CURDIR)/build/bench
+BENCH_BUILD = $(CURDIR)/build/bench$(GRADE_SUFFIX)
 BENCH_TOP = powassan_esc_tb
 BENCH_RTL = $(sort $(wildcard $(CURDIR)/rtl/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/macros/*.sv))
 BENCH_FILES = $(addprefix $(CURDIR)/, model/esc_model.sv tb/esc_bench_if.sv tb/esc_bench_pkg.sv tb/powassan_esc_tb.sv)

@@ -9,17 +9,17 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 CHECK_THREADS ?= 2
 CHECK_CORNERS ?= slow typical fast
-CHECKS_BUILD ?= $(CURDIR)/build/checks
+CHECKS_BUILD ?= $(CURDIR)/build/checks$(GRADE_SUFFIX)
 CHECKS = $(CURDIR)/flow/checks
 KLAYOUT ?= klayout
 
 # Layouts to check, the current build unless given
-CHECK_ENGINE_DEF ?= $(CURDIR)/build/esc_engine/final/esc_engine.def
-CHECK_ENGINE_PLACED_DEF ?= $(CURDIR)/build/esc_engine/placed/esc_engine.def
-CHECK_ENGINE_VIEWS ?= $(CURDIR)/build/esc_engine/views
-CHECK_TOP_DEF ?= $(CURDIR)/build/powassan_esc/final/powassan_esc.def
-CHECK_TOP_SPEF ?= $(CURDIR)/build/powassan_esc/final/powassan_esc.spef
-CHECK_TOP_PLACED_DEF ?= $(CURDIR)/build/powassan_esc/placed/powassan_esc.def
+CHECK_ENGINE_DEF ?= $(CURDIR)/build/$(ENGINE_LEVEL)/final/esc_engine.def
+CHECK_ENGINE_PLACED_DEF ?= $(CURDIR)/build/$(ENGINE_LEVEL)/placed/esc_engine.def
+CHECK_ENGINE_VIEWS ?= $(CURDIR)/build/$(ENGINE_LEVEL)/views
+CHECK_TOP_DEF ?= $(CURDIR)/build/$(TOP_LEVEL)/final/powassan_esc.def
+CHECK_TOP_SPEF ?= $(CURDIR)/build/$(TOP_LEVEL)/final/powassan_esc.spef
+CHECK_TOP_PLACED_DEF ?= $(CURDIR)/build/$(TOP_LEVEL)/placed/powassan_esc.def
 
 # Views that each level reads besides the kit's cells
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -178,8 +178,8 @@ bad_buses:
 
 # Merge the routed top with a block GDS that draws a kit cell otherwise than
 # the kit's GDS, which the merge must refuse
-CHECK_TOP_ECO_DEF ?= $(CURDIR)/build/powassan_esc/results/asap7/powassan_esc/eco/6_final.def
-CHECK_TOP_LYT ?= $(CURDIR)/build/powassan_esc/objects/asap7/powassan_esc/eco/klayout.lyt
+CHECK_TOP_ECO_DEF ?= $(CURDIR)/build/$(TOP_LEVEL)/results/asap7/powassan_esc/eco/6_final.def
+CHECK_TOP_LYT ?= $(CURDIR)/build/$(TOP_LEVEL)/objects/asap7/powassan_esc/eco/klayout.lyt
 bad_merge:
 	mkdir -p $(BAD)
 	$(KLAYOUT) -zz -r $(CURDIR)/tests/cases/merge_gds_bad_block.py -rd out=$(BAD)/merge_block.gds > $(BAD)/merge_block.log 2>&1

@@ -9,16 +9,16 @@ FLAT_THREADS ?= 4
 FLAT_CORNER ?= slow
 FLAT_MODE ?= func
 FLAT_MODEL ?= netlist
-FLAT_TOP_NETLIST ?= $(CURDIR)/build/powassan_esc/final/powassan_esc.v
-FLAT_TOP_SPEF ?= $(CURDIR)/build/powassan_esc/final/powassan_esc.spef
-FLAT_ENGINE_NETLIST ?= $(CURDIR)/build/esc_engine/final/esc_engine.v
-FLAT_ENGINE_VIEWS ?= $(CURDIR)/build/esc_engine/views
+FLAT_TOP_NETLIST ?= $(CURDIR)/build/$(TOP_LEVEL)/final/powassan_esc.v
+FLAT_TOP_SPEF ?= $(CURDIR)/build/$(TOP_LEVEL)/final/powassan_esc.spef
+FLAT_ENGINE_NETLIST ?= $(CURDIR)/build/$(ENGINE_LEVEL)/final/esc_engine.v
+FLAT_ENGINE_VIEWS ?= $(CURDIR)/build/$(ENGINE_LEVEL)/views
 FLAT_ENGINE_SPEF ?= $(FLAT_ENGINE_VIEWS)/esc_engine_$(FLAT_CORNER).spef
 FLAT_ENGINE_LIB ?= $(FLAT_ENGINE_VIEWS)/esc_engine_$(FLAT_CORNER).lib
 FLAT_SDC ?= $(CURDIR)/flow/constraints/powassan_esc.sdc
 FLAT_ENGINES ?= u_p0w u_p0e u_p1w u_p1e u_p2w u_p2e u_p3w u_p3e
 FLAT_UNANNOTATED_LIMIT ?= 5
-FLAT_OUT ?= $(CURDIR)/build/flat
+FLAT_OUT ?= $(CURDIR)/build/flat$(GRADE_SUFFIX)
 
 # Cases of flat_timing_all, as corner:mode, and the engine models timed in each
 FLAT_CASES ?= slow:func slow:shift fast:func fast:shift typical:func
@@ -47,7 +47,7 @@ flat_timing:
 	FLAT_ROWS=$(FLAT_OUT)/$(FLAT_NAME).rows \
 	$(LAYPNR) -threads $(FLAT_THREADS) -exit $(CURDIR)/flow/powassan_esc/flat_timing.tcl \
 	  > $(FLAT_OUT)/$(FLAT_NAME).txt 2>&1 || (tail -20 $(FLAT_OUT)/$(FLAT_NAME).txt; exit 1)
-	grep -E "^(Annotation|Loaded drivers|Timer.s totals|(Setup|Hold), |Flat timing)" $(FLAT_OUT)/$(FLAT_NAME).txt
+	grep -E "^(Annotation|Loaded drivers|Port budgets|Timer.s totals|(Setup|Hold), |Flat timing)" $(FLAT_OUT)/$(FLAT_NAME).txt
 
 # Time every case, one after another, then summarize
 flat_timing_all:

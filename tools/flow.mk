@@ -16,7 +16,7 @@ SYNTH_THREADS ?= 4
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Engine
-ENGINE_BUILD = $(CURDIR)/build/esc_engine
+ENGINE_BUILD = $(CURDIR)/build/$(ENGINE_LEVEL)
 ENGINE_SYNTH = $(ENGINE_BUILD)/synth
 ENGINE_NETLIST = $(ENGINE_SYNTH)/esc_engine.v
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/esc_engine/base
@@ -42,7 +42,7 @@ ENGINE_FLOW = cd $(ENGINE_BUILD) && $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 # Top, with the engine read as a hardened block by its slow timing view, and
 # the spine units kept as modules so that the layout can fence their cells
-TOP_SYNTH ?= $(CURDIR)/build/powassan_esc/synth
+TOP_SYNTH ?= $(CURDIR)/build/$(TOP_LEVEL)/synth
 TOP_NETLIST = $(TOP_SYNTH)/powassan_esc.v
 TOP_SDC = $(CURDIR)/flow/constraints/powassan_esc.sdc
 TOP_SYNTH_BUDGETS = $(CURDIR)/flow/constraints/powassan_esc_synth.sdc
@@ -198,8 +198,15 @@ engine_timing:
 	  > $(ENGINE_TIMING_REPORT) 2>&1 || (tail -20 $(ENGINE_TIMING_REPORT); exit 1)
 	grep -E "^(worst slack|tns)" $(ENGINE_TIMING_REPORT)
 
-# Hold the placed engine to its floorplan and scan targets
+# Hold the placed engine to its floorplan and scan targets, with each grade's
+# utilization window as target and tolerance in percent (specification,
+# Floorplan: 46 +/- 1 for the 1.0 GHz grade, 47 +/- 1 for the 1.1 GHz one)
+ENGINE_UTILIZATION_1000 = 46.0 1.0
+ENGINE_UTILIZATION_1100 = 47.0 1.0
+
 engine_place_check: engine_global_place
+	CHECK_UTILIZATION_TARGET=$(word 1,$(ENGINE_UTILIZATION_$(GRADE))) \
+	CHECK_UTILIZATION_TOLERANCE=$(word 2,$(ENGINE_UTILIZATION_$(GRADE))) \
 	CHECK_DEF=$(ENGINE_BUILD)/placed/esc_engine.def \
 	CHECK_CONFIG=$(ENGINE_CONFIG) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \

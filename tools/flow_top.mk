@@ -8,7 +8,7 @@ FLOW_THREADS ?= 8
 SYNTH_THREADS ?= 4
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_BUILD = $(CURDIR)/build/powassan_esc
+TOP_BUILD = $(CURDIR)/build/$(TOP_LEVEL)
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/powassan_esc/base
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/powassan_esc/base
 TOP_CONFIG = $(CURDIR)/flow/powassan_esc/config.mk
@@ -134,17 +134,26 @@ TOP_ECO_CORNER ?= fast
 TOP_ECO_MODE ?= shift
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_TAP_CORNER ?= slow
-# A second hold pass at SS, with a margin for the 4 to 8 ps by which flat
-# timing read SS shift-mode hold below the engine's views (run top-r9)
-TOP_ECO_SECOND_CORNER ?= slow
-TOP_ECO_SECOND_MARGIN ?= 8
+# Hold passes on the routed and trimmed taps, each corners:mode:margin in a
+# session of its own. The first times SS and FF together in the flow's own
+# mode, which times functional setup, so that no hold buffer takes setup
+# at either corner: repaired one corner at a time, FF's buffers on
+# north_ready took 27.7 ps of setup at SS (run top-r14). A pass at SS alone
+# then repairs what the first left: with both corners loaded it left
+# south_valid's paths to expect_beat and the ready 2.8 ps short of hold at
+# SS (run top-f9). The shift passes repair only what the flow's mode leaves
+# untimed, the scan outputs. The margin of 8 ps covers the 4 to 8 ps by
+# which flat timing read SS hold below the engine's views (run top-r9).
+TOP_ECO_HOLD_PASSES ?= slow+fast:flow:8 slow:flow:8 fast:shift:5 slow:shift:8
+# Setup slack that the hold passes keep at SS
+TOP_ECO_SETUP_MARGIN ?= 6
 
 top_eco: top_final
 
 top_eco_stage:
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/powassan_esc/eco $(TOP_BUILD)/reports/asap7/powassan_esc/eco
 	stage=$$(scripts/stage_stamp.sh $(TOP_ECO) \
-	  eco=$(TOP_RESULTS)/6_final.odb,$(TOP_SCRIPTS)/eco.tcl,$(TOP_SDC)) \
+	  eco=$(TOP_RESULTS)/6_final.odb,$(TOP_SCRIPTS)/eco.tcl,$(TOP_SDC),$(CURDIR)/tools/flow_top.mk) \
 	&& if [ -z "$$stage" ] && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	  echo "ECO: current"; exit 0; \
 	fi \
@@ -158,7 +167,7 @@ top_eco_stage:
 	|| { tail -30 $(TOP_ECO)/eco_taps.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }; \
 	grep -E "^ECO" $(TOP_ECO)/eco_taps.log \
 	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
-	ECO_TAPS=$(TOP_ECO)/taps_$(TOP_ECO_TAP_CORNER).txt \
+	ECO_TAPS=$(TOP_ECO)/taps_$(TOP_ECO_TAP_CORNER).txt ECO_TAPS_ONLY=1 \
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
 	ECO_CORNER=$(TOP_ECO_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_DONT_USE="$(FLOW_DONT_USE)" \
@@ -166,14 +175,19 @@ top_eco_stage:
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	|| { tail -30 $(TOP_ECO)/eco.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }
 	grep -E "^(ECO|worst slack)" $(TOP_ECO)/eco.log
-	PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
-	ECO_ODB=$(TOP_ECO)/powassan_esc.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
-	ECO_CORNER=$(TOP_ECO_SECOND_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_SECOND_MARGIN) \
-	ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco_second.log 2>&1 \
-	|| { tail -30 $(TOP_ECO)/eco_second.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }
-	grep -E "^(ECO|worst slack)" $(TOP_ECO)/eco_second.log
+	for pass in $(TOP_ECO_HOLD_PASSES); do \
+	  corner=$${pass%%:*}; corner=$${corner//+/ }; rest=$${pass#*:}; mode=$${rest%%:*}; margin=$${rest#*:}; \
+	  log=$(TOP_ECO)/eco_hold_$${corner// /_}_$$mode.log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	  ECO_ODB=$(TOP_ECO)/powassan_esc.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
+	  ECO_CORNER="$$corner" ECO_MODE=$$mode ECO_HOLD_MARGIN=$$margin \
+	  ECO_SCAN_OUT_ONLY=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $$log 2>&1 \
+	  || { tail -30 $$log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }; \
+	  grep -E "^(ECO|worst slack)" $$log; \
+	done
 	test -f $(TOP_ECO_RESULTS)/6_final.gds || { \
 	  cp $(TOP_ECO)/powassan_esc.def $(TOP_ECO_RESULTS)/6_final.def \
 	  && $(TOP_FLOW) FLOW_VARIANT=eco do-gds; }

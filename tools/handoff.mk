@@ -9,8 +9,8 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_THREADS ?= 3
 
 # Final databases of the last layout runs, by default the current build
-HANDOFF_ENGINE_BUILD ?= $(CURDIR)/build/esc_engine
-HANDOFF_TOP_BUILD ?= $(CURDIR)/build/powassan_esc
+HANDOFF_ENGINE_BUILD ?= $(CURDIR)/build/$(ENGINE_LEVEL)
+HANDOFF_TOP_BUILD ?= $(CURDIR)/build/$(TOP_LEVEL)
 HANDOFF_ENGINE_ODB ?= $(HANDOFF_ENGINE_BUILD)/results/asap7/esc_engine/base/6_final.odb
 HANDOFF_ENGINE_GDS ?= $(HANDOFF_ENGINE_BUILD)/final/esc_engine.gds
 HANDOFF_ENGINE_NETLIST ?= $(HANDOFF_ENGINE_BUILD)/final/esc_engine.v
@@ -19,10 +19,14 @@ HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_BUILD)/eco/powassan_esc.odb
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/results/asap7/powassan_esc/eco/6_final.def
 HANDOFF_TOP_LYT ?= $(HANDOFF_TOP_BUILD)/objects/asap7/powassan_esc/eco/klayout.lyt
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_BUILD)/eco/powassan_esc.v
-HANDOFF_ENGINE_RUN ?= engine-r7
-HANDOFF_TOP_RUN ?= top-r11
+HANDOFF_ENGINE_RUN_1000 = engine-r7
+HANDOFF_TOP_RUN_1000 = top-r11
+HANDOFF_ENGINE_RUN_1100 = engine-f1
+HANDOFF_TOP_RUN_1100 = top-f1
+HANDOFF_ENGINE_RUN ?= $(HANDOFF_ENGINE_RUN_$(GRADE))
+HANDOFF_TOP_RUN ?= $(HANDOFF_TOP_RUN_$(GRADE))
 
-HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_DIR ?= $(CURDIR)/build/handoff$(GRADE_SUFFIX)
 HANDOFF_ENGINE = $(HANDOFF_DIR)/esc_engine
 HANDOFF_TOP = $(HANDOFF_DIR)/powassan_esc
 HANDOFF_WORK = $(HANDOFF_DIR)/work
@@ -52,10 +56,10 @@ handoff:
 	ls -l $(HANDOFF_ENGINE) $(HANDOFF_TOP)
 
 # Build the layouts when there are none
-$(CURDIR)/build/esc_engine/results/asap7/esc_engine/base/6_final.odb:
+$(CURDIR)/build/$(ENGINE_LEVEL)/results/asap7/esc_engine/base/6_final.odb:
 	$(MAKE) --no-print-directory engine_views
 
-$(CURDIR)/build/powassan_esc/eco/powassan_esc.odb:
+$(CURDIR)/build/$(TOP_LEVEL)/eco/powassan_esc.odb:
 	$(MAKE) --no-print-directory top_final
 
 # Write the engine's abstract, Liberty and SPEF per corner with the flow's

@@ -11,22 +11,24 @@ IR_CORNER ?= SS
 IR_VIEW_SS = slow
 IR_VIEW_TT = typical
 IR_VIEW_FF = fast
-IR_ENGINE_DEF ?= $(CURDIR)/build/esc_engine/final/esc_engine.def
-IR_ENGINE_VIEWS ?= $(CURDIR)/build/esc_engine/views
+IR_ENGINE_DEF ?= $(CURDIR)/build/$(ENGINE_LEVEL)/final/esc_engine.def
+IR_ENGINE_VIEWS ?= $(CURDIR)/build/$(ENGINE_LEVEL)/views
 IR_ENGINE_LEF ?= $(IR_ENGINE_VIEWS)/esc_engine.lef
 IR_ENGINE_LIB ?= $(IR_ENGINE_VIEWS)/esc_engine_$(IR_VIEW_$(IR_CORNER)).lib
 IR_ENGINE_SPEF ?= $(IR_ENGINE_VIEWS)/esc_engine_$(IR_VIEW_$(IR_CORNER)).spef
 IR_ENGINE_SDC ?= $(CURDIR)/flow/constraints/esc_engine.sdc
-IR_TOP_DEF ?= $(CURDIR)/build/powassan_esc/final/powassan_esc.def
-IR_TOP_SPEF ?= $(CURDIR)/build/powassan_esc/final/powassan_esc.spef
+IR_TOP_DEF ?= $(CURDIR)/build/$(TOP_LEVEL)/final/powassan_esc.def
+IR_TOP_SPEF ?= $(CURDIR)/build/$(TOP_LEVEL)/final/powassan_esc.spef
 IR_TOP_SDC ?= $(CURDIR)/flow/constraints/powassan_esc.sdc
 IR_SOURCES ?= $(CURDIR)/flow/powassan_esc/power_sources.toml
 IR_PARASITICS ?= $(CURDIR)/flow/powassan_esc/parasitics.tcl
 
 # Analysis settings: the SRAM figures of the specification, section Power,
-# the feed point size in um, and an engine power in mW that replaces the
-# engine run's own when given
-IR_MACRO_MW ?= fakeram7_64x256 2.5 fakeram7_64x28 0.4
+# at full rate on each grade's clock, the feed point size in um, and an
+# engine power in mW that replaces the engine run's own when given
+IR_MACRO_MW_1000 = fakeram7_64x256 2.5 fakeram7_64x28 0.4
+IR_MACRO_MW_1100 = fakeram7_64x256 2.75 fakeram7_64x28 0.44
+IR_MACRO_MW ?= $(IR_MACRO_MW_$(GRADE))
 IR_SOURCE_SIZE ?= 1.6
 IR_ENGINE_MW ?=
 IR_TOP_PCT ?= 2.5
@@ -34,9 +36,9 @@ IR_ENGINE_PCT ?= 0.5
 IR_TOTAL_PCT ?= 3.0
 
 # The engine's sign-off report, whose ir figures the table quotes
-IR_SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/esc_engine/report.json
+IR_SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/$(ENGINE_LEVEL)/report.json
 
-IR_BUILD ?= $(CURDIR)/build/ir
+IR_BUILD ?= $(CURDIR)/build/ir$(GRADE_SUFFIX)
 IR_SCRIPT = $(CURDIR)/flow/checks/ir_split.tcl
 IR_BAD_SOURCES = $(CURDIR)/tests/cases/ir_sources_outside_die.toml
 

@@ -6,14 +6,16 @@ POPPY ?= poppy
 PYTHON ?= python3
 NETSIM_THREADS ?= 4
 NETSIM_SEED ?= 1
+# Core clock period of the benches that run clk, the grade's by default
+NETSIM_PERIOD_NS ?= $(GRADE_PERIOD_NS)
 
 NETSIM_MAKEFILE := $(lastword $(MAKEFILE_LIST))
-NETSIM_ENGINE_NETLIST ?= $(CURDIR)/build/esc_engine/final/esc_engine.v
-NETSIM_TOP_NETLIST ?= $(CURDIR)/build/powassan_esc/final/powassan_esc.v
+NETSIM_ENGINE_NETLIST ?= $(CURDIR)/build/$(ENGINE_LEVEL)/final/esc_engine.v
+NETSIM_TOP_NETLIST ?= $(CURDIR)/build/$(TOP_LEVEL)/final/powassan_esc.v
 NETSIM_CASE ?= final
 NETSIM_SCAN_EDIT ?=
 
-NETSIM_BUILD = $(CURDIR)/build/netsim
+NETSIM_BUILD = $(CURDIR)/build/netsim$(GRADE_SUFFIX)
 NETSIM_DIR = $(NETSIM_BUILD)/$(NETSIM_CASE)
 NETSIM_KIT = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 NETSIM_CELLS = $(NETSIM_BUILD)/cells/asap7_cells.v
@@ -81,7 +83,7 @@ reset_sim_top: $(NETSIM_CELLS)
 	$(call netsim_need,$(NETSIM_TOP_NETLIST))
 	mkdir -p $(NETSIM_DIR)/$@
 	printf '%s\n' $(NETSIM_TOP_FILES) $(CURDIR)/tb/netlist/esc_reset_tb.sv > $(NETSIM_DIR)/$@/files.f
-	$(call netsim_run,$(NETSIM_DIR)/$@,esc_reset_tb,,RESET PASS)
+	$(call netsim_run,$(NETSIM_DIR)/$@,esc_reset_tb,+period_ns=$(NETSIM_PERIOD_NS),RESET PASS)
 
 # Measure the three fixed latencies on the top
 latency_sim_top: $(NETSIM_CELLS)
@@ -91,10 +93,10 @@ latency_sim_top: $(NETSIM_CELLS)
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/netlist/latency_probes.py --top $(NETSIM_TOP_NETLIST) --engine $(NETSIM_ENGINE_NETLIST) \
 	  --svh $(NETSIM_DIR)/$@/latency_probes.svh --report $(NETSIM_DIR)/$@/registers.txt
 	printf '%s\n' $(NETSIM_TOP_FILES) $(NETSIM_BENCH_FILES) $(CURDIR)/tb/netlist/esc_latency_tb.sv > $(NETSIM_DIR)/$@/files.f
-	$(call netsim_run,$(NETSIM_DIR)/$@,esc_latency_tb,+incdir+$(NETSIM_DIR)/$@ +seed=$(NETSIM_SEED),LATENCY PASS)
+	$(call netsim_run,$(NETSIM_DIR)/$@,esc_latency_tb,+incdir+$(NETSIM_DIR)/$@ +seed=$(NETSIM_SEED) +period_ns=$(NETSIM_PERIOD_NS),LATENCY PASS)
 
 # Run the RTL testbench's latency run on the top's netlist
-NETSIM_BENCH_RUN = +test=random,exits,latency +seed=2 +period_ns=1
+NETSIM_BENCH_RUN = +test=random,exits,latency +seed=2 +period_ns=$(NETSIM_PERIOD_NS)
 
 bench_sim_top: $(NETSIM_CELLS)
 	$(call netsim_need,$(NETSIM_ENGINE_NETLIST))
@@ -104,8 +106,8 @@ bench_sim_top: $(NETSIM_CELLS)
 	$(call netsim_run,$(NETSIM_DIR)/$@,powassan_esc_tb,$(NETSIM_BENCH_RUN),BENCH PASS)
 
 # Run the RTL testbench's reset runs on the top's netlist, from X
-NETSIM_HANDOFF_RUN = +test=resets,handoff +period_ns=1
-NETSIM_CROSSINGS_RUN = +test=access,minimum,crossings +seed=3 +period_ns=1
+NETSIM_HANDOFF_RUN = +test=resets,handoff +period_ns=$(NETSIM_PERIOD_NS)
+NETSIM_CROSSINGS_RUN = +test=access,minimum,crossings +seed=3 +period_ns=$(NETSIM_PERIOD_NS)
 
 handoff_bench_sim_top crossings_bench_sim_top: $(NETSIM_CELLS)
 	$(call netsim_need,$(NETSIM_ENGINE_NETLIST))
