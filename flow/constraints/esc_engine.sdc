@@ -30,6 +30,20 @@
 #     delay and outputs 0.
 #
 # The 12 fF load is 60 um of M4 and the pin of a register or repeater.
+#
+# The same budgets serve both grades: none of the terms above depends on the
+# core period, and the ring's and scan's clocks are the same in both. What
+# the engine keeps for its own part of each path follows the period:
+#
+#   Port group                   1.0 GHz (1000 ps)    1.1 GHz (909 ps)
+#   Inputs on clk, 200 ps        1000-200-30 = 770    909-200-30 = 679
+#   Outputs on clk, 100 ps       1000-100-30 = 870    909-100-30 = 779
+#   Hand-off, 250 ps             1000-250-30 = 720    909-250-30 = 629
+#   Ring in 600, out 550 ps      5000 ps clock, the same in both
+#
+# The port registers' allowance of 30 ps about the mean arrival is the
+# tighter of the clock rule (5% of the period: 50 ps at 1.0 GHz, 45.5 ps at
+# 1.1 GHz) and the top's; the ring registers' 200 ps is the ring's own.
 
 # Take the mode from sign-off. The flow runs the functional clocks with the
 # scan enable left free.

@@ -70,10 +70,40 @@ if {$::env(ECO_MODE) eq "flow"} {
 }
 
 # In the shift mode, repair only what the flow's mode leaves untimed, the
-# paths to the scan outputs, so that no repair here takes functional setup
+# paths to the scan outputs, and the scan inputs into the engines, so that
+# no repair here takes functional setup. The scan ports take a margin of
+# their own (ECO_SCAN_MARGIN): the sign-off's extraction put the engines'
+# ring_clk pins of pair 3 19 ps later at FF than this session's, and the
+# scan inputs of pairs 2 and 3 missed hold there by up to 5.9 ps where this
+# session read +13.7 ps (run top-f10).
 if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SCAN_OUT_ONLY)] && $::env(ECO_SCAN_OUT_ONLY)} {
-    set_false_path -hold -to [all_registers -data_pins]
+    # The engines' views count as registers: keep their pins
+    set own_data {}
+    foreach pin [all_registers -data_pins] {
+        if {![regexp {^u_p[0-3][we]/[^/]+$} [get_full_name $pin]]} {
+            lappend own_data $pin
+        }
+    }
+    set_false_path -hold -to $own_data
     set_false_path -hold -to [get_ports {south_ready north_valid north_data[*] ring_out_valid ring_out_data[*]}]
+    set scan_margin [expr {[info exists ::env(ECO_SCAN_MARGIN)] ? $::env(ECO_SCAN_MARGIN) : 0}]
+    set scan_in_clk {}
+    set scan_in_ring {}
+    set scan_out_clk {}
+    set scan_out_ring {}
+    for {set chain 0} {$chain < 18} {incr chain} {
+        if {$chain % 2 == 0} {
+            lappend scan_in_clk [get_ports "scan_in\[$chain\]"]
+            lappend scan_out_clk [get_ports "scan_out\[$chain\]"]
+        } else {
+            lappend scan_in_ring [get_ports "scan_in\[$chain\]"]
+            lappend scan_out_ring [get_ports "scan_out\[$chain\]"]
+        }
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_margin}] $scan_in_clk
+    set_input_delay {*}[at_mean_arrival ring_clk] -min [expr {-$scan_margin}] $scan_in_ring
+    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$scan_margin}] $scan_out_clk
+    set_output_delay {*}[at_mean_arrival ring_clk] -min [expr {-$scan_margin}] $scan_out_ring
 }
 puts "ECO: $corner corner, $::env(ECO_MODE) mode, before"
 report_worst_slack -min -digits 1
