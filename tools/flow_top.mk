@@ -145,8 +145,10 @@ TOP_ECO_TAP_CORNER ?= slow
 # untimed, the scan outputs. The margin of 8 ps covers the 4 to 8 ps by
 # which flat timing read SS hold below the engine's views (run top-r9).
 TOP_ECO_HOLD_PASSES ?= slow+fast:flow:8 slow:flow:8 fast:shift:5 slow:shift:8
-# Setup slack that the hold passes keep at SS
+# Setup slack that the hold passes keep at SS, and the extra hold margin of
+# the scan ports in the shift passes (eco.tcl)
 TOP_ECO_SETUP_MARGIN ?= 6
+TOP_ECO_SCAN_MARGIN ?= 25
 
 top_eco: top_final
 
@@ -181,7 +183,7 @@ top_eco_stage:
 	  PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
 	  ECO_ODB=$(TOP_ECO)/powassan_esc.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
 	  ECO_CORNER="$$corner" ECO_MODE=$$mode ECO_HOLD_MARGIN=$$margin \
-	  ECO_SCAN_OUT_ONLY=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_SCAN_OUT_ONLY=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SCAN_MARGIN=$(TOP_ECO_SCAN_MARGIN) \
 	  ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $$log 2>&1 \
