@@ -400,7 +400,7 @@ Clocks, resets and modes
      - Scan shift
    * - ``clk``
      - core clock, south edge
-     - 1.0 ns
+     - 1.0 ns (1.0 GHz grade), 0.909 ns (1.1 GHz grade)
      - 10 ns
    * - ``ring_clk``
      - ring clock, south edge, asynchronous to ``clk``
@@ -410,6 +410,14 @@ Clocks, resets and modes
      - modes
      - ``scan_en`` = 0
      - ``scan_en`` = 1
+
+The design comes in two speed grades with the same RTL, function and cycle
+counts: the 1.0 GHz grade (levels ``esc_engine`` and ``powassan_esc``) and
+the 1.1 GHz grade (levels ``esc_engine_1100`` and ``powassan_esc_1100``),
+whose ``clk`` is 0.909 ns at SS, 0.63 V, 100 C. Everything else is the same
+in both: the ring clock, scan shift, the uncertainties, the port budgets,
+the outlines, the pins and the scan chains. The constraints take the
+``clk`` period from the level, as ``CORE_PERIOD`` in ps.
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. Every
 flip-flop resets synchronously, because no ASAP7 scan flip-flop has an
@@ -441,6 +449,19 @@ which the four ring cycles of the minimum ring reset count on. The upper end
 keeps the minimum core reset longer than the ring reset's way to the north
 node, with a ring cycle to spare for the first synchronizer edge
 (100 ``clk`` cycles against 13 ring cycles).
+
+The testbench passes all five of its runs at ratios 3.0, 3.5, 4, 5, 5.5,
+6.5, 7.0 and 7.5 (``clk`` at 1.666666 to 0.666667 ns, ``ring_clk`` at
+5.0 ns), with the same doc_interval and threshold reach at each. The lower
+end has no margin: at ratio 2.9 four of the five runs fail, because the core
+acknowledges a BOUND write more than one ring cycle after the ring took it,
+and at ratio 3.0 the core's part of that handshake took 4.68 ns of the
+5.0 ns ring cycle at the one clock phase that the run reaches. The bench
+reaches one or two phases between the clocks at each ratio, not all of them,
+so at the worst phase a ratio of exactly 3 leaves only the flip-flops'
+delay and setup, which the simulation does not model. The upper end has
+room: the runs also pass at 8.5, and the core left reset at the north node
+71 ns after both resets fell at 7.5, against the ring reset's 58.5 ns.
 
 The minimum reset lengths hold at ratios 5 and 5.5 as follows.
 
@@ -474,8 +495,9 @@ synchronizers and nodes are counted in ring cycles, so 4 ring cycles clear
 them at any ratio, and the core's part of the handshakes that a ring reset
 drops ends within the same ring cycle at both ratios. The core's copy of load
 enable is therefore still next taken from a north node that the ring reset
-has set. The testbench runs at ratios 4, 5 and 5.5 with ``ring_clk`` at
-5.0 ns.
+has set. The project's testbench runs use ratios 5 (1.0 GHz grade) and
+5.5 (1.1 GHz grade) with ``ring_clk`` at 5.0 ns; the other ratios above were
+run with ``make bench-verilator BENCH_PERIOD_NS=...``.
 
 Clock gates are ICGx1 cells behind the ``esc_clock_gate`` wrapper, with the
 test enable on ``scan_en``. The wrapper forces the enable while its domain's
@@ -579,6 +601,22 @@ face the leaf channel, which is 36.72 um wide. The top is then 440.208 x
 578.880 um, 1.315 times as tall as it is wide, with a 40 um spine column,
 pairs 131.76 um apart and channels of 10.8 um between them.
 
+The engine's placement check holds its utilization after placement to a
+window in each grade. The 1.0 GHz grade keeps the target that fixed the
+outline, 46 +/- 1%. The 1.1 GHz engine keeps the same outline, and its
+window is 47 +/- 1%:
+
+- Lower end, 46%: the 1.1 GHz netlist cannot take less area than the
+  1.0 GHz one from the same RTL. Synthesis at 0.909 ns gave 10,604 um2
+  against 10,364 um2 at 1.0 ns (2.3% more), and placement read 47.2%
+  against 46.2% (runs engine-f1 and engine-r7).
+- Upper end, 48%: global placement spreads the cells to a density of 0.50,
+  and the tree, the timing repair and the hold buffers then add about two
+  points of the core's area before routing: 46.2% after placement became
+  48.4% routed at 1.0 ns, and 47.2% became 49.6% at 0.909 ns, which routed
+  with no violation. A placement above 48% would leave the routed engine
+  above the placement density.
+
 RTL freeze
 ----------
 
@@ -600,7 +638,9 @@ place. The engine's M5 straps, 0.216 um every 2.7 um on each net, are its
 supply pins. The static IR-drop limit of 3% is shared out as 2.5% for the
 top and 0.5% inside the engine, because the leaf SRAMs draw about
 1.6 W/mm2 and the top's mesh takes most of the drop. IR analysis takes
-2.5 mW for each 64x256 and 0.4 mW for each 64x28 SRAM at full rate.
+2.5 mW for each 64x256 and 0.4 mW for each 64x28 SRAM at full rate on the
+1.0 GHz clock, and 2.75 and 0.44 mW on the 1.1 GHz clock, since the SRAMs
+draw in proportion to the clock.
 ``make ir_split`` solves both grids and adds the shares at each engine; on
 runs engine-r4 and top-r6 it reads 0.17% on VDD and 0.16% on VSS inside
 the engine, 1.6% and 2.2% on the spine, and at most 1.23% in all at an
