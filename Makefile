@@ -119,7 +119,9 @@ own_checks:
 
 # Build and sign off both grades side by side, each as signoff_grade does,
 # with its log in build/signoff_GRADE.log. The two tops' sign-off runs take
-# turns, since each can take most of the machine's memory.
+# turns, since each can take most of the machine's memory. Each grade runs
+# its steps one at a time: the stock flow's rules race when make runs them
+# in parallel (a floorplan stage's constraints were wanted before written).
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff_grade_1000 signoff_grade_1100
 
@@ -127,7 +129,7 @@ signoff_grade_1000 signoff_grade_1100: signoff_grade_%:
 	@mkdir -p build
 	@echo "signoff: grade $*, log build/signoff_$*.log"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff_grade GRADE=$* > build/signoff_$*.log 2>&1; status=$$?; \
+	$(MAKE) --no-print-directory -j1 signoff_grade GRADE=$* > build/signoff_$*.log 2>&1; status=$$?; \
 	grep -h "^SIGNOFF " build/signoff_$*.log; \
 	echo "signoff: grade $* exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
