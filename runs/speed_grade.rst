@@ -1,4 +1,4 @@
-The 1.1 GHz grade (engine-f1, top-f1 to top-f10, top-r12 to top-r19)
+The 1.1 GHz grade (engine-f1, top-f1 to top-f11, top-r12 to top-r20)
 =====================================================================
 
 The 1.1 GHz grade runs ``clk`` at 0.909 ns with everything else as in the
@@ -7,7 +7,8 @@ built with ``GRADE=1100`` into ``build/esc_engine_1100/`` and
 ``build/powassan_esc_1100/``. Every run below was made on this machine
 with ``FLOW_THREADS=8``. Runs engine-f1 to top-f9 and top-r12 to top-r18
 ran from working trees on 1457529 that held the changes as they were made;
-top-f10 and top-r19 are the layouts of the scripts committed at 930bd77.
+top-f10 and top-r19 are the layouts of the scripts committed at 930bd77,
+and top-f11 and top-r20, the final ones, of 3f38851.
 Flat timing is ``make flat_timing`` with the engines' routed netlists and
 parasitics (SS and TT in the functional mode, SS and FF hold in scan
 shift, which is the tighter mode for hold).
@@ -161,10 +162,33 @@ The changes, in order:
   SS (RSZ-0064); a pass at SS alone then placed one buffer on that branch.
 
 top-f10 meets flat timing at every corner and mode: ``make
-flat_timing_all GRADE=1100`` passed 40 rows, with SS setup +4.7 ps
-(``south_data`` into ``tail_data``), SS hold +0.9 ps (``south_valid`` into
-``south_ready``), FF hold +9.2 ps and TT setup +109.8 ps. The engines'
-boundary paths keep +44.8 ps at SS.
+flat_timing_all GRADE=1100`` passed 40 rows, with SS setup +4.7 ps (into
+``tail_data``), SS hold +0.9 ps (``south_valid`` into ``south_ready``), FF
+hold +9.2 ps and TT setup +109.8 ps. The engines' boundary paths keep
++44.8 ps at SS.
+
+top-f11
+-------
+
+A sign-off run of top-f10 (``make signoff_top GRADE=1100``, stopped once
+its timing had been read) failed hold in scan shift at FF on five scan
+inputs into the engines of pairs 2 and 3, by up to 5.9 ps (``scan_in[13]``
+into ``u_p3w``), where the ECO's session read +13.7 ps:
+
+::
+
+    fail hold/shift/FF: -0.005863 ns (at least 0), scan_in[13] to u_p3w/scan_in[1]; 5 of 16217 endpoints miss
+
+The sign-off's extraction put pair 3's ``ring_clk`` pin 19 ps later at FF
+(253.6 against 234.8 ps). The ECO's shift passes had also left the scan
+inputs into the engines untimed, since they false-pathed the data pins of
+every register and the engines' views count as registers. In top-f11 the
+shift passes keep the engines' pins and give the scan ports 25 ps more hold
+margin. The FF pass placed 13 hold buffers, ``scan_in[13]`` into ``u_p3w``
+reads +38.7 ps at FF, and ``signoff run signoff/powassan_esc_1100.toml
+--only slack`` then passed all 36 items with setup +3.2 ps and hold
++9.3 ps. Flat timing gave top-f10's figures again. The 1.0 GHz top built
+with the same ECO is top-r20, whose flat figures are top-r19's.
 
 The 1.0 GHz top on the same changes
 -----------------------------------
