@@ -212,7 +212,8 @@ The plan of a 1.1 GHz grade (``clk`` at 0.909 ns at SS, the function, the
 outlines and the pins of the 1.0 GHz grade) was reviewed in the same way
 before its work started. Release 1.0.2 covers the two findings that must
 hold before the grade's testbench is locked (S1 and S2). The others are
-covered by the grade's own release, 1.1.
+covered by the runs of the grade (``runs/speed_grade.rst``) and by its own
+release, 1.1, whose ``make signoff`` builds and signs off all four levels.
 
 .. list-table::
    :header-rows: 1
@@ -248,15 +249,19 @@ covered by the grade's own release, 1.1.
        and chain polarity.
      - ``make handoff_check`` on top-r11 (306 of 306 pins at their table
        position); ``make handoff_bad_input`` (one pin moved by 96 nm
-       fails); run record ``top_pins.rst``. The 1.1 GHz top: release 1.1
+       fails); run record ``top_pins.rst``. The 1.1 GHz top:
+       ``make handoff_check GRADE=1100`` on top-f11, 306 of 306 pins at
+       their table position; the integration notes give both grades' mean
+       arrivals and chain polarity
    * - S3
      - The drafted 1.1 GHz engine limits kept 2.5 and 0.4 mW per SRAM,
        the 1.0 GHz figures, instead of 2.75 and 0.44 mW.
      - serious
      - The 1.1 GHz limits and the project's IR split use 2.75 and
        0.44 mW.
-     - Release 1.1 (sign-off ir at both 1.1 GHz levels, ``make
-       ir_split`` on the 1.1 GHz build)
+     - ``make ir_split GRADE=1100`` on engine-f1 and top-f11 (engine
+       57.55 mW, at an engine at most 1.39% in all); sign-off ir at both
+       1.1 GHz levels in release 1.1
    * - S4
      - CI for the grade could read as replacing the checks that CI runs
        now, and both SDCs fixed the period at 1000 ps.
@@ -264,14 +269,17 @@ covered by the grade's own release, 1.1.
      - CI keeps every check and adds lock, design, bench and the early
        checks of both 1.1 GHz levels. The SDCs take the period from the
        level.
-     - Release 1.1 (CI on a clean clone, with its time)
+     - ``make ci`` on a clean clone lists the checks of all four levels
+       (12 steps); its time is in the README
    * - s1
      - Repeater spacing was named as a lever, but the optimum spacing has
        no period term (about 124 um on M5).
      - minor
      - Dropped. The levers are the paths' own: a register copy for the
        pin, placement, M7 for the longest hops, sizing and SLVT.
-     - Release 1.1 (the run records of the fixes)
+     - ``runs/speed_grade.rst``: no repeater was added; the misses were
+       port paths, cured by a register copy, port buffers at their pins
+       and hold repair that keeps setup
    * - s2
      - RTL changes were allowed only on SRAM read paths, which keep about
        578 ps of slack at 0.909 ns, while the failing paths are in the
@@ -279,8 +287,9 @@ covered by the grade's own release, 1.1.
      - minor
      - RTL changes are allowed on any failing path that keeps every cycle
        count.
-     - Release 1.1 (the locked testbench on the changed RTL, equivalence
-       of each grade's netlist)
+     - The locked testbench passes all five runs on the changed south
+       band at 1.0 and 0.909 ns; the sign-off's equiv check of each grade
+       in release 1.1
    * - s3
      - The 1.0 GHz grade was said to stay as released, yet shared changes
        move it.
@@ -294,7 +303,8 @@ covered by the grade's own release, 1.1.
      - minor
      - The 1.1 GHz engine keeps the outline, and its window is derived and
        written down.
-     - Release 1.1 (the placement check on the 1.1 GHz engine)
+     - ``make engine_place_check GRADE=1100`` on engine-f1: 47.2% in the
+       window of 47 +/- 1% (specification, Floorplan)
 
 Station queue depths
 --------------------

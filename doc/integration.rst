@@ -2,27 +2,49 @@ Powassan-ESC integration notes
 ==============================
 
 Powassan-ESC (level ``powassan_esc``) is a hard block of 440.208 x 578.880 um
-in ASAP7 that scores search documents against a tree ensemble at 1.0 GHz.
-You place twelve of them on the chip. Each one holds eight copies of the
-hardened engine (level ``esc_engine``) in four mirrored pairs around a
-spine, and 56 SRAMs. This page gives what you need to place, power, clock,
-reset, load and test the block. The figures come from the final layouts,
-runs engine-r7 (``make engine_views``) and top-r10 (``make top_eco``, the
-top after its clock tap trim and hold ECO), both built at a949d91, and each
-names the make rule that measured it. This page quotes no sign-off run of
-these layouts. The README's Sign-off section gives the last recorded one.
+in ASAP7 that scores search documents against a tree ensemble. You place
+twelve of them on the chip. Each one holds eight copies of the hardened
+engine (level ``esc_engine``) in four mirrored pairs around a spine, and 56
+SRAMs. This page gives what you need to place, power, clock, reset, load
+and test the block.
 
-Release 1.0.2 built the top again as top-r11, with every pin placed from
-the pin table (Outline and pins). Its netlist and parasitics are
-byte-identical to those of top-r10, and its DEF differs only in each pin's
-placement status, so every top-r10 figure on this page holds for top-r11.
+The block comes in two speed grades, built from the same RTL, constraints
+and layout scripts. The 1.0 GHz grade (levels ``esc_engine`` and
+``powassan_esc``) runs ``clk`` at 1.0 ns, and the 1.1 GHz grade (levels
+``esc_engine_1100`` and ``powassan_esc_1100``) at 0.909 ns, both at SS
+(0.63 V, 100 C). The grades share the outline, the pins, the layers, the
+supply pins, the port budgets and the scan chains, so your chip takes
+either one without a floorplan change. They differ in the clock arrivals
+inside the block and in their timing figures, and your clock tree must be
+balanced to the grade that you take. The figures on this page come from
+the final layouts of each grade, engine-r7 and top-r20 for the 1.0 GHz
+grade and engine-f1 and top-f11 for the 1.1 GHz grade, all built from the
+scripts of commit 3f38851 (``make engine_views`` and ``make top_eco``, the
+top after its clock tap trim and hold ECO, with ``GRADE=1100`` for the
+1.1 GHz grade). Each figure names the make rule that measured it. This
+page quotes no sign-off run of these layouts. The README's Sign-off
+section gives the last recorded one.
+
+The engine of the 1.0 GHz grade is unchanged since release 1.0.1
+(engine-r7). Its top has changed since release 1.0.2, which shipped
+top-r11, a top whose netlist and parasitics equal those of top-r10. In
+top-r20 the south band registers ``south_ready`` twice. The port register
+``u_south/south_ready`` drives only the pin, and its copy ``ready_take``
+counts the beats. Each port's buffer is also placed at its pin, and the
+top's hold ECO was restructured. Where a figure of top-r20 moved from that
+of top-r11, this page gives release 1.0.2's figure beside it.
 
 Hand-off views
 --------------
 
-``make handoff`` writes one folder a level under ``build/handoff/`` from the
-final layout databases. It runs one timing session a corner, because with
-several corners loaded the fast views would get the slow clock to output.
+``make handoff`` writes one set of folders a grade from the final layout
+databases, ``build/handoff/`` for the 1.0 GHz grade and
+``build/handoff_1100/`` for the 1.1 GHz grade (``make handoff
+GRADE=1100``). Each set holds one folder a level. The folders, the files
+and the cells in them keep the names ``esc_engine`` and ``powassan_esc``
+in both grades, so a chip takes the views of one grade only. The rule runs
+one timing session a corner, because with several corners loaded the fast
+views would get the slow clock to output.
 
 .. list-table::
    :header-rows: 1
@@ -57,28 +79,68 @@ several corners loaded the fast views would get the slow clock to output.
      - ``notes.rst``
 
 The SDCs stand alone. They are written by ``write_sdc`` after the flow's
-own constraints have been read on the final layout. The flow counts each
-port budget from the clock arrival at one register near the mean of the
-block's registers, and the SDC gives it as a delay from the clock edge at
-the clock port instead: the budget plus (inputs) or less (outputs) that
-register's measured arrival, late for input setup and output hold and
-early otherwise. A bound between the two clocks that ignores clock latency
-is given again at the outputs, less the same arrival, so that it stays
-exact. There is one SDC for each mode (``func``, ``shift``) and corner,
-because the arrival differs by corner, and the notes list the arrivals.
-Because your clock is ideal at the port, the SDCs lose the credit that the
-flow gives for the clock path that the reference register shares with the
-block's own registers. Their input slacks equal the flow's, and their
-output slacks are tighter by up to 26.5 ps (setup) and 20.9 ps (hold) in
-the engine and 42.5 ps and 59.9 ps in the top at SS (engine-r7 and
-top-r10, ``make handoff_check``). The tightest is the top's functional
-output setup slack at SS, +18.5 ps against the flow's +60.9 ps.
+own constraints have been read on the final layout, with the grade's
+``clk`` period. The flow counts each port budget from the clock arrival at
+one register near the mean of the block's registers, and the SDC gives it
+as a delay from the clock edge at the clock port instead: the budget plus
+(inputs) or less (outputs) that register's measured arrival, late for
+input setup and output hold and early otherwise. A bound between the two
+clocks that ignores clock latency is given again at the outputs, less the
+same arrival, so that it stays exact. There is one SDC for each mode
+(``func``, ``shift``) and corner, because the arrival differs by corner,
+and the notes list the arrivals. Because your clock is ideal at the port,
+the SDCs lose the credit that the flow gives for the clock path that the
+reference register shares with the block's own registers. Their input
+slacks equal the flow's in both grades, and their output slacks are
+tighter, as the table gives (``make handoff_check`` and ``make
+handoff_check GRADE=1100``).
+
+.. list-table:: Worst functional output slack, stand-alone SDC / flow (ps)
+   :header-rows: 1
+
+   * - Level and case
+     - 1.0 GHz (engine-r7, top-r20)
+     - 1.1 GHz (engine-f1, top-f11)
+   * - Engine, SS setup
+     - +230.75 / +257.23
+     - +167.13 / +190.24
+   * - Engine, SS hold
+     - +75.13 / +96.02
+     - +76.99 / +94.27
+   * - Engine, FF setup
+     - +486.70 / +501.32
+     - +411.48 / +421.57
+   * - Engine, FF hold
+     - +27.37 / +38.88
+     - +29.29 / +45.75
+   * - Top, SS setup
+     - +82.60 / +126.72
+     - +17.51 / +75.22
+   * - Top, SS hold
+     - +42.43 / +105.27
+     - +63.99 / +97.00
+   * - Top, FF setup
+     - +314.65 / +328.37
+     - +242.58 / +261.40
+   * - Top, FF hold
+     - +19.55 / +33.27
+     - -1.50 / +13.59
+
+On top-r20 the top's SDCs are tighter than the flow by up to 44.1 ps
+(setup) and 62.8 ps (hold) at SS, where release 1.0.2's top-r11 read
+42.5 ps and 59.9 ps. The tightest case is the output hold of the 1.1 GHz top at
+FF, where the SDC reads -1.50 ps against the flow's +13.59 ps (flat timing
+gives the same +13.6 ps on ``south_ready``). The check allows this,
+because the SDCs may undercut the flow's slacks. Note that if you time the
+1.1 GHz block alone with its SDCs, this path will show as a hold
+violation of 1.5 ps that the flow, which credits the shared clock path,
+does not see.
 
 The engine's timing views hold the functional and the scan arcs. The top's
 are timed in scan shift, which leaves every port timed, so they also hold
 the scan arcs. A model of top-r6 written at SS under the functional
 constraints, compared once by hand, had the same functional arcs. That
-comparison was not repeated on top-r10.
+comparison was not repeated on any later build.
 
 ``make handoff_check`` reads every view back and fails on a mismatch:
 
@@ -94,13 +156,14 @@ comparison was not repeated on top-r10.
   SS and FF in both modes, overall and through the engines' pins (to
   0.01 ps).
 
-All of these passed on engine-r7 and top-r10 (``make handoff``, which
-runs ``make handoff_check``). ``make handoff_bad_input`` shows each check
-failing on an input made for it (a pin moved by 50 nm, a pin on the far
-edge, an input delay 1 ps off, an SDC that sources the sign-off
-installation, the fast Liberty labelled as the slow one, and an
-unmeetable setup uncertainty for the budget report). On the views of
-engine-r7 and top-r10 all six failed as intended.
+All of these passed on both grades (``make handoff``, which runs ``make
+handoff_check``, and ``make handoff GRADE=1100``). ``make
+handoff_bad_input`` shows each check failing on an input made for it (a
+pin moved by 50 nm, a pin on the far edge, an input delay 1 ps off, an SDC
+that sources the sign-off installation, the fast Liberty labelled as the
+slow one, and an unmeetable setup uncertainty for the budget report). On
+the views of engine-r7 and top-r10 all six failed as intended. The rule
+has not been run on the views of top-r20 or of the 1.1 GHz grade.
 
 Outline and pins
 ----------------
@@ -117,11 +180,13 @@ Every pin is placed from the pin table (``flow/powassan_esc/pins.csv``),
 which gives each pin's name, edge, layer, centre, size and direction. It
 was taken from the layout of release 1.0.1 (top-r10), so every later build
 and grade presents the same pins, and you can wire your chip to the table
-or to the abstract of release 1.0.1. ``make handoff_check`` compares the abstract
-with the table pin by pin. The order within each edge is the one that the
-pin placer chose for top-r10, which interleaves the buses, so each row
-below gives the span of pin centres from the first to the last pin of a
-port.
+or to the abstract of release 1.0.1. ``make handoff_check`` compares the
+abstract with the table pin by pin, and found all 306 pins at their table
+positions in both grades. The top's abstract of top-r20 and that of
+top-f11 are byte-identical, and equal to the abstract of release 1.0.2.
+The order within each edge is the one that the pin placer chose for
+top-r10, which interleaves the buses, so each row below gives the span of
+pin centres from the first to the last pin of a port.
 
 .. list-table:: South edge (205 pins)
    :header-rows: 1
@@ -181,8 +246,9 @@ Each pin is a 0.024 x 0.084 um shape at the edge. The west and east edges
 hold no signal pins, which ``make handoff_check`` confirms.
 
 Inside the block, the engine's 482 signal pins lie on M4 on its spine edge
-and on no other edge, as ``make handoff_pins`` checks (engine-r7). In the engine's
-abstract (R0) that is the west edge, from ``disp_valid`` at 2.748 um to
+and on no other edge, as ``make handoff_pins`` checks (engine-r7 and
+engine-f1, whose abstracts are byte-identical). In the engine's abstract
+(R0) that is the west edge, from ``disp_valid`` at 2.748 um to
 ``ring_clk`` at 118.188 um, in the order dispatch, credit and idle, exit
 message, exit result, hand-off, ring in, ring out, scan, ``rst_n`` and the
 clocks. The west engine of each pair is placed mirrored, so its pins face
@@ -203,8 +269,8 @@ Power
 
 The mesh is drawn on M8 (horizontal) and M9 (vertical), with straps 2.0 um
 wide every 10 um on each net, the two nets alternating every 5 um. The M9
-straps are the block's supply pins. The abstract of top-r10 (``make
-handoff``) gives them as follows.
+straps are the block's supply pins. The abstract, the same in both grades
+(``make handoff``), gives them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +291,7 @@ handoff``) gives them as follows.
 The abstract also gives the short ends of the M1, M2, M6 and M8 straps at
 the west and east edges as pins of the same nets. ``make handoff_check``
 found the supply pin shapes of every layer equal in the LEF and the GDS
-(100,728.252 um2 on M9).
+(100,728.252 um2 on M9) in both grades.
 
 Via stacks join the mesh to the engines' M5 straps (0.216 um every 2.7 um
 on each net, the engine's supply pins) and to the spine's M5 straps
@@ -238,68 +304,99 @@ VDD points at x = 5 + 50i, y = 25 + 50j um and 99 VSS points at
 x = 30 + 50i, y = 50 + 50j um. Your grid must reach the M9 pins at least
 at these points. The 3% static drop of each rail is shared as 2.5% for the
 top's mesh and 0.5% inside the engine. With ideal sources at the feed
-points, ``make ir_split`` on engine-r7 and top-r10 at SS reads 0.18% (VDD)
-and 0.16% (VSS) inside the engine, 1.51% and 2.06% on the spine, and at
-most 1.28% in all at an engine. These figures rest on the SRAMs' assumed
-power (2.5 mW for each 64x256 and 0.4 mW for each 64x28 at full rate) and
-are estimates. The sign-off run of top-r6 read 0.66% in its IR check and
-291.3 mW in its power check, and no sign-off figures of top-r10 are
-quoted here. The drop of your own grid up to the feed points comes on top
-of these figures, so it must be budgeted against the chip's own limit.
+points, ``make ir_split`` reads the drops below at SS. The 1.1 GHz grade
+assumes more SRAM power, in proportion to its clock.
+
+.. list-table:: Static IR drop at SS (``make ir_split``)
+   :header-rows: 1
+
+   * - Place and rail
+     - 1.0 GHz (engine-r7, top-r20)
+     - 1.1 GHz (engine-f1, top-f11, ``GRADE=1100``)
+   * - SRAM power assumed, 64x256 / 64x28, at full rate
+     - 2.5 / 0.4 mW
+     - 2.75 / 0.44 mW
+   * - Inside the engine, VDD / VSS
+     - 0.18% / 0.16%
+     - 0.21% / 0.22%
+   * - Spine, VDD / VSS
+     - 1.48% / 2.07%
+     - 1.56% / 2.06%
+   * - At an engine, top and engine together, worst
+     - 1.28%
+     - 1.39%
+
+Release 1.0.2's top-r11 read 1.51% (VDD) and 2.06% (VSS) on the spine.
+These figures rest on the SRAMs' assumed power and are estimates. The
+sign-off run of top-r6 read 0.66% in its IR check and 291.3 mW in its
+power check, and no sign-off figures of top-r20 or top-f11 are quoted
+here. The drop of your own grid up to the feed points comes on top of
+these figures, so it must be budgeted against the chip's own limit.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz in the functional mode and ``ring_clk`` at
-200 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The setup
-uncertainty is 30 ps and the hold uncertainty 10 ps. Each clock has one
-tree inside the block, and its registers are clocked well after the edge
-at the pin. Each build has its own mean arrivals over the top's own
-registers, because they follow its clock trees, so take the row of the
-build that you integrate. ``make handoff`` measures them:
+``clk`` runs at 1.0 GHz in the functional mode of the 1.0 GHz grade and
+at 1.1 GHz (0.909 ns) in that of the 1.1 GHz grade. ``ring_clk`` runs at
+200 MHz in both, asynchronous to ``clk``, and both clocks run at 100 MHz
+in scan shift. The setup uncertainty is 30 ps and the hold uncertainty
+10 ps. Each clock has one tree inside the block, and its registers are
+clocked well after the edge at the pin. Each build has its own mean
+arrivals over the top's own registers, because they follow its clock
+trees, so take the column of the grade that you integrate. ``make
+handoff`` measures them:
 
-.. list-table::
+.. list-table:: Mean clock arrival at the top's registers, from the clock pin
    :header-rows: 1
 
-   * - Build (releases)
-     - ``clk`` SS
-     - ``clk`` TT
-     - ``clk`` FF
-     - ``ring_clk`` SS
-     - ``ring_clk`` TT
-     - ``ring_clk`` FF
-   * - top-r10 (1.0, 1.0.1)
-     - 730.2 ps
-     - 522.7 ps
-     - 402.3 ps
-     - 537.7 ps
-     - 375.1 ps
-     - 282.7 ps
-   * - top-r11 (1.0.2)
-     - 730.2 ps
-     - 522.7 ps
-     - 402.3 ps
-     - 537.7 ps
-     - 375.1 ps
-     - 282.7 ps
+   * - Clock and corner
+     - 1.0 GHz (top-r20, ``make handoff``)
+     - 1.1 GHz (top-f11, ``make handoff GRADE=1100``)
+   * - ``clk``, SS
+     - 767.7 ps
+     - 752.2 ps
+   * - ``clk``, TT
+     - 547.2 ps
+     - 535.6 ps
+   * - ``clk``, FF
+     - 419.6 ps
+     - 410.5 ps
+   * - ``ring_clk``, SS
+     - 685.7 ps
+     - 512.2 ps
+   * - ``ring_clk``, TT
+     - 493.1 ps
+     - 358.8 ps
+   * - ``ring_clk``, FF
+     - 381.7 ps
+     - 270.9 ps
+
+These arrivals moved in the 1.0 GHz grade. Release 1.0.2's top-r11 read
+730.2, 522.7 and 402.3 ps for ``clk`` and 537.7, 375.1 and 282.7 ps for
+``ring_clk`` at SS, TT and FF.
 
 Every port is registered inside the block, and its budget counts from the
 mean arrival of its clock at the block's registers. Balance your clock
 tree so that the registers that drive and take these ports are clocked
-that mean arrival after the edge at the block's clock pin. The budgets
-then hold as written. ``make clock_report`` holds the port registers of
-both levels within 30 ps (``clk``) and 200 ps (``ring_clk``) of their
-clock's mean arrival, the allowances that the engine's budgets set aside.
-On top-r10 the block's own port registers lie at most 23.2 ps (``clk``)
-and 53.2 ps (``ring_clk``) from the mean at SS.
+that mean arrival after the edge at the block's clock pin, taken from the
+column of your grade. The budgets then hold as written. ``make
+clock_report`` holds the port registers of both levels within 30 ps
+(``clk``) and 200 ps (``ring_clk``) of their clock's mean arrival, the
+allowances that the engine's budgets set aside. At SS the block's own port
+registers lie at most 13.0 ps (``clk``) and 9.2 ps (``ring_clk``) from the
+mean on top-r20, and at most 22.9 ps and 113.6 ps on top-f11 (``make
+clock_report GRADE=1100``). Release 1.0.2's top-r11 read 23.2 ps and
+53.2 ps.
 
 The hand-off SDCs and the Liberty views carry the arrival as numbers. For
 example, at SS the SDC's maximum input delay on ``south_data`` is
-500 + 785.8 = 1,285.8 ps after the edge at ``clk`` (785.8 ps being the late
-arrival at the reference register), and the Liberty view asks the south
-inputs to be held up to 702.2 ps after that edge.
+500 + 824.3 = 1,324.3 ps after the edge at ``clk`` in the 1.0 GHz grade
+and 500 + 804.1 = 1,304.1 ps in the 1.1 GHz grade, the second term being
+the late arrival at the reference register. The Liberty views ask the
+south inputs to be held up to 715.8 ps (1.0 GHz) and 738.1 ps (1.1 GHz)
+after that edge. Release 1.0.2's top-r11 read 1,285.8 ps and 702.2 ps.
 
-.. list-table:: Port budgets, from the clock arrival at the registers
+.. list-table:: Port budgets, from the clock arrival at the registers, in both grades
    :header-rows: 1
 
    * - Ports
@@ -352,141 +449,175 @@ Engine clock latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The engine's clock trees are built from BUFx8 and larger buffers (556 of
-them in engine-r7). The engine publishes its clock latency beside its
-Liberty views, one file a corner (``esc_engine_CORNER.latency``). Each
-gives the mean arrival at the engine's port registers, from the clock pin,
-for three slews at the pin. Balance the tap that drives an engine's clock
-pin by the entry at the slew that the tap gives there, so that the
-engine's port registers are clocked at the mean arrival of the registers
-that face them. The top of top-r10 balances its engine taps to these
-tables, and its hold ECO trims the routed ``clk`` taps at SS and FF.
+them in engine-r7 and 613 in engine-f1). The engine publishes its clock
+latency beside its Liberty views, one file a corner
+(``esc_engine_CORNER.latency``). Each gives the mean arrival at the
+engine's port registers, from the clock pin, for three slews at the pin.
+Balance the tap that drives an engine's clock pin by the entry at the slew
+that the tap gives there, so that the engine's port registers are clocked
+at the mean arrival of the registers that face them. Each grade's top
+balances its engine taps to its own engine's tables, and its ECO trims the
+routed ``clk`` taps before it repairs hold at SS and FF.
 
-.. list-table:: Engine latency from the clock pin to the port registers (engine-r7, ``make engine_views``)
+.. list-table:: Engine latency from the clock pin to the port registers (``make engine_views``)
    :header-rows: 1
 
    * - Clock
      - Slew at the pin
-     - SS
-     - TT
-     - FF
+     - 1.0 GHz, engine-r7, SS / TT / FF
+     - 1.1 GHz, engine-f1, SS / TT / FF
    * - ``clk`` (407 port registers)
      - 10 ps
-     - 368.7 ps
-     - 266.8 ps
-     - 208.3 ps
+     - 368.7 / 266.8 / 208.3 ps
+     - 383.0 / 279.4 / 219.4 ps
    * - 
      - 20 ps
-     - 372.3 ps
-     - 270.1 ps
-     - 210.8 ps
+     - 372.3 / 270.1 / 210.8 ps
+     - 386.6 / 282.6 / 222.0 ps
    * - 
      - 40 ps
-     - 379.1 ps
-     - 275.2 ps
-     - 214.3 ps
+     - 379.1 / 275.2 / 214.3 ps
+     - 393.4 / 287.7 / 225.5 ps
    * - ``ring_clk`` (313 port registers)
      - 10 ps
-     - 292.6 ps
-     - 212.7 ps
-     - 166.8 ps
+     - 292.6 / 212.7 / 166.8 ps
+     - 298.4 / 218.3 / 171.5 ps
    * - 
      - 20 ps
-     - 296.2 ps
-     - 216.0 ps
-     - 169.3 ps
+     - 296.2 / 216.0 / 169.3 ps
+     - 302.1 / 221.9 / 174.6 ps
    * - 
      - 40 ps
-     - 303.0 ps
-     - 221.1 ps
-     - 172.8 ps
+     - 303.0 / 221.1 / 172.8 ps
+     - 309.9 / 228.6 / 179.9 ps
 
 With the slews that the engine's own constraints give at its pins, the
-port registers' mean arrival lay 2.0 to 4.2 ps after the table's entry in
-every corner (``make clock_report``).
+port registers' mean arrival lay 2.0 to 4.2 ps after the table's entry on
+engine-r7 and 1.4 to 3.9 ps after it on engine-f1, in every corner (``make
+clock_report``).
 
 ``make clock_report`` judges every port register against its clock's
 mean: the engine's against the engine's own mean, the top's against the
 top's, and the engines' port registers inside the top, at the pin arrival
 plus the published latency, against the top's mean. The table gives the
-largest distance in each case on engine-r7 and top-r10. Every case passed.
+largest distance in each case. Every case passed in both grades.
 
-.. list-table:: Port registers from the mean arrival (``make clock_report``)
+.. list-table:: Port registers from the mean arrival at SS, TT, FF (``make clock_report``)
    :header-rows: 1
 
    * - Registers
      - Clock
-     - Mean at SS, TT, FF
-     - Largest distance at SS, TT, FF
+     - 1.0 GHz mean, engine-r7 and top-r20
+     - 1.0 GHz largest distance
+     - 1.1 GHz mean, engine-f1 and top-f11
+     - 1.1 GHz largest distance
      - Allowance
    * - Engine's own
      - ``clk``
      - 379.7, 271.9, 210.7 ps
      - 10.1, 5.2, 4.7 ps
+     - 392.4, 282.9, 220.3 ps
+     - 12.3, 7.7, 5.4 ps
      - 30 ps
    * - Engine's own
      - ``ring_clk``
      - 300.3, 216.6, 169.0 ps
      - 4.9, 6.2, 6.8 ps
+     - 303.9, 220.6, 172.4 ps
+     - 8.4, 6.4, 8.1 ps
      - 200 ps
    * - Top's own
      - ``clk``
-     - 730.2, 522.7, 402.3 ps
-     - 23.2, 8.3, 21.3 ps
+     - 767.7, 547.2, 419.6 ps
+     - 13.0, 17.5, 27.0 ps
+     - 752.2, 535.6, 410.5 ps
+     - 22.9, 4.2, 18.1 ps
      - 30 ps
    * - Top's own
      - ``ring_clk``
-     - 537.7, 375.1, 282.7 ps
-     - 53.2, 47.3, 43.8 ps
+     - 685.7, 493.1, 381.7 ps
+     - 9.2, 5.5, 4.1 ps
+     - 512.2, 358.8, 270.9 ps
+     - 113.6, 84.4, 67.9 ps
      - 200 ps
    * - Engines' in the top
      - ``clk``
      - the top's
-     - 7.4, 7.5, 12.2 ps
+     - 21.5, 9.2, 13.2 ps
+     - the top's
+     - 6.2, 8.7, 17.0 ps
      - 30 ps
    * - Engines' in the top
      - ``ring_clk``
      - the top's
-     - 129.5, 109.8, 98.1 ps
+     - 49.1, 28.1, 17.9 ps
+     - the top's
+     - 191.1, 152.9, 130.2 ps
      - 200 ps
 
-The engines' ``ring_clk`` registers lie later the farther their pair is
-along the ring, from 5.5 ps after the top's mean in pair 0 to 129.5 ps in
-pair 3 at SS. The ring budgets of the engine allow for this (Engine
-budgets).
+The top's distances moved in the 1.0 GHz grade. Release 1.0.2's top-r11
+read 23.2, 8.3 and 21.3 ps (top's ``clk``), 53.2, 47.3 and 43.8 ps (top's
+``ring_clk``), 7.4, 7.5 and 12.2 ps (engines' ``clk``) and 129.5, 109.8
+and 98.1 ps (engines' ``ring_clk``).
+
+The engines' ``ring_clk`` registers follow the top's ``ring_clk`` tree,
+which differs between the grades. At SS on top-r20 they lie from 49.1 ps
+before the top's mean (pair 0) to 5.5 ps after it (pair 3). On top-f11
+they lie later the farther their pair is along the ring, from 28.9 ps
+before the mean in pair 0 to 191.1 ps after it in pair 2 and 178.7 ps in
+pair 3, which takes most of the 200 ps allowance. In release 1.0.2 they
+lay from 5.5 ps after the mean in pair 0 to 129.5 ps after it in pair 3.
+The ring budgets of the engine allow for this (Engine budgets).
 
 Flat timing
 ~~~~~~~~~~~
 
 Flat timing across both levels, with the engines' routed netlists and
-parasitics (``make flat_timing_all`` on engine-r7 and top-r10), gives the
-worst slacks below. No case has a negative slack. Paths through the
-engines' SRAMs rest on their typical-only views and are estimates.
+parasitics (``make flat_timing_all`` and ``make flat_timing_all
+GRADE=1100``), gives the worst slacks below. Both runs passed all 40 rows,
+and no case has a negative slack. Paths through the engines' SRAMs rest on
+their typical-only views and are estimates.
 
-.. list-table::
+.. list-table:: Worst slack in flat timing
    :header-rows: 1
 
-   * - Corner and mode
-     - Worst setup slack
-     - Worst hold slack
-   * - SS, functional
-     - +20.8 ps (``south_ready`` output)
-     - +14.7 ps (station 0's exit input register)
-   * - SS, scan shift
-     - +419.5 ps
-     - +14.7 ps
-   * - TT, functional
-     - +145.2 ps
-     - +12.8 ps (``north_data`` output)
-   * - FF, functional
+   * - Corner, mode and check
+     - 1.0 GHz (engine-r7, top-r20)
+     - 1.1 GHz (engine-f1, top-f11)
+   * - SS, functional, setup
+     - +23.0 ps (``south_valid`` into the south band's FIFO count)
+     - +4.7 ps (into the south band's input FIFO, ``tail_data``)
+   * - SS, functional, hold
+     - +36.1 ps (a scan input inside an engine)
+     - +48.1 ps (a scan input inside an engine)
+   * - SS, scan shift, setup
+     - +415.8 ps (``rst_n`` into its synchronizer)
+     - +413.9 ps (``rst_n`` into its synchronizer)
+   * - SS, scan shift, hold
+     - +31.5 ps (``south_valid`` into the south band)
+     - +0.9 ps (``south_first`` into ``u_south/south_ready``)
+   * - TT, functional, setup
+     - +147.6 ps (``south_valid`` into the FIFO count)
+     - +109.8 ps (``south_valid`` into the FIFO count)
+   * - TT, functional, hold
+     - +22.3 ps (station 3 into the list)
+     - +30.3 ps (a scan input inside an engine)
+   * - FF, functional, hold
+     - +8.3 ps (station 3 into the list)
+     - +13.6 ps (``south_ready`` output)
+   * - FF, scan shift, hold
+     - +8.3 ps (station 3 into the list)
+     - +9.2 ps (``ring_in_data`` into the south band)
+   * - FF, setup
      - not in the run
-     - +8.9 ps (``north_data`` output)
-   * - FF, scan shift
      - not in the run
-     - +8.9 ps
 
-With the engines' Liberty views in place of their netlists, the same run
-reads +30.9 ps of setup at SS and +15.6 ps of hold at FF in the
-functional mode.
+Release 1.0.2's top-r11 read +20.8 ps of setup (``south_ready`` output)
+and +14.7 ps of hold at SS, +145.2 ps and +12.8 ps at TT, and +8.9 ps of
+hold at FF. With the engines' Liberty views in place of their netlists,
+the same runs read +23.0 ps of setup at SS and +8.3 ps of hold at FF in
+the functional mode on top-r20 (release 1.0.2: +30.9 and +15.6 ps), and
++4.7 ps and +13.6 ps on top-f11.
 
 Resets
 ------
@@ -495,7 +626,7 @@ Both resets are asynchronous at the pins and active low, and each is
 synchronized by two stages in its own domain in the south band. The top
 bounds them with 500 ps from the pin and times no hold on them. The order
 and the minimum lengths below are those of the specification (Clocks,
-resets and modes).
+resets and modes), and they are the same in both grades.
 
 - Hold ``rst_n`` low for at least 100 ``clk`` cycles and ``ring_rst_n``
   for at least 4 ``ring_clk`` cycles.
@@ -516,10 +647,11 @@ written whole. The core's acknowledge and row write follow the
 synchronized request alone, so a core reset neither stops nor repeats a
 write, and both engines of a pair write the row or neither does
 (specification, Register ring). The RTL took this change after the freeze
-(design review, finding M1). ``make handoff_bench_sim_top`` ran
-the testbench's reset and hand-off run, with both resets around the last
-word of a LEAF frame, on the routed netlists of top-r10 and engine-r7, and
-it passed.
+(design review, finding M1). ``make handoff_bench_sim_top`` ran the
+testbench's reset and hand-off run, with both resets around the last word
+of a LEAF frame, on the routed netlists of top-r20 with engine-r7 and of
+top-f11 with engine-f1 (``GRADE=1100``, at 0.909 ns), and it passed on
+both.
 
 The block has no ring reset output, so each scorer takes ``ring_rst_n``
 from your reset logic. The interface document's Resets section gives what
@@ -533,14 +665,38 @@ The ring has no back-pressure. A word taken on ``ring_in`` leaves on
 scorers chained ``ring_out`` to ``ring_in`` pass a word in 120 ring cycles
 (600 ns). ``ring_out_valid`` and ``ring_out_data`` are register outputs.
 
-A hop between two scorers has one ``ring_clk`` period of 5.0 ns. At SS the
-top's Liberty view of top-r10 (``make handoff``) gives ``ring_out`` at
-most 1,288.9 ps after the edge at ``ring_clk`` and asks ``ring_in`` to be
-valid at most 152.7 ps after it (the worst entries of its tables), so
-with the 30 ps uncertainty about 3.8 ns remain for the wire and for the
-skew of ``ring_clk`` between the two scorers. For hold, the earliest
-``ring_out`` change at FF is 391.2 ps after the edge and ``ring_in`` must
-be held up to 256.9 ps after it.
+A hop between two scorers has one ``ring_clk`` period of 5.0 ns in both
+grades. The top's Liberty views (``make handoff``) give the times below,
+from the edge at ``ring_clk``, as the worst entries of their tables. With
+the 30 ps uncertainty, the rest of the period at SS is left for the wire
+and for the skew of ``ring_clk`` between the two scorers.
+
+.. list-table:: Ring ports from the edge at ``ring_clk``
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz (top-r20)
+     - 1.1 GHz (top-f11)
+   * - ``ring_out`` valid at most, SS
+     - 1,348.5 ps
+     - 1,356.5 ps
+   * - ``ring_in`` needed at most, SS
+     - 347.9 ps
+     - 182.6 ps
+   * - Left for wire and skew, SS
+     - about 4.0 ns
+     - about 3.8 ns
+   * - ``ring_out`` changes at the earliest, FF
+     - 444.3 ps
+     - 417.1 ps
+   * - ``ring_in`` held up to, FF
+     - 373.1 ps
+     - 228.0 ps
+
+Release 1.0.2's top-r11 read 1,288.9 ps and 152.7 ps at SS and 391.2 ps
+and 256.9 ps at FF. Note that the 1.0 GHz top now leaves less hold margin
+on the ring (71.2 ps at FF before the uncertainty, against 134.3 ps in
+release 1.0.2 and 189.1 ps in the 1.1 GHz grade).
 
 The frames are those of the interface document's Register ring section.
 Three of its rules change in a chain:
@@ -575,10 +731,12 @@ chain inverts end to end when its flip-flops and inverters add up to an odd
 number. ``scan_out`` is low while ``scan_en`` is low. Shift runs both
 clocks at 100 MHz. A chain's polarity follows the build, because the
 layout can add inverters to it, so check the build that you integrate.
-``make scan_sim_top`` shifted all 18 chains with engine-r7 for 12,424
-cycles with every bit compared, on top-r10 (releases 1.0 and 1.0.1) and on
-top-r11 (release 1.0.2, in ``make signoff`` at 18e1c2f), and found each
-chain's length and polarity as the table gives them in both builds.
+``make scan_sim_top`` shifted all 18 chains for 12,424 cycles with every
+bit compared, on top-r20 with engine-r7 and on top-f11 with engine-f1
+(``make scan_sim_top GRADE=1100``), and found each chain's length and
+polarity as the table gives them. ``make scan_sim_engine`` found the same
+two engine chains on engine-r7 and engine-f1. The two grades have the same
+polarities, although their chains hold different numbers of inverters.
 
 .. list-table::
    :header-rows: 1
@@ -586,61 +744,63 @@ chain's length and polarity as the table gives them in both builds.
    * - Chains
      - Clock
      - Flip-flops
-     - End to end
+     - End to end, 1.0 GHz (top-r20)
+     - End to end, 1.1 GHz (top-f11)
      - Pins
    * - 0, 2, ..., 14 (each engine's core chain)
      - ``clk``
      - 6,068
+     - non-inverting
      - non-inverting
      - chains 0 to 7 south, 8 to 15 north
    * - 1, 3, ..., 15 (each engine's ring chain)
      - ``ring_clk``
      - 315
      - inverting
+     - inverting
      - as above
    * - 16 (the spine's core chain)
      - ``clk``
-     - 4,770
-     - non-inverting
+     - 4,771
+     - inverting
+     - inverting
      - in south, out north
    * - 17 (the spine's ring chain)
      - ``ring_clk``
      - 116
      - non-inverting
+     - non-inverting
      - in south, out north
 
 Chain 2k and 2k+1 belong to engine k, in the order P0W, P0E, P1W, P1E,
 P2W, P2E, P3W, P3E. The longest chain takes 6,068 shift cycles, or
-60.7 us at 100 MHz. Chain 16 holds 83 flip-flops fewer than on top-r6,
-because station 3's final score queue now has two entries (design review,
-finding Q1), an RTL change after the freeze. With an odd number removed,
-the chain no longer inverts.
+60.7 us at 100 MHz. Chain 16 changed in the 1.0 GHz grade. Release 1.0.2's
+top-r11 held 4,770 flip-flops in it, non-inverting, and the copy of
+``south_ready`` (``ready_take``) adds one, so the chain now inverts.
 
 Engine budgets
 --------------
 
 Inside the block, each engine is timed against port budgets that count
-from the mean clock arrival at its registers (379.7 ps for ``clk`` and
-300.3 ps for ``ring_clk`` at SS, 210.7 ps and 169.0 ps at FF, engine-r7,
-``make handoff``). Every engine port is registered on both sides. The
-derivations take SS figures of RVT cells (flip-flop clock to output 80 ps,
-setup 41 ps, a BUFx4 65 ps into 12 fF and 90 ps into 23 fF), M4 and M5
-wires of about 20 ohm/um and 0.18 fF/um, and 5% for OCV, rounded up to the
-next 50 ps. A ``clk`` port register may lie 30 ps from the mean arrival
-and a ``ring_clk`` port register 200 ps. The larger ring allowance is
-needed because the top's ``ring_clk`` tree reaches the engines later
-along the ring, up to 129.5 ps after the top's mean at SS on top-r10
-(``make clock_report``). The engine's constraints give the same
-derivation in their header. In scan shift every group has 2,500 ps in and
-out, the top's 2.0 ns and up to 0.5 ns of repeated wire across the block.
-Every input takes 30 ps and every output 0 ps as its least delay.
-
-The slack columns are the worst of the eight engines in flat timing with
-the routed netlists and parasitics of both levels (``make budget_slack``,
-top-r10 with engine-r7, functional mode). No group has negative slack in
-either mode at SS or FF. In scan shift the least hold slack of any group
-is 14.7 ps (exit message, SS) and the least setup slack 5,883.0 ps (reset
-and scan, SS).
+from the mean clock arrival at its registers (``make handoff``). At SS
+these are 379.7 ps for ``clk`` and 300.3 ps for ``ring_clk`` on engine-r7
+and 392.4 ps and 303.9 ps on engine-f1, and at FF 210.7 ps and 169.0 ps on
+engine-r7 and 220.3 ps and 172.4 ps on engine-f1. Every engine port is
+registered on both sides. The derivations take SS figures of RVT cells
+(flip-flop clock to output 80 ps, setup 41 ps, a BUFx4 65 ps into 12 fF
+and 90 ps into 23 fF), M4 and M5 wires of about 20 ohm/um and 0.18 fF/um,
+and 5% for OCV, rounded up to the next 50 ps. None of these terms depends
+on the core period, so the budgets are the same in both grades, and the
+part of the period that the engine keeps for its own side of each path
+follows the grade. A ``clk`` port register may lie 30 ps from the mean
+arrival and a ``ring_clk`` port register 200 ps. The larger ring allowance
+is needed because the top's ``ring_clk`` tree reaches the engines at
+different times along the ring, up to 191.1 ps after the top's mean at SS
+on top-f11 and 5.5 ps after it on top-r20 (``make clock_report``). The
+engine's constraints give the same derivation in their header. In scan
+shift every group has 2,500 ps in and out, the top's 2.0 ns and up to
+0.5 ns of repeated wire across the block. Every input takes 30 ps and
+every output 0 ps as its least delay.
 
 .. list-table::
    :header-rows: 1
@@ -649,105 +809,120 @@ and scan, SS).
      - Ports
      - Budget, functional
      - Derivation (ps)
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
+     - Left in the engine, 1.0 GHz (1,000 ps)
+     - Left in the engine, 1.1 GHz (909 ps)
    * - Dispatch
      - ``disp_*`` in
      - 200 ps in
      - 80 register + 65 BUFx4 on 60 um + 7 wire + 30 skew + 8 OCV = 190
-     - +442.0
-     - +130.0
-     - +731.9
-     - +32.2
+     - 770 ps
+     - 679 ps
    * - Exit result
      - ``exit_result_*`` in
      - 200 ps in
      - as dispatch
-     - +463.6
-     - +139.3
-     - +738.9
-     - +39.2
+     - 770 ps
+     - 679 ps
    * - Reset and scan
      - ``rst_n``, ``scan_en``, ``scan_in[0]`` in
      - 200 ps in
      - as dispatch
-     - +167.2
-     - +231.2
-     - +596.5
-     - +93.9
+     - 770 ps
+     - 679 ps
    * - Credit
      - ``credit_*``, ``idle`` out
      - 100 ps out
      - 7 wire + 41 setup + 30 skew + 2 OCV = 80
-     - +417.1
-     - +102.4
-     - +690.3
-     - +70.1
+     - 870 ps
+     - 779 ps
    * - Exit message
      - ``exit_valid``, ``exit_buf``, ``exit_score``, ``exit_id``,
        ``exit_tag`` out
      - 100 ps out
      - as credit
-     - +347.6
-     - +14.7
-     - +634.8
-     - +15.5
+     - 870 ps
+     - 779 ps
    * - Scan out
      - ``scan_out[0]`` out
      - 100 ps out
      - as credit
-     - untimed
-     - untimed
-     - untimed
-     - untimed
+     - 870 ps
+     - 779 ps
    * - Hand-off
      - ``hand_*`` out
      - 250 ps out
      - 7 wire + 90 repeater on 130 um M5 + 28 wire + 41 setup + 30 skew +
        8 OCV = 204
-     - +62.9
-     - +101.9
-     - +517.7
-     - +46.8
+     - 720 ps
+     - 629 ps
    * - Ring in
      - ``ring_in_*``, ``scan_in[1]`` in
      - 600 ps in
      - 80 register + 240 for three repeaters + 50 wire + 200 skew + 19 OCV
        = 589, over the longest hop of about 290 um
-     - +3,841.3
-     - +180.7
-     - +4,418.1
-     - +60.2
+     - the same in both, on the 5.0 ns ring clock
+     - the same in both, on the 5.0 ns ring clock
    * - Ring out
      - ``ring_out_*``, ``scan_out[1]`` out
      - 550 ps out
      - 240 repeaters + 50 wire + 41 setup + 200 skew + 17 OCV = 548
-     - +3,841.3
-     - +180.7
-     - +4,418.1
-     - +75.3
+     - the same in both, on the 5.0 ns ring clock
+     - the same in both, on the 5.0 ns ring clock
 
-The two ring groups share their worst setup path, from one engine's ring
-output register to the next engine's ring input register. The hand-off
-group has the least setup slack at SS (+62.9 ps, into station 1's
-dispatch register), and the exit message the least hold slack (+14.7 ps
-at SS). ``scan_out[0]`` carries no timing path in the functional mode,
-because the top gates it with ``scan_en``. In scan shift it reaches
-+7,050.5 ps of setup and +124.2 ps of hold slack (hold at FF).
+The share left in the engine is the period less the budget and the 30 ps
+setup uncertainty. The 30 ps ``clk`` allowance is the tighter of the
+clock rule (5% of the period, 50 ps at 1.0 GHz and 45.5 ps at 1.1 GHz)
+and the top's.
+
+The slack of each group was not measured on the current builds, because
+``make budget_slack`` was not run on top-r20 or top-f11. Flat timing gives
+the worst over every group, on the paths through the engines' pins
+(``make flat_timing_all``, as under Flat timing), and none is negative.
+
+.. list-table:: Worst slack through the engines' pins in flat timing
+   :header-rows: 1
+
+   * - Corner, mode and check
+     - 1.0 GHz (engine-r7, top-r20)
+     - 1.1 GHz (engine-f1, top-f11)
+   * - SS, functional, setup
+     - +65.4 ps (``u_p2e`` hand-off into station 3's dispatch register)
+     - +44.8 ps (``u_p1e`` hand-off into station 2's dispatch register)
+   * - SS, functional, hold
+     - +38.0 ps (exit message into station 0)
+     - +81.2 ps (exit message into station 1)
+   * - SS, scan shift, setup
+     - +5,755.4 ps (``scan_en`` into ``u_p3w``)
+     - +6,028.9 ps (``scan_en`` into ``u_p3e``)
+   * - SS, scan shift, hold
+     - +38.0 ps
+     - +81.2 ps
+   * - FF, functional and scan shift, hold
+     - +9.5 ps (station 3 into ``u_p3w``'s dispatch register)
+     - +26.0 ps (station 3 into ``u_p3w``'s dispatch register)
+
+These moved in the 1.0 GHz grade. By group, release 1.0.2's top-r11 read
+the least setup slack at SS in the hand-off group (+62.9 ps) and the least
+hold slack in the exit message group (+14.7 ps at SS, +15.5 ps at FF),
+with +32.2 ps of hold at FF in the dispatch group. ``scan_out[0]`` carries
+no timing path in the functional mode, because the top gates it with
+``scan_en``.
 
 Estimates and open items
 ------------------------
 
 - The SRAMs' Liberty views are typical only and carry a 10% derate. Every
   figure of a path through an SRAM, the power and the IR-drop figures are
-  estimates. No port path of the engine passes an SRAM, so the Liberty
-  views' arcs do not rest on them (``make handoff``).
+  estimates. No port path of the engine passes an SRAM in either grade, so
+  the Liberty views' arcs do not rest on them (``make handoff``).
 - The kit draws no layout for the SRAMs: their cells are empty in both
   GDS files. You must merge the SRAMs' own layouts before your DRC and
   LVS.
 - The south-to-list latency of 308 cycles counts the SRAMs' read cycle as
-  the project's SRAM model gives it.
-- No sign-off run of engine-r7 and top-r10 is quoted on this page. The IR
-  check and power figures under Power are those of top-r6.
+  the project's SRAM model gives it. ``make latency_sim_top`` measured it
+  on top-r20 with engine-r7 and on top-f11 with engine-f1
+  (``GRADE=1100``), 308 cycles in both, which is 308 ns at 1.0 GHz and
+  about 280 ns at 1.1 GHz.
+- No sign-off run of engine-r7, top-r20, engine-f1 or top-f11 is quoted on
+  this page. The IR check and power figures under Power are those of
+  top-r6.
