@@ -289,6 +289,68 @@ on real tracks. Runs that decided something have a record beside this table.
      - 0
      - as top-r10: netlist and SPEF byte-identical, DEF differing in the
        306 pins' status
+   * - engine-f1
+     - engine, 1.1 GHz grade (clk 0.909 ns)
+     - e260fa0
+     - GDS
+     - +64.7 (flow's mode), +79.6 between registers
+     - 0
+     - +42.0
+     - free tracks
+     - 0
+     - 47.2% placed, 49.6% routed
+   * - top-f1
+     - top, 1.1 GHz grade, the 1.0 GHz flow
+     - working tree on 1457529
+     - GDS and ECO
+     - -31.8 at global routing; flat -62.2, 325 endpoints, all port paths
+     - -9.07 (flat)
+     - +44.9 flat (SS)
+     - 7 edges over, free tracks
+     - 0
+     - 440.2 x 578.9 um
+   * - top-f6
+     - ECO trims in a session of their own, south_ready copied, port
+       buffers at their pins, port hold left to the ECO, hold repaired at
+       SS and FF together
+     - working tree on 1457529
+     - GDS and ECO
+     - flat +1.4
+     - 0
+     - flat +14.5 (SS), +16.8 (FF)
+     - 4 edges over, free tracks
+     - 0
+     - as top-f1
+   * - top-f10
+     - a 6 ps setup margin in the hold passes, then a pass at SS alone
+     - 930bd77
+     - GDS and ECO
+     - flat +4.7
+     - 0
+     - flat +0.9 (SS), +9.2 (FF)
+     - 4 edges over, free tracks
+     - 0
+     - as top-f1
+   * - top-f11
+     - scan ports' hold into the engines repaired with 25 ps of margin
+     - 3f38851
+     - GDS and ECO
+     - flat +4.7; sign-off slack check +3.2
+     - 0
+     - flat +0.9 (SS), +9.2 (FF); sign-off +9.3
+     - 4 edges over, free tracks
+     - 0
+     - as top-f1
+   * - top-r20
+     - 1.0 GHz top with top-f11's RTL and scripts
+     - 3f38851
+     - GDS and ECO
+     - flat +23.0
+     - 0
+     - flat +31.5 (SS), +8.3 (FF)
+     - 6 edges over, free tracks
+     - 0
+     - as top-r10
 
 Release 1.0.1 rebuilt engine-r7 and top-r10 in a clean clone at 8c57749,
 whose RTL, constraints and layout scripts are those of a949d91, with the
@@ -296,9 +358,14 @@ same sign-off figures to the digit (``release_1_0_1.rst``).
 Release 1.0.2 built engine-r7 and top-r11 in a clean clone at 18e1c2f,
 again with the same sign-off figures to the digit (``release_1_0_2.rst``).
 
+The 1.1 GHz grade's runs, top-f1 to top-f11, and the 1.0 GHz tops built
+on their changes, top-r12 to top-r20, are recorded in ``speed_grade.rst``,
+which gives every run's flat figures.
+
 Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``top_p1.rst``, ``top_r1.rst``, ``engine_r4.rst`` (engine-r3 and engine-r4),
 ``top_r6.rst`` (top-r3 to top-r6), ``signoff_engine_r4.rst``,
 ``signoff_top_r6.rst``, ``clock_ports.rst`` (engine-r5 to top-r10),
 ``fences.rst`` and ``pdn_drc.rst`` (the grid's drc faults), ``top_pins.rst``
-(top-r11a to top-r11).
+(top-r11a to top-r11), ``speed_grade.rst`` (engine-f1, top-f1 to top-f11,
+top-r12 to top-r20).
