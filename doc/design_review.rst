@@ -556,6 +556,21 @@ and 3 of station 3's final score queue, which the change for finding Q1
 removed. The others are the changes of 25, 96, 101 and 106, each numbered
 one higher, with the same arguments.
 
+The RTL of release 1.1 (the south band's copy of ``south_ready``) moves the
+top's draw again. The sign-off of powassan_esc_1100 at 832ab64 left top 9,
+25, 95, 97, 102 and 107 (93.3% of all mutants and 80% of the control
+mutants killed). Top 97, 102 and 107 are the changes of 96, 101 and 106
+above, each numbered one higher, with the same arguments. Top 95 is new: it
+holds ``count[0] == 7'd0`` at 1 in the list's ``drained`` register, so that
+``drained`` ignores the documents of tag 0 still in flight. It is not
+argued equivalent. A document of tag 0 between the last engine going idle
+and its list entry would let the mutant raise ``drained`` early. The
+sign-off of powassan_esc at the same commit, whose testbench runs at
+1.0 ns, killed it and left 9, 25, 97, 102 and 107 (93.3% and 85%), so the
+locked testbench catches the change at 1.0 ns and misses it at 0.909 ns,
+where its ring reads fall in other core cycles. It stays a listed weakness
+of the locked testbench at 0.909 ns for release 1.1, with no better test.
+
 Reset tests
 -----------
 

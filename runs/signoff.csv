@@ -17,22 +17,59 @@ esc_engine,setup_slack_ns,0.102495
 esc_engine,synth_cells,22419
 esc_engine,timed_endpoints,34871
 esc_engine,wire_length_um,433893
+esc_engine_1100,bench_doc_interval,6.809
+esc_engine_1100,bench_load_ns,53899
+esc_engine_1100,bench_threshold_reach,238
+esc_engine_1100,bench_workload_from_ns,54535
+esc_engine_1100,bench_workload_to_ns,56512
+esc_engine_1100,cell_area_um2,5422.9
+esc_engine_1100,core_area_um2,24193.9
+esc_engine_1100,die_area_um2,24193.9
+esc_engine_1100,excepted_endpoints,5282
+esc_engine_1100,exceptions,5
+esc_engine_1100,hold_slack_ns,0.016162
+esc_engine_1100,max_delays_ns,10.909
+esc_engine_1100,period_ns,0.909
+esc_engine_1100,power_mw,39.0335
+esc_engine_1100,setup_slack_ns,0.095835
+esc_engine_1100,synth_cells,24065
+esc_engine_1100,timed_endpoints,34871
+esc_engine_1100,wire_length_um,391530
 powassan_esc,bench_doc_interval,6.809
 powassan_esc,bench_load_ns,53901
 powassan_esc,bench_threshold_reach,238
 powassan_esc,bench_workload_from_ns,54590
 powassan_esc,bench_workload_to_ns,56766
-powassan_esc,cell_area_um2,4964.32
+powassan_esc,cell_area_um2,4977.48
 powassan_esc,core_area_um2,254828
 powassan_esc,die_area_um2,254828
 powassan_esc,die_aspect,1.31501
 powassan_esc,excepted_endpoints,512
 powassan_esc,exceptions,8
-powassan_esc,hold_slack_ns,0.00719
+powassan_esc,hold_slack_ns,0.001064
 powassan_esc,max_delays_ns,11.5
 powassan_esc,period_ns,1
-powassan_esc,power_mw,291.632
-powassan_esc,setup_slack_ns,0.031905
-powassan_esc,synth_cells,23434
-powassan_esc,timed_endpoints,27990
-powassan_esc,wire_length_um,457708
+powassan_esc,power_mw,291.813
+powassan_esc,setup_slack_ns,0.015719
+powassan_esc,synth_cells,22931
+powassan_esc,timed_endpoints,27995
+powassan_esc,wire_length_um,459262
+powassan_esc_1100,bench_doc_interval,6.809
+powassan_esc_1100,bench_load_ns,53899
+powassan_esc_1100,bench_threshold_reach,238
+powassan_esc_1100,bench_workload_from_ns,54535
+powassan_esc_1100,bench_workload_to_ns,56512
+powassan_esc_1100,cell_area_um2,5035.1
+powassan_esc_1100,core_area_um2,254828
+powassan_esc_1100,die_area_um2,254828
+powassan_esc_1100,die_aspect,1.31501
+powassan_esc_1100,excepted_endpoints,512
+powassan_esc_1100,exceptions,8
+powassan_esc_1100,hold_slack_ns,0.009303
+powassan_esc_1100,max_delays_ns,11.409
+powassan_esc_1100,period_ns,0.909
+powassan_esc_1100,power_mw,323.101
+powassan_esc_1100,setup_slack_ns,0.003208
+powassan_esc_1100,synth_cells,23392
+powassan_esc_1100,timed_endpoints,27995
+powassan_esc_1100,wire_length_um,441255
