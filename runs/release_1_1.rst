@@ -61,9 +61,17 @@ figures are in ``runs/signoff.csv``, committed after the runs.
 Release bars
 ------------
 
-``signoff run --release`` on this build: the two engines were started at
-10:27 with ``-j 7`` each, into folders of their own; the tops have not been
-run under the release bars. Release 1.1 is recorded once all four pass.
+``signoff run --release`` on this build, the two engines side by side
+with ``-j 7`` each, each into a folder of its own, with the
+``runs/signoff.csv`` that the runs above recorded::
+
+    signoff run signoff/esc_engine.toml --release -j 7 --out DIR
+    signoff run signoff/esc_engine_1100.toml --release -j 7 --out DIR
+
+SIGNOFF PASS for esc_engine (29 checks, 2,008 s) and for esc_engine_1100
+(29 checks, 2,260 s), the record check included. The tops have not been
+run under the release bars, so release 1.1 is not yet recorded: that is
+the next step, one top at a time.
 
 CI
 --
