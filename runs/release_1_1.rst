@@ -77,4 +77,5 @@ CI
 --
 
 ``make ci`` on a clean clone at 7ef06a2 passed its 12 steps in 739 s (12.3
-minutes), while a ``make signoff`` ran beside it on the same machine.
+minutes), while a ``make signoff`` ran beside it on the same machine, and
+at 7b1decf, alone, in 549 s (9.2 minutes).
