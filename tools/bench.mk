@@ -129,3 +129,96 @@ bench-random-start: $(BENCH_BUILD)/poppy/files.f
 	  fi; \
 	done; \
 	exit $$failed
+
+# Drained status test, a directed testbench on the top-level bench's classes. It runs at both
+# grades' periods whatever GRADE says, and builds in a folder of its own.
+DRAINED_BUILD = $(CURDIR)/build/directed
+DRAINED_TOP = esc_drained_tb
+DRAINED_PERIODS ?= 1.0 0.909
+DRAINED_CELLS = $(CURDIR)/tb/cells/ICGx1_ASAP7_75t_R.v
+DRAINED_FILES = $(addprefix $(CURDIR)/, model/esc_model.sv tb/esc_bench_if.sv tb/esc_bench_pkg.sv \
+  tb/directed/esc_drained_pkg.sv tb/directed/esc_drained_tb.sv)
+DRAINED_VERILATOR = $(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module $(DRAINED_TOP)
+# Keep running past the first $error, which stops a Verilator run, so that every round reports
+DRAINED_ARGS = +verilator+error+limit+100000
+
+# Terms of the drained register that a mutant holds at 1, chosen by DRAINED_MUTANT
+DRAINED_MUTANT ?= count0
+DRAINED_TERM_count0 = (count[0] == 7'd0)
+DRAINED_TERM_count1 = (count[1] == 7'd0)
+DRAINED_TERM_increment = ~increment_valid
+DRAINED_TERM = $(DRAINED_TERM_$(DRAINED_MUTANT))
+DRAINED_PATTERN = $(subst ],\],$(subst [,\[,$(DRAINED_TERM)))
+DRAINED_MUTANT_RTL = $(DRAINED_BUILD)/mutant/rtl
+
+.PHONY: bench-drained bench-drained-mutant
+
+$(DRAINED_BUILD)/verilator/bench: $(BENCH_RTL) $(DRAINED_FILES) $(DRAINED_CELLS)
+	@echo "bench-drained: building $(DRAINED_TOP)"
+	mkdir -p $(DRAINED_BUILD)
+	$(DRAINED_VERILATOR) --Mdir $(DRAINED_BUILD)/verilator -o bench \
+	  $(BENCH_RTL) $(DRAINED_CELLS) $(DRAINED_FILES) > $(DRAINED_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(DRAINED_BUILD)/verilator.log; exit 1; }
+
+# Run at each period and stop unless every run ends in BENCH PASS
+bench-drained: $(DRAINED_BUILD)/verilator/bench
+	@failed=0; \
+	for period in $(DRAINED_PERIODS); do \
+	  log=$(DRAINED_BUILD)/drained_$$period.log; \
+	  echo "bench-drained: +period_ns=$$period"; \
+	  start=$$(date +%s.%N); \
+	  $(DRAINED_BUILD)/verilator/bench $(DRAINED_ARGS) +period_ns=$$period > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep 'BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    failed=1; echo "  FAIL after $$seconds s, $$log"; grep -m 3 'MISMATCH\|Error' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "  PASS in $$seconds s"; grep '^FIGURE closest\|^Done' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Copy the RTL, hold one term of drained at 1, and pass only if every run ends in BENCH FAIL.
+# The term must appear exactly once in the drained assignment, or the rule stops.
+bench-drained-mutant: $(DRAINED_FILES) $(DRAINED_CELLS)
+	@test -n "$(DRAINED_TERM)" || { echo "bench-drained-mutant: no mutant named $(DRAINED_MUTANT)"; exit 1; }
+	rm -rf $(DRAINED_BUILD)/mutant
+	mkdir -p $(DRAINED_BUILD)/mutant
+	cp -r $(CURDIR)/rtl $(DRAINED_MUTANT_RTL)
+	@file=$(DRAINED_MUTANT_RTL)/esc_topk.sv; \
+	lines=$$(grep -c 'drained <= load_count' $$file); \
+	found=$$(grep 'drained <= load_count' $$file | grep -o "$(DRAINED_PATTERN)" | wc -l); \
+	if [ "$$lines" != 1 ] || [ "$$found" != 1 ]; then \
+	  echo "bench-drained-mutant: \"$(DRAINED_TERM)\" found $$found times in $$lines drained assignments, not once in one"; \
+	  exit 1; \
+	fi; \
+	sed -i "/drained <= load_count/s/$(DRAINED_PATTERN)/1'b1/" $$file; \
+	left=$$(grep 'drained <= load_count' $$file | grep -o "$(DRAINED_PATTERN)" | wc -l); \
+	if [ "$$left" != 0 ] || cmp -s $$file $(CURDIR)/rtl/esc_topk.sv; then \
+	  echo "bench-drained-mutant: the substitution failed"; exit 1; \
+	fi; \
+	echo "bench-drained-mutant: $(DRAINED_MUTANT), \"$(DRAINED_TERM)\" held at 1"; \
+	diff $(CURDIR)/rtl/esc_topk.sv $$file | sed 's/^/  /'
+	@echo "bench-drained-mutant: building $(DRAINED_TOP)"
+	$(DRAINED_VERILATOR) --Mdir $(DRAINED_BUILD)/mutant/verilator -o bench \
+	  $$(ls $(DRAINED_MUTANT_RTL)/*.sv | sort) $$(ls $(DRAINED_MUTANT_RTL)/macros/*.sv | sort) \
+	  $(DRAINED_CELLS) $(DRAINED_FILES) > $(DRAINED_BUILD)/mutant/verilator.log 2>&1 \
+	  || { tail -30 $(DRAINED_BUILD)/mutant/verilator.log; exit 1; }
+	@survived=0; \
+	for period in $(DRAINED_PERIODS); do \
+	  log=$(DRAINED_BUILD)/mutant_$(DRAINED_MUTANT)_$$period.log; \
+	  echo "bench-drained-mutant: +period_ns=$$period"; \
+	  start=$$(date +%s.%N); \
+	  $(DRAINED_BUILD)/mutant/verilator/bench $(DRAINED_ARGS) +period_ns=$$period > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(grep 'BENCH' $$log | tail -1)" = "BENCH FAIL" ]; then \
+	    echo "  killed after $$seconds s, $$log"; \
+	    grep -m 1 'port check' $$log | sed 's/^/  first port check: /'; \
+	    grep -m 1 'topk check' $$log | sed 's/^/  first topk check: /'; \
+	    grep 'MISMATCH' $$log | grep -v 'port check\|topk check' | head -1 | sed 's/^/  first other: /'; \
+	    grep '^Port check failures' $$log | sed 's/^/  /'; \
+	  else \
+	    survived=1; echo "  SURVIVED after $$seconds s, $$log"; grep 'BENCH' $$log | tail -1 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	exit $$survived
