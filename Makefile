@@ -44,7 +44,8 @@ include tools/flow.mk
 CI_STEPS ?= signoff_engine_function signoff_top_function engine_ci \
   signoff_engine_early top_synth signoff_top_early \
   signoff_engine_function_1100 signoff_top_bench_1100 engine_ci_1100 \
-  signoff_engine_early_1100 top_synth_1100 signoff_top_early_1100
+  signoff_engine_early_1100 top_synth_1100 signoff_top_early_1100 \
+  bench-drained bench-drained-mutant
 ci:
 	rm -rf build/ci
 	-$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(addprefix ci_,$(CI_STEPS))
@@ -55,6 +56,9 @@ ci_signoff_engine_early ci_top_synth: ci_engine_ci
 ci_signoff_top_early: ci_top_synth
 ci_signoff_engine_early_1100 ci_top_synth_1100: ci_engine_ci_1100
 ci_signoff_top_early_1100: ci_top_synth_1100
+
+# Run the drained status test and its mutant one after the other, on 4 threads
+ci_bench-drained-mutant: ci_bench-drained
 
 # Share 15 cores. The mutants are the longest step and keep 8; each engine
 # flow takes 4 and the other sign-off runs 3 each. Fewer than 3 jobs would

@@ -296,7 +296,11 @@ release, 1.1, whose ``make signoff`` builds and signs off all four levels.
      - minor
      - Release 1.1 rebuilds and signs off both grades at one commit, and
        says where the 1.0 GHz figures moved.
-     - Release 1.1 (``make signoff`` at all four levels)
+     - Release 1.1 at 832ab64: ``make signoff`` in a clean clone built
+       and signed off all four levels (SIGNOFF PASS), and ``signoff run
+       --release`` passed on each level of that build
+       (``runs/release_1_1.rst``); the README gives where the 1.0 GHz
+       figures moved
    * - s4
      - The engine's placement check holds utilization to 46 +/- 1%, and
        upsizing at 0.909 ns can exceed it in the fixed outline.
@@ -562,14 +566,38 @@ top's draw again. The sign-off of powassan_esc_1100 at 832ab64 left top 9,
 mutants killed). Top 97, 102 and 107 are the changes of 96, 101 and 106
 above, each numbered one higher, with the same arguments. Top 95 is new: it
 holds ``count[0] == 7'd0`` at 1 in the list's ``drained`` register, so that
-``drained`` ignores the documents of tag 0 still in flight. It is not
-argued equivalent. A document of tag 0 between the last engine going idle
-and its list entry would let the mutant raise ``drained`` early. The
-sign-off of powassan_esc at the same commit, whose testbench runs at
-1.0 ns, killed it and left 9, 25, 97, 102 and 107 (93.3% and 85%), so the
-locked testbench catches the change at 1.0 ns and misses it at 0.909 ns,
-where its ring reads fall in other core cycles. It stays a listed weakness
-of the locked testbench at 0.909 ns for release 1.1, with no better test.
+``drained`` ignores the documents of tag 0 still in flight. It changes
+``drained`` only when a document that waited in the input stage on its busy
+tag leaves it while load enable is set and every engine is idle. Its
+increment has then reached the list and the input stage reads empty, but
+its engine has not yet reported busy, so for one cycle (beats back to back)
+or three (beat 0 alone) only the count holds ``drained`` low. At the end of
+a flight the idle status holds it low by itself, because an engine reports
+idle only after its final score or drop has reached the list. The sign-off
+of powassan_esc at the same commit, whose testbench runs at 1.0 ns, killed
+it and left 9, 25, 97, 102 and 107 (93.3% and 85%), so the locked testbench
+catches the change at 1.0 ns and misses it at 0.909 ns, where its ring
+reads fall in other core cycles. The locked testbench cannot be changed in
+release 1.1, so the sign-off's draw still lists it as a survivor at
+0.909 ns.
+
+The directed testbench ``tb/directed/esc_drained_tb.sv`` is the better test
+for it. It releases a waiting document of tag 0 or 1 in each core cycle
+over two ring cycles, with load enable set and every engine idle, and
+also ends flights by a final score and by drops at exit blocks 0 to 2. It
+fails if a STATUS word reads drained from a sample taken before the
+earliest list event that the specification's cycle tables allow, or if the
+list's ``drained`` output is high while the testbench counts a document
+accepted at the south port and not yet dropped or listed. ``make
+bench-drained`` passes it on the RTL at 1.0 and 0.909 ns, and ``make
+bench-drained-mutant`` builds the mutant from a copy of the RTL and passes
+only if both runs fail. Both run in ``make ci``. At a8a95c9 the mutant
+failed 8 port checks and 40 list checks at 1.0 ns, and 8 and 48 at
+0.909 ns, and so did the same change to the tag 1 count. Holding
+``~increment_valid`` at 1 failed 4 and 20 at 1.0 ns, and 2 and 24 at
+0.909 ns. The port check sees the one-cycle window only in release phases
+where a ring edge falls inside it, and the list check reads the list's
+output inside the design, so it runs on the RTL only.
 
 Reset tests
 -----------
