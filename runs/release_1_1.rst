@@ -61,17 +61,53 @@ figures are in ``runs/signoff.csv``, committed after the runs.
 Release bars
 ------------
 
-``signoff run --release`` on this build, the two engines side by side
-with ``-j 7`` each, each into a folder of its own, with the
-``runs/signoff.csv`` that the runs above recorded::
+``signoff run --release`` on this build, still at 832ab64, with the
+``runs/signoff.csv`` that the runs above recorded, each level into a folder
+of its own. The two engines ran side by side with ``-j 7`` each, and then
+the two tops one after the other with ``-j 7``, each alone on the machine::
 
-    signoff run signoff/esc_engine.toml --release -j 7 --out DIR
-    signoff run signoff/esc_engine_1100.toml --release -j 7 --out DIR
+    $ signoff run signoff/esc_engine.toml --release -j 7 --out DIR
+    SIGNOFF PASS esc_engine: 29 passed
 
-SIGNOFF PASS for esc_engine (29 checks, 2,008 s) and for esc_engine_1100
-(29 checks, 2,260 s), the record check included. The tops have not been
-run under the release bars, so release 1.1 is not yet recorded: that is
-the next step, one top at a time.
+    $ signoff run signoff/esc_engine_1100.toml --release -j 7 --out DIR
+    SIGNOFF PASS esc_engine_1100: 29 passed
+
+    $ signoff run signoff/powassan_esc.toml --release -j 7 --out DIR
+    PASS  mutants      2 of 2 items passed, 2002 s
+    PASS  drc          3 of 3 items passed, 3477 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS powassan_esc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    $ signoff run signoff/powassan_esc_1100.toml --release -j 7 --out DIR
+    PASS  drc          3 of 3 items passed, 3481 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS powassan_esc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict under the release bars
+     - Time
+   * - esc_engine
+     - SIGNOFF PASS, 29 passed
+     - 2,008 s
+   * - esc_engine_1100
+     - SIGNOFF PASS, 29 passed
+     - 2,260 s
+   * - powassan_esc
+     - SIGNOFF PASS, 30 passed
+     - 3,493 s
+   * - powassan_esc_1100
+     - SIGNOFF PASS, 30 passed
+     - 3,496 s
+
+The record check held every recorded figure of each level, and the tops'
+figures equal those of the sign-off runs above (setup +15.7 ps and hold
++1.1 ps at 1.0 GHz, setup +3.2 ps and hold +9.3 ps at 1.1 GHz). The top
+mutant draws left the same survivors as the sign-off runs: 9, 25, 97, 102
+and 107 at 1.0 ns, and 95 as well at 0.909 ns. Release 1.1 is therefore
+recorded at 832ab64, with nothing pending in ``signoff/``.
 
 CI
 --
