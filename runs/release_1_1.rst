@@ -114,4 +114,6 @@ CI
 
 ``make ci`` on a clean clone at 7ef06a2 passed its 12 steps in 739 s (12.3
 minutes), while a ``make signoff`` ran beside it on the same machine, and
-at 7b1decf, alone, in 549 s (9.2 minutes).
+at 7b1decf, alone, in 549 s (9.2 minutes). With the directed test of the
+drained status and its mutant added, it passed 14 steps on a clean clone at
+3d46e0c in 567 s (9.5 minutes).
