@@ -151,6 +151,100 @@ foreach clock {clk ring_clk} {
     [format "%.1f ps from the top's mean at most, allowance %.1f ps" $worst $limit]
 }
 
+# Read a block's published span (ps) of a clock's registers at a slew at its
+# clock pin: the earliest and the latest register, interpolated
+proc published_span {file clock slew} {
+  set stream [open $file]
+  set points {}
+  while {[gets $stream line] >= 0} {
+    lassign $line kind name point earliest latest
+    if {$kind eq "span" && $name eq $clock} {
+      lappend points [list $point $earliest $latest]
+    }
+  }
+  close $stream
+  if {[llength $points] < 2} {
+    error "$file has no span table for $clock"
+  }
+  set points [lsort -real -index 0 $points]
+  set index 1
+  while {$index < [llength $points] - 1 && $slew > [lindex $points $index 0]} {
+    incr index
+  }
+  lassign [lindex $points [expr {$index - 1}]] x0 early0 late0
+  lassign [lindex $points $index] x1 early1 late1
+  set share [expr {($slew - $x0) / ($x1 - $x0)}]
+  return [list [expr {$early0 + ($early1 - $early0) * $share}] [expr {$late0 + ($late1 - $late0) * $share}]]
+}
+
+# Hold the ring to its own targets, apart from the budgets' allowance: every
+# ring register of the top and of the engines within 50 ps of the top's ring
+# mean, and each ring node within 50 ps of the next one along the ring
+set ring_target [expr {[info exists ::env(CHECK_RING_TARGET)] ? $::env(CHECK_RING_TARGET) : 50.0}]
+if {[llength $engines] > 0} {
+  set reference [mean_clock_arrival ring_clk]
+  set bands [dict create]
+  set top_times {}
+  foreach cell [all_registers -clock ring_clk -cells] {
+    if {[get_property $cell ref_name] eq "esc_engine"} {
+      continue
+    }
+    set time [clock_pin_arrival [get_pins -of_objects $cell -filter "is_register_clock == 1"]]
+    lappend top_times $time
+    if {[regexp {^u_(south|north)/} [get_full_name $cell] -> band]} {
+      dict lappend bands $band $time
+    }
+  }
+  set top_times [lsort -real $top_times]
+  set worst [tcl::mathfunc::max {*}[lmap time $top_times {expr {abs($time - $reference)}}]]
+  puts [format "Ring registers of the top: %d, arrival %.1f to %.1f ps, at most %.1f ps from the top's ring mean %.1f ps" \
+    [llength $top_times] [lindex $top_times 0] [lindex $top_times end] $worst $reference]
+  check "top ring registers" [expr {$worst <= $ring_target}] \
+    [format "%.1f ps from the top's ring mean at most, target %.1f ps" $worst $ring_target]
+
+  set nodes [dict create]
+  foreach band {south north} {
+    if {![dict exists $bands $band]} {
+      check "ring node $band" 0 "no ring register in u_$band"
+      continue
+    }
+    set times [dict get $bands $band]
+    dict set nodes $band [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set worst 0.0
+  foreach engine $engines {
+    set name [get_full_name $engine]
+    set pin [get_pins $name/ring_clk]
+    set time [clock_pin_arrival $pin]
+    set slew [get_property $pin slew_max_rise]
+    lassign [published_span $published ring_clk $slew] earliest latest
+    set low [expr {$time + $earliest - $reference}]
+    set high [expr {$time + $latest - $reference}]
+    set worst [expr {max($worst, abs($low), abs($high))}]
+    dict set nodes $name [expr {$time + [published_latency $published ring_clk $slew]}]
+    puts [format "Ring registers of %s: %+.1f to %+.1f ps from the top's ring mean" $name $low $high]
+  }
+  check "engine ring registers" [expr {$worst <= $ring_target}] \
+    [format "%.1f ps from the top's ring mean at most, target %.1f ps" $worst $ring_target]
+
+  set order {south u_p0w u_p0e u_p1w u_p1e u_p2w u_p2e u_p3w u_p3e north}
+  set worst 0.0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set from [lindex $order [expr {$index - 1}]]
+    set to [lindex $order $index]
+    if {![dict exists $nodes $from] || ![dict exists $nodes $to]} {
+      check "ring hop $from to $to" 0 "no arrival at one of the nodes"
+      continue
+    }
+    set step [expr {[dict get $nodes $to] - [dict get $nodes $from]}]
+    set worst [expr {max($worst, abs($step))}]
+    puts [format "Ring hop %s to %s: %.1f to %.1f ps, %+.1f ps" $from $to [dict get $nodes $from] [dict get $nodes $to] $step]
+    puts "Summary: $design $corner ring_hop_${from}_${to} [format %.1f $step]"
+  }
+  check "adjacent ring nodes" [expr {$worst <= $ring_target}] \
+    [format "%.1f ps between adjacent nodes at most, target %.1f ps" $worst $ring_target]
+}
+
 # Print the totals and fail on any miss
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

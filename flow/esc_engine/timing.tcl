@@ -22,8 +22,8 @@ source $platform/setRC.tcl
 
 # Estimate the placed wires, or extract the routed ones
 if {$stage eq "route"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    source [file dirname [info script]]/../extraction/session.tcl
+    read_extracted $::env(TIMING_DIR)/extracted_$stage
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -20,13 +20,10 @@ read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
 set ::env(PORT_DRIVERS) 0
 read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
 
-# Extract the routed wires
+# Read the routed wires of the shared extraction
 set views $::env(VIEW_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/esc_engine_$corner.spef
+file copy -force $::env(VIEW_SPEF) $views/esc_engine_$corner.spef
 read_spef $views/esc_engine_$corner.spef
 
 # Write the timing model
@@ -63,6 +60,17 @@ foreach clock {clk ring_clk} {
     }
     set_input_transition 0 [get_ports $clock]
 }
+
+# Publish the earliest and latest of all the ring registers, from the pin,
+# for the top's ring targets
+puts $latency "# span, clock, slew at the pin (ps), earliest and latest register (ps), registers"
+set pins [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "is_register_clock == 1"]
+foreach slew {10 20 40} {
+    set_input_transition $slew [get_ports ring_clk]
+    set times [lsort -real [lmap pin $pins {clock_pin_arrival $pin}]]
+    puts $latency [format "span ring_clk %d %.1f %.1f %d" $slew [lindex $times 0] [lindex $times end] [llength $times]]
+}
+set_input_transition 0 [get_ports ring_clk]
 close $latency
 puts "Views: $views/esc_engine_${corner}.latency"
 

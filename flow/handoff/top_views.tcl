@@ -21,11 +21,9 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(VIEW_SDC)
 
-# Extract the routed wires
+# Read the routed wires of the shared extraction
 set views $::env(VIEW_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/powassan_esc_$corner.spef
+file copy -force $::env(VIEW_SPEF) $views/powassan_esc_$corner.spef
 read_spef $views/powassan_esc_$corner.spef
 
 # Write the timing model

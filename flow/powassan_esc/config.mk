@@ -67,13 +67,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/buses.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# cts.tcl lays the clk trunk and its taps before the tree, the builder grows
-# a tree under each register tap and the whole ring_clk tree, and the taps
-# are then delayed until the spine's registers meet the engines' registers,
-# which lie the published clock latency behind the engines' pins. The port
+# cts.tcl lays the clk and ring_clk trunks and their taps before the tree,
+# the builder grows a tree under each register tap, and the taps are then
+# delayed until the spine's registers meet the engines' registers, which lie
+# the published clock latency behind the engines' pins. The port
 # budgets are read again once the tree exists. The sink slew limit is the
 # engine's: 90 ps at SS keeps register clock pins under 60 ps at TT.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 90 -distance_between_buffers 100 -clk_nets {clk_tap_south_net clk_tap_pair0_net clk_tap_pair1_net clk_tap_pair2_net clk_tap_pair3_net clk_tap_north_net ring_clk}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 90 -distance_between_buffers 100 -clk_nets {clk_tap_south_net clk_tap_pair0_net clk_tap_pair1_net clk_tap_pair2_net clk_tap_pair3_net clk_tap_north_net ring_tap_south_net ring_tap_north_net}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

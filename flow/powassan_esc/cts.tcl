@@ -50,77 +50,51 @@ if {![info exists ::top_tree_pending]} {
   set south_top [lindex $pair_bottom 0]
   set north_bottom [expr {[lindex $pair_bottom 3] + $pin_height}]
 
-  # Sort the clk sinks into groups by height, the engines by pair
-  set root [[$block findBTerm clk] getNet]
-  set groups [dict create]
-  set engine_pins [dict create]
-  foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^u_p([0-3])[we]$} [$inst getName] -> pair]} {
-      dict lappend engine_pins $pair $iterm
-      continue
+  # Sort a clock's sinks into groups by height, the engines by pair
+  proc sort_sinks {root south_top north_bottom pitch} {
+    set units [[ord::get_db_block] getDefUnits]
+    set groups [dict create]
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^u_p([0-3])[we]$} [$inst getName] -> pair]} {
+        dict lappend groups engines$pair $iterm
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set y [expr {double($y) / $units}]
+      if {$y < $south_top} {
+        set group south
+      } elseif {$y >= $north_bottom} {
+        set group north
+      } else {
+        set group pair[expr {min(3, int(($y - $south_top) / $pitch))}]
+      }
+      dict lappend groups $group $iterm
     }
-    lassign [$inst getLocation] x y
-    set y [expr {double($y) / $units}]
-    if {$y < $south_top} {
-      set group south
-    } elseif {$y >= $north_bottom} {
-      set group north
-    } else {
-      set group pair[expr {min(3, int(($y - $south_top) / $pitch))}]
-    }
-    dict lappend groups $group $iterm
+    return $groups
   }
 
-  # Build the engines' trunk up the middle of the spine from the clock pin,
-  # one buffer about every 110 um, and the spine's trunk beside it from a
-  # root buffer of its own
-  set trunk [list [list 0.0 $root]]
-  set net $root
-  foreach y {30.0 140.0 250.0 360.0 470.0} {
-    set net [clock_buffer clk_trunk_[expr {int($y)}] BUFx12f_ASAP7_75t_R $spine_x $y $net]
-    lappend trunk [list $y $net]
-  }
-  set spine_offset 4.0
-  set net [clock_buffer clk_spine_root BUFx12f_ASAP7_75t_R [expr {$spine_x + $spine_offset}] 10.0 $root]
-  set spine_trunk [list [list 0.0 $net]]
-  foreach y {30.0 140.0 250.0 360.0 470.0} {
-    set net [clock_buffer clk_spine_[expr {int($y)}] BUFx12f_ASAP7_75t_R [expr {$spine_x + $spine_offset}] $y $net]
-    lappend spine_trunk [list $y $net]
-  }
-
-  # Hang a tap at each group's middle on the trunk net that passes there
-  set ::clock_taps {}
-  dict for {group iterms} [concat $groups $engine_pins] {
+  # Hang a tap at a group's middle on the trunk net that passes there, and
+  # move the group's pins onto it
+  proc hang_tap {name master x points iterms} {
+    set units [[ord::get_db_block] getDefUnits]
     set total 0.0
     foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
+      lassign [$iterm getAvgXY] found pin_x pin_y
       if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
       }
-      set total [expr {$total + double($y) / $units}]
+      set total [expr {$total + double($pin_y) / $units}]
       $iterm disconnect
     }
     set y [expr {$total / [llength $iterms]}]
-    if {[string is integer $group]} {
-      set points $trunk
-    } else {
-      set points $spine_trunk
-    }
     set feed [lindex $points 0 1]
     foreach point $points {
       if {[lindex $point 0] <= $y} {
         set feed [lindex $point 1]
       }
     }
-    if {[string is integer $group]} {
-      set name clk_engine_pair$group
-      set master BUFx4_ASAP7_75t_R
-    } else {
-      set name clk_tap_$group
-      set master BUFx12f_ASAP7_75t_R
-    }
-    set tap [clock_buffer $name $master $spine_x $y $feed]
+    set tap [clock_buffer $name $master $x $y $feed]
     set members {}
     foreach iterm $iterms {
       $iterm connect $tap
@@ -128,6 +102,60 @@ if {![info exists ::top_tree_pending]} {
     }
     lappend ::clock_taps [list $name $members]
     puts [format "Clock: tap %s at y = %.1f um on %s for %d pins" $name $y [$feed getName] [llength $iterms]]
+  }
+
+  # Build the engines' trunk up the middle of the spine from the clock pin,
+  # one buffer about every 110 um, and the spine's trunk beside it from a
+  # root buffer of its own
+  set trunk_heights {30.0 140.0 250.0 360.0 470.0}
+  set root [[$block findBTerm clk] getNet]
+  set groups [sort_sinks $root $south_top $north_bottom $pitch]
+  set trunk [list [list 0.0 $root]]
+  set net $root
+  foreach y $trunk_heights {
+    set net [clock_buffer clk_trunk_[expr {int($y)}] BUFx12f_ASAP7_75t_R $spine_x $y $net]
+    lappend trunk [list $y $net]
+  }
+  set spine_offset 4.0
+  set net [clock_buffer clk_spine_root BUFx12f_ASAP7_75t_R [expr {$spine_x + $spine_offset}] 10.0 $root]
+  set spine_trunk [list [list 0.0 $net]]
+  foreach y $trunk_heights {
+    set net [clock_buffer clk_spine_[expr {int($y)}] BUFx12f_ASAP7_75t_R [expr {$spine_x + $spine_offset}] $y $net]
+    lappend spine_trunk [list $y $net]
+  }
+
+  # Hang the clk taps: the spine's groups on the spine's trunk, each pair's
+  # engines on the engines' trunk
+  set ::clock_taps {}
+  dict for {group iterms} $groups {
+    if {[regexp {^engines([0-3])$} $group -> pair]} {
+      hang_tap clk_engine_pair$pair BUFx4_ASAP7_75t_R $spine_x $trunk $iterms
+    } else {
+      hang_tap clk_tap_$group BUFx12f_ASAP7_75t_R $spine_x $spine_trunk $iterms
+    }
+  }
+
+  # Build ring_clk the same way, on a trunk on the other side of the spine's
+  # middle, with a tap for each band's registers and for each pair's engines.
+  # Left to the tree builder, the engines' ring registers came out up to
+  # 191 ps from the top's (run top-f11).
+  set root [[$block findBTerm ring_clk] getNet]
+  set groups [sort_sinks $root $south_top $north_bottom $pitch]
+  set ring_x [expr {$spine_x - $spine_offset}]
+  set ring_trunk [list [list 0.0 $root]]
+  set net $root
+  foreach y $trunk_heights {
+    set net [clock_buffer ring_trunk_[expr {int($y)}] BUFx12f_ASAP7_75t_R $ring_x $y $net]
+    lappend ring_trunk [list $y $net]
+  }
+  dict for {group iterms} $groups {
+    if {[regexp {^engines([0-3])$} $group -> pair]} {
+      hang_tap ring_engine_pair$pair BUFx4_ASAP7_75t_R $ring_x $ring_trunk $iterms
+    } elseif {$group in {south north}} {
+      hang_tap ring_tap_$group BUFx12f_ASAP7_75t_R $ring_x $ring_trunk $iterms
+    } else {
+      error "ring_clk sinks at the height of $group, where the tree builder has no tap"
+    }
   }
   return
 }
@@ -150,7 +178,7 @@ proc delay_tap {tap shift} {
   return $count
 }
 
-# Find each clk group's mean arrival at SS, and each engine's, which is its
+# Find each group's mean arrival at SS, and each engine's, which is its
 # pin's arrival and the latency that the engine publishes to its port
 # registers. The mean comes from the sign-off command's constraint
 # procedures, as the port budgets do.
@@ -162,27 +190,29 @@ set engine_latency $::env(ENGINE_VIEWS)/esc_engine_slow.latency
 set arrival [dict create]
 foreach item $::clock_taps {
   lassign $item tap members
+  set clock [expr {[string match ring_* $tap] ? "ring_clk" : "clk"}]
   set times {}
   foreach name $members {
     set pin [get_pins $name]
     set time [clock_pin_arrival $pin]
-    if {[string match clk_engine_* $tap]} {
-      set time [expr {$time + [published_latency $engine_latency clk [get_property $pin slew_max]]}]
+    if {[string match *_engine_* $tap]} {
+      set time [expr {$time + [published_latency $engine_latency $clock [get_property $pin slew_max]]}]
     }
     lappend times $time
   }
-  if {[string match clk_engine_* $tap]} {
-    dict set arrival $tap [tcl::mathfunc::max {*}$times]
+  if {[string match *_engine_* $tap]} {
+    dict set arrival $clock $tap [tcl::mathfunc::max {*}$times]
   } else {
-    dict set arrival $tap [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set arrival $clock $tap [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
 }
 
-# Delay the spine's root by what every spine tap needs, then every tap to
+# Delay clk's spine root by what every spine tap needs, then every tap to
 # meet the latest
-set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+set taps [dict get $arrival clk]
+set latest [tcl::mathfunc::max {*}[dict values $taps]]
 set common $latest
-dict for {tap time} $arrival {
+dict for {tap time} $taps {
   if {![string match clk_engine_* $tap]} {
     set common [expr {min($common, $latest - $time)}]
   }
@@ -191,7 +221,7 @@ set before [get_property [get_pins clk_spine_root/A] arrival_max_rise]
 set count [delay_tap clk_spine_root $common]
 set shift [expr {[get_property [get_pins clk_spine_root/A] arrival_max_rise] - $before}]
 puts [format "Clock: spine root %d delay buffers for %.1f ps of %.1f ps" $count $shift $common]
-dict for {tap time} $arrival {
+dict for {tap time} $taps {
   if {![string match clk_engine_* $tap]} {
     set time [expr {$time + $shift}]
   }
@@ -199,10 +229,14 @@ dict for {tap time} $arrival {
   puts [format "Clock: %s at %.1f ps, %d delay buffers for %.1f ps" $tap $time $count $latest]
 }
 
-# Leave the engines' ring_clk pins on the builder's ring tree. Delay
-# buffers at those pins, set on estimated wires, put the engines' ring
-# registers up to 150 ps after the top's at SS once routed (run top-r7),
-# no nearer than without them (run top-r8); the ring budgets allow 200 ps.
+# Delay every ring_clk tap to meet the latest, which is an engine's, since
+# the engines' ring registers lie their published latency behind the pins
+set taps [dict get $arrival ring_clk]
+set latest [tcl::mathfunc::max {*}[dict values $taps]]
+dict for {tap time} $taps {
+  set count [delay_tap $tap [expr {$latest - $time}]]
+  puts [format "Clock: %s at %.1f ps, %d delay buffers for %.1f ps" $tap $time $count $latest]
+}
 detailed_placement
 
 # Read the constraints again, so that port delays follow the tree

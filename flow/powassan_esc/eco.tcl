@@ -27,22 +27,12 @@ foreach corner $corners {
 }
 set corner [join $corners " and "]
 
-# Read the routed top and extract its wires. With two corners, each reads
-# the extracted wires as SPEF, since one extraction annotates one corner.
+# Read the routed top and extract its wires
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 source [file dirname [info script]]/parasitics.tcl
-proc eco_extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-    if {[llength $::corners] > 1} {
-        write_spef $::env(ECO_DIR)/extracted.spef
-        foreach name $::corners {
-            read_spef -corner $name $::env(ECO_DIR)/extracted.spef
-        }
-    }
-}
-eco_extract
+source [file dirname [info script]]/../extraction/session.tcl
+read_extracted $::env(ECO_DIR)/extracted $corners
 
 # Read the mode's constraints after the tree, on the extracted wires, so
 # that the port delays count from the mean arrival of the routed clock
@@ -71,11 +61,7 @@ if {$::env(ECO_MODE) eq "flow"} {
 
 # In the shift mode, repair only what the flow's mode leaves untimed, the
 # paths to the scan outputs, and the scan inputs into the engines, so that
-# no repair here takes functional setup. The scan ports take a margin of
-# their own (ECO_SCAN_MARGIN): the sign-off's extraction put the engines'
-# ring_clk pins of pair 3 19 ps later at FF than this session's, and the
-# scan inputs of pairs 2 and 3 missed hold there by up to 5.9 ps where this
-# session read +13.7 ps (run top-f10).
+# no repair here takes functional setup
 if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SCAN_OUT_ONLY)] && $::env(ECO_SCAN_OUT_ONLY)} {
     # The engines' views count as registers: keep their pins
     set own_data {}
@@ -86,7 +72,6 @@ if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SCAN_OUT_ONLY)] && $::
     }
     set_false_path -hold -to $own_data
     set_false_path -hold -to [get_ports {south_ready north_valid north_data[*] ring_out_valid ring_out_data[*]}]
-    set scan_margin [expr {[info exists ::env(ECO_SCAN_MARGIN)] ? $::env(ECO_SCAN_MARGIN) : 0}]
     set scan_in_clk {}
     set scan_in_ring {}
     set scan_out_clk {}
@@ -100,10 +85,10 @@ if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SCAN_OUT_ONLY)] && $::
             lappend scan_out_ring [get_ports "scan_out\[$chain\]"]
         }
     }
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_margin}] $scan_in_clk
-    set_input_delay {*}[at_mean_arrival ring_clk] -min [expr {-$scan_margin}] $scan_in_ring
-    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$scan_margin}] $scan_out_clk
-    set_output_delay {*}[at_mean_arrival ring_clk] -min [expr {-$scan_margin}] $scan_out_ring
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_in_clk
+    set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $scan_in_ring
+    set_output_delay {*}[at_mean_arrival clk] -min 0 $scan_out_clk
+    set_output_delay {*}[at_mean_arrival ring_clk] -min 0 $scan_out_ring
 }
 puts "ECO: $corner corner, $::env(ECO_MODE) mode, before"
 report_worst_slack -min -digits 1
@@ -161,7 +146,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Delay the clk taps until their registers arrive together: each group of
+# Delay the clock taps until their registers arrive together: each group of
 # the spine's registers at its mean, and each pair's engines at their port
 # registers, the published latency behind their pins. The taps were
 # balanced on estimated wires before routing, and the routed groups came out
@@ -204,8 +189,8 @@ proc tap_arrival {sinks table} {
     foreach name $sinks {
         set pin [get_pins $name]
         set time [clock_pin_arrival $pin]
-        if {[regexp {^u_p[0-3][we]/clk$} $name]} {
-            lappend engines [expr {$time + [published_latency $table clk [get_property $pin slew_max]]}]
+        if {[regexp {^u_p[0-3][we]/(clk|ring_clk)$} $name -> clock]} {
+            lappend engines [expr {$time + [published_latency $table $clock [get_property $pin slew_max]]}]
         } elseif {[get_property $pin is_register_clock]} {
             lappend times $time
         }
@@ -216,7 +201,24 @@ proc tap_arrival {sinks table} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Measure each tap and what one delay buffer adds to it
+# List the buffers that a tap may take instead of its own: from half its
+# drive to a third more, so that the tree's slew stays in bounds
+proc tap_masters {tap} {
+    set own [[[[ord::get_db_block] findInst $tap] getMaster] getName]
+    regexp {^BUFx(\d+)} $own -> drive
+    set masters {}
+    foreach name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+        regexp {^BUFx(\d+)} $name -> size
+        if {$size * 2 >= $drive && $size * 3 <= $drive * 4} {
+            lappend masters ${name}_ASAP7_75t_R
+        }
+    }
+    return $masters
+}
+
+# Measure each tap, what one delay buffer adds to it, and what each other
+# size of the tap buffer moves it by. The sizes give a step of a few ps,
+# finer than a delay buffer's 10 to 20 ps.
 proc measure_taps {taps table} {
     set measured [dict create]
     dict for {tap sinks} $taps {
@@ -239,7 +241,16 @@ proc measure_taps {taps table} {
         odb::dbInst_destroy $probe
         odb::dbNet_destroy $output
         $pin connect $input
-        dict set measured $tap [list $before $gain]
+
+        # Try each size of the tap buffer, and put its own back
+        set own [[[[ord::get_db_block] findInst $tap] getMaster] getName]
+        set sizes {}
+        foreach master [tap_masters $tap] {
+            replace_cell $tap $master
+            lappend sizes $master [format %.2f [expr {[tap_arrival $sinks $table] - $before}]]
+        }
+        replace_cell $tap $own
+        dict set measured $tap [list $before $gain $sizes]
     }
     return $measured
 }
@@ -249,7 +260,7 @@ proc measure_taps {taps table} {
 if {[info exists ::env(ECO_MEASURE)] || [info exists ::env(ECO_TAPS)]} {
     set taps [dict create]
     foreach inst [$block getInsts] {
-        if {[regexp {^clk_(tap|engine)_[a-z]+[0-3]?$} [$inst getName]]} {
+        if {[regexp {^(clk|ring)_(tap|engine)_[a-z]+[0-3]?$} [$inst getName]]} {
             dict set taps [$inst getName] [tap_sinks [$inst getName]]
         }
     }
@@ -259,7 +270,7 @@ if {[info exists ::env(ECO_MEASURE)] || [info exists ::env(ECO_TAPS)]} {
     if {[info exists ::env(ECO_MEASURE)]} {
         set stream [open $::env(ECO_MEASURE) w]
         dict for {tap values} $measured {
-            puts $stream "$tap $values"
+            puts $stream [list $tap {*}$values]
         }
         close $stream
         puts "ECO: tap arrivals at $corner written to $::env(ECO_MEASURE)"
@@ -268,40 +279,58 @@ if {[info exists ::env(ECO_MEASURE)] || [info exists ::env(ECO_TAPS)]} {
     set stream [open $::env(ECO_TAPS)]
     set other [dict create]
     while {[gets $stream line] >= 0} {
-        dict set other [lindex $line 0] [lrange $line 1 2]
+        dict set other [lindex $line 0] [lrange $line 1 3]
     }
     close $stream
 
-    # Give each tap the number of delay buffers that brings it nearest, at both
-    # corners, to the tap that arrives last at the other corner. The trees mix
-    # delay cells with wires, whose delays scale apart between corners, so no
-    # count holds both corners at once: take the smallest of the larger misses.
-    set reference ""
-    dict for {tap values} $other {
-        if {$reference eq "" || [lindex $values 0] > [lindex [dict get $other $reference] 0]} {
-            set reference $tap
-        }
-    }
-    lassign [dict get $measured $reference] here_target
-    lassign [dict get $other $reference] there_target
-    dict for {tap values} $measured {
-        lassign $values here here_gain
-        lassign [dict get $other $tap] there there_gain
-        set best 0
-        set best_miss ""
-        for {set count 0} {$count <= 12} {incr count} {
-            set miss [expr {max(abs($here + $count * $here_gain - $here_target), abs($there + $count * $there_gain - $there_target))}]
-            if {$best_miss eq "" || $miss < $best_miss} {
-                set best $count
-                set best_miss $miss
+    # Give each tap the number of delay buffers and the size that bring it
+    # nearest, at both corners, to the tap of its clock that arrives last at
+    # the other corner. The trees mix cells with wires, whose delays scale
+    # apart between corners, so no trim holds both corners at once: take the
+    # smallest of the larger misses. Trimmed to the mean of the top's
+    # registers instead, the taps were foretold 41.2 ps from it at worst,
+    # against 30.5 ps here (run top-r22).
+    foreach clock {clk ring} {
+        set reference ""
+        dict for {tap values} $other {
+            if {[string match ${clock}_* $tap] && ($reference eq "" || [lindex $values 0] > [lindex [dict get $other $reference] 0])} {
+                set reference $tap
             }
         }
-        for {set count 0} {$count < $best} {incr count} {
-            set name ${tap}_trim$count
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins $tap/A]] -buffer_name $name -net_name ${name}_net
+        lassign [dict get $measured $reference] here_target
+        lassign [dict get $other $reference] there_target
+        dict for {tap values} $measured {
+            if {![string match ${clock}_* $tap] || $tap eq $reference} {
+                continue
+            }
+            lassign $values here here_gain here_sizes
+            lassign [dict get $other $tap] there there_gain there_sizes
+            set own [[[$block findInst $tap] getMaster] getName]
+            set best [list 0 $own]
+            set best_miss [expr {max(abs($here - $here_target), abs($there - $there_target))}]
+            for {set count 0} {$count <= 12} {incr count} {
+                dict for {master here_shift} $here_sizes {
+                    set there_shift [dict get $there_sizes $master]
+                    set miss [expr {max(abs($here + $count * $here_gain + $here_shift - $here_target), \
+                        abs($there + $count * $there_gain + $there_shift - $there_target))}]
+                    if {$miss < $best_miss - 0.05} {
+                        set best [list $count $master]
+                        set best_miss $miss
+                    }
+                }
+            }
+            lassign $best count master
+            if {$master ne $own} {
+                replace_cell $tap $master
+                [$block findInst $tap] setPlacementStatus PLACED
+            }
+            for {set index 0} {$index < $count} {incr index} {
+                set name ${tap}_trim$index
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_pins $tap/A]] -buffer_name $name -net_name ${name}_net
+            }
+            puts [format "ECO: %s with %d clock pins at %.1f ps here and %.1f ps at the other corner, %d delay buffers of %.1f and %.1f ps and %s, %.1f ps from %s at most" \
+                $tap [llength [dict get $taps $tap]] $here $there $count $here_gain $there_gain $master $best_miss $reference]
         }
-        puts [format "ECO: %s with %d clock pins at %.1f ps here and %.1f ps at the other corner, %d delay buffers of %.1f and %.1f ps, %.1f ps from %s at most" \
-            $tap [llength [dict get $taps $tap]] $here $there $best $here_gain $there_gain $best_miss $reference]
     }
 }
 
@@ -368,8 +397,8 @@ if {![design_is_routed]} {
     error "ECO: nets are left unrouted"
 }
 
-# Report and write the result
-eco_extract
+# Extract the routed result, report and write it
+read_extracted $::env(ECO_DIR)/extracted $corners
 puts "ECO: $corner corner, $::env(ECO_MODE) mode, after"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
@@ -389,4 +418,4 @@ foreach inst [$block getInsts] {
     }
 }
 write_verilog -remove_cells $physical $::env(ECO_DIR)/powassan_esc.v
-write_spef $::env(ECO_DIR)/powassan_esc.spef
+file copy -force $::env(ECO_DIR)/extracted.spef $::env(ECO_DIR)/powassan_esc.spef

@@ -23,8 +23,8 @@ source [file dirname [info script]]/parasitics.tcl
 
 # Estimate the placed or globally routed wires, or extract the routed ones
 if {$stage in {route eco}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  source [file dirname [info script]]/../extraction/session.tcl
+  read_extracted $::env(TIMING_DIR)/extracted_$stage
 } elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } else {
