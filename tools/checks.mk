@@ -31,10 +31,10 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM
 ENGINE_UNTIMED_PORTS = scan_en
 TOP_UNTIMED_PORTS = scan_en rst_n ring_rst_n
 
-.PHONY: layout_checks slvt_check clock_report bus_check checks_bad_input \
-  bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_buses bad_merge
+.PHONY: layout_checks slvt_check clock_report ring_hops bus_check checks_bad_input \
+  bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_ring bad_buses bad_merge
 
-layout_checks: slvt_check clock_report bus_check
+layout_checks: slvt_check clock_report ring_hops bus_check
 
 # Count the SLVT share of logic cells at each level
 slvt_check:
@@ -71,10 +71,18 @@ clock_report:
 	  CHECK_LEFS=$(CHECK_ENGINE_VIEWS)/esc_engine.lef CHECK_LIBS=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.lib \
 	  CHECK_SKIP_PORTS="$(TOP_UNTIMED_PORTS)" PUBLISHED_LATENCY=$(CHECK_ENGINE_VIEWS)/esc_engine_$$corner.latency \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CHECKS)/clock_report.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(Clock |  |Engine|PASS|FAIL)" $$log || tail -5 $$log; \
+	  grep -E "^(Clock |  |Engine|Ring|PASS|FAIL)" $$log || tail -5 $$log; \
 	done; \
 	grep -h "^Summary:" $(CHECKS_BUILD)/clock/*.log > $(CHECKS_BUILD)/clock/summary.txt; \
 	exit $$status
+
+# Count the buffers on each ring hop of the routed top
+ring_hops:
+	mkdir -p $(CHECKS_BUILD)/ring
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_TOP_DEF) CHECK_ENGINE_LEF=$(CHECK_ENGINE_VIEWS)/esc_engine.lef \
+	$(OPENROAD) -no_splash -no_init -exit $(CHECKS)/ring_hops.tcl > $(CHECKS_BUILD)/ring/hops.log 2>&1 \
+	|| { tail -5 $(CHECKS_BUILD)/ring/hops.log; exit 1; }
+	grep -E "^(Ring|FAIL)" $(CHECKS_BUILD)/ring/hops.log
 
 # Hold the routed buses of both levels to the bus plan
 bus_check:
@@ -91,7 +99,7 @@ bus_check:
 	exit $$status
 
 # Run each check on a bad input made for it; pass only if every one fails
-BAD_INPUTS = bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_buses bad_merge
+BAD_INPUTS = bad_utilization bad_channels bad_engine_layers bad_top_layers bad_slvt bad_clock bad_ring bad_buses bad_merge
 BAD = $(CHECKS_BUILD)/bad
 EXPECT_FAILURE = bash $(CHECKS)/expect_failure.sh
 
@@ -162,6 +170,20 @@ bad_clock:
 	  CHECK_SDC=$(CURDIR)/flow/constraints/esc_engine.sdc \
 	  CHECK_LEFS="$(SRAM_LEFS)" CHECK_LIBS="$(SRAM_LIBS)" CHECK_SKIP_PORTS="$(ENGINE_UNTIMED_PORTS)" \
 	  PUBLISHED_LATENCY=$(CHECK_ENGINE_VIEWS)/esc_engine_slow.latency \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CHECKS)/clock_report.tcl
+
+# Publish the engine's ring registers 60 ps later than they are, which
+# puts every engine outside the ring targets at the top
+bad_ring:
+	mkdir -p $(BAD)
+	awk '$$1 == "ring_clk" { $$3 += 60 } $$1 == "span" { $$4 += 60; $$5 += 60 } { print }' \
+	  $(CHECK_ENGINE_VIEWS)/esc_engine_slow.latency > $(BAD)/ring.latency
+	$(EXPECT_FAILURE) ring "^FAIL engine ring registers" $(BAD)/ring.log \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=slow \
+	  CHECK_DEF=$(CHECK_TOP_DEF) CHECK_SPEF=$(CHECK_TOP_SPEF) \
+	  CHECK_SDC=$(CURDIR)/flow/constraints/powassan_esc.sdc \
+	  CHECK_LEFS=$(CHECK_ENGINE_VIEWS)/esc_engine.lef CHECK_LIBS=$(CHECK_ENGINE_VIEWS)/esc_engine_slow.lib \
+	  CHECK_SKIP_PORTS="$(TOP_UNTIMED_PORTS)" PUBLISHED_LATENCY=$(BAD)/ring.latency \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CHECKS)/clock_report.tcl
 
 # Move the routed top's plain M6 signal wires to M8, which the plan keeps

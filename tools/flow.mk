@@ -11,6 +11,15 @@ comma := ,
 space := $(subst ,, )
 SYNTH_THREADS ?= 4
 
+# Parasitics of every routed layout, from the shared extraction script run
+# by OpenROAD on the layout's DEF: the router's own extraction did not agree
+# with the sign-off's (runs/extraction.rst)
+EXTRACT_THREADS ?= 4
+EXTRACT_COMMAND = $(OPENROAD) -no_splash -no_init -threads $(EXTRACT_THREADS) -exit $(CURDIR)/flow/extraction/extract.tcl
+EXTRACT_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+EXTRACT_ENGINE_LEFS = $(EXTRACT_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
 # Cells the flow never places. The platform sets this list itself, so it
 # must come from the command line; DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -168,9 +177,14 @@ ENGINE_VIEWS = $(ENGINE_BUILD)/views
 
 engine_views: engine_final
 	mkdir -p $(ENGINE_VIEWS)
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(EXTRACT_ENGINE_LEFS)" \
+	EXTRACT_DEF=$(ENGINE_BUILD)/final/esc_engine.def EXTRACT_SPEF=$(ENGINE_BUILD)/final/esc_engine.spef \
+	$(EXTRACT_COMMAND) > $(ENGINE_BUILD)/final/extract.log 2>&1 \
+	|| { tail -20 $(ENGINE_BUILD)/final/extract.log; exit 1; }
+	grep "^Extraction" $(ENGINE_BUILD)/final/extract.log
 	for corner in slow fast typical; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) \
-	  VIEW_ODB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) \
+	  VIEW_ODB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) VIEW_SPEF=$(ENGINE_BUILD)/final/esc_engine.spef \
 	  $(LAYPNR) -threads $(SYNTH_THREADS) -exit $(ENGINE_SCRIPTS)/views.tcl \
 	    > $(ENGINE_VIEWS)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(ENGINE_VIEWS)/views_$$corner.log; exit 1; }; \
@@ -193,7 +207,9 @@ engine_timing:
 	TIMING_STAGE=$(TIMING_STAGE) \
 	TIMING_CORNER=$(TIMING_CORNER) \
 	TIMING_SDC=$(ENGINE_SDC) \
+	TIMING_DIR=$(ENGINE_BUILD)/timing \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
+	EXTRACT_LEFS="$(EXTRACT_ENGINE_LEFS)" EXTRACT_COMMAND="$(EXTRACT_COMMAND)" \
 	$(LAYPNR) -threads $(SYNTH_THREADS) -exit $(ENGINE_SCRIPTS)/timing.tcl \
 	  > $(ENGINE_TIMING_REPORT) 2>&1 || (tail -20 $(ENGINE_TIMING_REPORT); exit 1)
 	grep -E "^(worst slack|tns)" $(ENGINE_TIMING_REPORT)

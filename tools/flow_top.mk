@@ -142,25 +142,25 @@ TOP_ECO_TAP_CORNER ?= slow
 # then repairs what the first left: with both corners loaded it left
 # south_valid's paths to expect_beat and the ready 2.8 ps short of hold at
 # SS (run top-f9). The shift passes repair only what the flow's mode leaves
-# untimed, the scan outputs. The margin of 8 ps covers the 4 to 8 ps by
-# which flat timing read SS hold below the engine's views (run top-r9).
-TOP_ECO_HOLD_PASSES ?= slow+fast:flow:8 slow:flow:8 fast:shift:5 slow:shift:8
-# Setup slack that the hold passes keep at SS, and the extra hold margin of
-# the scan ports in the shift passes (eco.tcl)
+# untimed, the scan outputs. Every pass aims at the one hold margin of
+# TOP_ECO_HOLD_MARGIN, on the parasitics of the shared extraction, which are
+# the sign-off's.
+TOP_ECO_HOLD_PASSES ?= slow+fast:flow slow:flow fast:shift slow:shift
+# Setup slack that the hold passes keep at SS
 TOP_ECO_SETUP_MARGIN ?= 6
-TOP_ECO_SCAN_MARGIN ?= 25
+TOP_ECO_EXTRACT = EXTRACT_LEFS="$(EXTRACT_CELL_LEFS) $(TOP_ENGINE_VIEWS)/esc_engine.lef" EXTRACT_COMMAND="$(EXTRACT_COMMAND)"
 
 top_eco: top_final
 
 top_eco_stage:
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/powassan_esc/eco $(TOP_BUILD)/reports/asap7/powassan_esc/eco
 	stage=$$(scripts/stage_stamp.sh $(TOP_ECO) \
-	  eco=$(TOP_RESULTS)/6_final.odb,$(TOP_SCRIPTS)/eco.tcl,$(TOP_SDC),$(CURDIR)/tools/flow_top.mk) \
+	  eco=$(TOP_RESULTS)/6_final.odb,$(TOP_SCRIPTS)/eco.tcl,$(TOP_SDC),$(CURDIR)/tools/flow_top.mk,$(CURDIR)/tools/flow.mk,$(CURDIR)/flow/extraction/extract.tcl,$(CURDIR)/flow/extraction/session.tcl) \
 	&& if [ -z "$$stage" ] && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	  echo "ECO: current"; exit 0; \
 	fi \
 	&& rm -f $(TOP_ECO_RESULTS)/6_final.gds \
-	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) $(TOP_ECO_EXTRACT) \
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
 	ECO_CORNER=$(TOP_ECO_TAP_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_MEASURE=$(TOP_ECO)/taps_$(TOP_ECO_TAP_CORNER).txt \
@@ -168,7 +168,7 @@ top_eco_stage:
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_ECO)/eco_taps.log 2>&1 \
 	|| { tail -30 $(TOP_ECO)/eco_taps.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }; \
 	grep -E "^ECO" $(TOP_ECO)/eco_taps.log \
-	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	&& PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) $(TOP_ECO_EXTRACT) \
 	ECO_TAPS=$(TOP_ECO)/taps_$(TOP_ECO_TAP_CORNER).txt ECO_TAPS_ONLY=1 \
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
 	ECO_CORNER=$(TOP_ECO_CORNER) ECO_MODE=$(TOP_ECO_MODE) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -178,12 +178,12 @@ top_eco_stage:
 	|| { tail -30 $(TOP_ECO)/eco.log; rm -f $(TOP_ECO)/.stamp_eco; exit 1; }
 	grep -E "^(ECO|worst slack)" $(TOP_ECO)/eco.log
 	for pass in $(TOP_ECO_HOLD_PASSES); do \
-	  corner=$${pass%%:*}; corner=$${corner//+/ }; rest=$${pass#*:}; mode=$${rest%%:*}; margin=$${rest#*:}; \
+	  corner=$${pass%%:*}; corner=$${corner//+/ }; mode=$${pass#*:}; \
 	  log=$(TOP_ECO)/eco_hold_$${corner// /_}_$$mode.log; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) $(TOP_ECO_EXTRACT) \
 	  ECO_ODB=$(TOP_ECO)/powassan_esc.odb ECO_SDC=$(TOP_SDC) ECO_DIR=$(TOP_ECO) \
-	  ECO_CORNER="$$corner" ECO_MODE=$$mode ECO_HOLD_MARGIN=$$margin \
-	  ECO_SCAN_OUT_ONLY=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SCAN_MARGIN=$(TOP_ECO_SCAN_MARGIN) \
+	  ECO_CORNER="$$corner" ECO_MODE=$$mode ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_SCAN_OUT_ONLY=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(TOP_SCRIPTS)/eco.tcl > $$log 2>&1 \
@@ -224,8 +224,9 @@ top_timing:
 	TIMING_CORNER=$(TIMING_CORNER) \
 	TIMING_MODE=$(TIMING_MODE) \
 	TIMING_SDC=$(TOP_SDC) \
+	TIMING_DIR=$(TOP_BUILD)/timing \
 	ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_ECO_EXTRACT) \
 	$(LAYPNR) -threads $(SYNTH_THREADS) -exit $(TOP_SCRIPTS)/timing.tcl \
 	  > $(TOP_TIMING_REPORT) 2>&1 || (tail -20 $(TOP_TIMING_REPORT); exit 1)
 	grep -E "^(worst slack|tns)" $(TOP_TIMING_REPORT)
