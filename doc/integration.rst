@@ -78,63 +78,91 @@ views would get the slow clock to output.
      - ``notes.rst``
      - ``notes.rst``
 
-The SDCs stand alone. They are written by ``write_sdc`` after the flow's
-own constraints have been read on the final layout, with the grade's
-``clk`` period. The flow counts each port budget from the clock arrival at
-one register near the mean of the block's registers, and the SDC gives it
-as a delay from the clock edge at the clock port instead: the budget plus
-(inputs) or less (outputs) that register's measured arrival, late for
-input setup and output hold and early otherwise. A bound between the two
-clocks that ignores clock latency is given again at the outputs, less the
-same arrival, so that it stays exact. There is one SDC for each mode
-(``func``, ``shift``) and corner, because the arrival differs by corner,
-and the notes list the arrivals. Because your clock is ideal at the port,
-the SDCs lose the credit that the flow gives for the clock path that the
-reference register shares with the block's own registers. Their input
-slacks equal the flow's in both grades, and their output slacks are
-tighter, as the table gives (``make handoff_check`` and ``make
-handoff_check GRADE=1100``).
+Each SDC is written by ``write_sdc`` after the flow's own constraints
+have been read on the final layout, with the grade's ``clk`` period, and
+needs no script of the flow or of the sign-off installation. It holds the
+clocks, their uncertainty, the derates, the drivers and loads, the case
+analysis, the exceptions and the bounds between the two clocks as the flow
+sets them. There is one SDC for each mode (``func``, ``shift``) and corner.
 
-.. list-table:: Worst functional output slack, stand-alone SDC / flow (ps)
+Every port budget counts from the clock pin of one register inside the
+block, the register whose clock arrival lies nearest the mean arrival of
+its clock at the block's own registers in that corner. The SDC names that
+pin with ``-reference_pin`` on each ``set_input_delay`` and
+``set_output_delay``, exactly as the flow's constraints resolve it, so the
+timer credits the clock path that the reference register shares with the
+register at the other end of the path. Because the reference is an
+instance pin inside the block, you must read the SDC with the block's
+netlist linked, for example:
+
+.. code-block:: tcl
+
+   read_verilog powassan_esc.v
+   link_design powassan_esc
+   read_spef powassan_esc_fast.spef
+   read_sdc powassan_esc_func_fast.sdc
+
+The header of each SDC and the folder's notes name the reference pin of
+each clock with its early and late arrival in that corner. On top-f11 at
+FF, for example, ``clk`` counts from
+``u_topk/list_score[0][23][5]$_DFFE_PP_/CLK`` (381.8 to 439.2 ps after the
+edge at the clock pin) and ``ring_clk`` from
+``u_south/bound_value_ring[23]$_DFFE_PP_/CLK``. The reference can differ
+between corners, so take the SDC of the corner that you time. With the
+block's Liberty view in place of its netlist the reference pins do not
+exist, and the Liberty view carries the arrivals itself (Clocks). Reading
+an SDC under the block's instance in a chip netlist has not been tried.
+
+Timed alone with its own SDCs, each level gives the same worst slacks as
+the flow's constraints on the same layout, in every mode and corner, to
+0.01 ps, for the paths from the inputs, to the outputs and for all paths.
+No slack is negative (``make handoff`` and ``make handoff GRADE=1100``).
+
+.. list-table:: Worst port slack under the hand-off SDCs, equal to the flow's (ps)
    :header-rows: 1
 
    * - Level and case
      - 1.0 GHz (engine-r7, top-r20)
      - 1.1 GHz (engine-f1, top-f11)
-   * - Engine, SS setup
-     - +230.75 / +257.23
-     - +167.13 / +190.24
-   * - Engine, SS hold
-     - +75.13 / +96.02
-     - +76.99 / +94.27
-   * - Engine, FF setup
-     - +486.70 / +501.32
-     - +411.48 / +421.57
-   * - Engine, FF hold
-     - +27.37 / +38.88
-     - +29.29 / +45.75
-   * - Top, SS setup
-     - +82.60 / +126.72
-     - +17.51 / +75.22
-   * - Top, SS hold
-     - +42.43 / +105.27
-     - +63.99 / +97.00
-   * - Top, FF setup
-     - +314.65 / +328.37
-     - +242.58 / +261.40
-   * - Top, FF hold
-     - +19.55 / +33.27
-     - -1.50 / +13.59
+   * - Engine, functional, SS setup / hold
+     - +257.23 / +32.88
+     - +190.24 / +45.35
+   * - Engine, functional, FF setup / hold
+     - +501.32 / +19.30
+     - +421.57 / +22.53
+   * - Engine, scan shift, SS / FF hold
+     - +32.88 / +19.30
+     - +45.35 / +22.53
+   * - Top, functional, SS setup / hold
+     - +22.99 / +81.49
+     - +6.99 / +50.88
+   * - Top, functional, FF setup / hold
+     - +216.75 / +33.27
+     - +161.67 / +13.59
+   * - Top, scan shift, SS / FF hold
+     - +31.49 / +8.62
+     - +0.88 / +9.22
 
-On top-r20 the top's SDCs are tighter than the flow by up to 44.1 ps
-(setup) and 62.8 ps (hold) at SS, where release 1.0.2's top-r11 read
-42.5 ps and 59.9 ps. The tightest case is the output hold of the 1.1 GHz top at
-FF, where the SDC reads -1.50 ps against the flow's +13.59 ps (flat timing
-gives the same +13.6 ps on ``south_ready``). The check allows this,
-because the SDCs may undercut the flow's slacks. Note that if you time the
-1.1 GHz block alone with its SDCs, this path will show as a hold
-violation of 1.5 ps that the flow, which credits the shared clock path,
-does not see.
+The SDCs of release 1.1 and earlier gave each port delay from the clock
+edge at the clock port, as the budget plus or less the reference
+register's measured arrival. They lost the shared clock path's credit and
+read output slacks up to 62.8 ps below the flow's, down to -1.50 ps of
+output hold on ``south_ready`` of the 1.1 GHz top at FF, where the flow
+reads +13.59 ps. They also repeated the bounds between the clocks at the
+outputs less that arrival, which the port delays no longer hold, so the
+bounds are now the flow's as they stand. At SS in the functional mode no
+path between the clocks ends at an output in either level.
+
+Note that timers differ in which arrival of the reference they take. The
+figures above come from the timer of the project's layout flow, which
+takes the reference's early arrival for setup and its late one for hold.
+OpenSTA 3.1.0 (``sta``) takes the late arrival for setup and the early one
+for hold. On the same netlist and SPEF it read the hand-off SDCs and the
+flow's resolved constraints alike, with output slacks of +300.02 ps
+(setup) and +55.86 ps (hold) on the 1.1 GHz top at FF, against +261.40 ps
+and +13.59 ps above, and +291.98 ps and +136.35 ps on the 1.0 GHz engine
+at SS, against +257.23 ps and +96.02 ps. Sign off the block's outputs with
+a timer that takes the pessimistic arrivals.
 
 The engine's timing views hold the functional and the scan arcs. The top's
 are timed in scan shift, which leaves every port timed, so they also hold
@@ -148,9 +176,10 @@ comparison was not repeated on any later build.
   within 0.001 um), against the Liberty views and the netlist (names and
   directions), and against the die edges that may hold pins;
 - each SDC, read alone and written back, against the flow's constraints
-  resolved on the same layout, port delay by port delay (to 0.01 ps) and
-  line by line for the rest, and its worst port slacks against the flow's,
-  which they may undercut but never exceed;
+  resolved on the same layout, port delay by port delay (budget to
+  0.01 ps and reference pin) and line by line for the rest, its worst
+  slacks against the flow's (to 0.01 ps), and every worst slack against
+  zero;
 - the top timed on the engine's hand-off Liberty against the top timed on
   the views that its layout was built with, worst setup and hold slack at
   SS and FF in both modes, overall and through the engines' pins (to
@@ -159,11 +188,12 @@ comparison was not repeated on any later build.
 All of these passed on both grades (``make handoff``, which runs ``make
 handoff_check``, and ``make handoff GRADE=1100``). ``make
 handoff_bad_input`` shows each check failing on an input made for it (a
-pin moved by 50 nm, a pin on the far edge, an input delay 1 ps off, an SDC
-that sources the sign-off installation, the fast Liberty labelled as the
-slow one, and an unmeetable setup uncertainty for the budget report). On
-the views of engine-r7 and top-r10 all six failed as intended. The rule
-has not been run on the views of top-r20 or of the 1.1 GHz grade.
+pin moved by 50 nm, a pin on the far edge, a top pin two tracks from its
+table position, an input delay 1 ps off, an SDC that sources the sign-off
+installation, an SDC whose setup uncertainty on ``clk`` is longer than
+the period, the fast Liberty labelled as the slow one, and an unmeetable
+setup uncertainty for the budget report). On the views of both grades all
+eight failed as intended.
 
 Outline and pins
 ----------------
@@ -388,13 +418,11 @@ mean on top-r20, and at most 22.9 ps and 113.6 ps on top-f11 (``make
 clock_report GRADE=1100``). Release 1.0.2's top-r11 read 23.2 ps and
 53.2 ps.
 
-The hand-off SDCs and the Liberty views carry the arrival as numbers. For
-example, at SS the SDC's maximum input delay on ``south_data`` is
-500 + 824.3 = 1,324.3 ps after the edge at ``clk`` in the 1.0 GHz grade
-and 500 + 804.1 = 1,304.1 ps in the 1.1 GHz grade, the second term being
-the late arrival at the reference register. The Liberty views ask the
-south inputs to be held up to 715.8 ps (1.0 GHz) and 738.1 ps (1.1 GHz)
-after that edge. Release 1.0.2's top-r11 read 1,285.8 ps and 702.2 ps.
+The hand-off SDCs name the reference register instead (Hand-off views),
+and the Liberty views carry the arrival as numbers. For example, the
+Liberty views ask the south inputs to be held up to 715.8 ps (1.0 GHz)
+and 738.1 ps (1.1 GHz) after the edge at ``clk``, where release 1.0.2's
+top-r11 read 702.2 ps.
 
 .. list-table:: Port budgets, from the clock arrival at the registers, in both grades
    :header-rows: 1

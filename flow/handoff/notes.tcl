@@ -71,12 +71,11 @@ foreach level {esc_engine powassan_esc} {
 
     # Give the clock arrivals that the port delays count from
     puts $notes "Clock arrival\n-------------\n"
-    puts $notes "The flow's constraints count each port budget from the clock arrival at"
-    puts $notes "one register near the mean of the block's registers. Each stand-alone"
-    puts $notes "SDC gives its port delays from the clock edge at the clock port instead,"
-    puts $notes "as the budget plus (inputs) or less (outputs) that register's arrival in"
-    puts $notes "the SDC's corner: the late arrival for input setup and output hold, the"
-    puts $notes "early one otherwise. The arrivals measured on the layout are:\n"
+    puts $notes "The flow's constraints count each port budget from the clock pin of"
+    puts $notes "one register near the mean clock arrival at the block's registers, and"
+    puts $notes "each SDC names the same register with ``-reference_pin``. The SDC of a"
+    puts $notes "corner names the register chosen in that corner. The arrivals measured"
+    puts $notes "on the layout are:\n"
     set arrivals {}
     foreach corner {slow typical fast} {
         lappend arrivals {*}[matching $work/$level/sdc_func_$corner.log {^(Mean arrival|Reference of)}]
@@ -92,15 +91,14 @@ foreach level {esc_engine powassan_esc} {
     set lines [matching $work/pins_$level.log {^(PASS|FAIL|Edge|Signal|Supply|Pin table|Liberty|Netlist|GDS cells)}]
     block $notes [lmap line $lines { regsub -all {/\S*/} $line "" }]
     puts $notes "Each SDC was read alone, written back and compared with the flow's own"
-    puts $notes "constraints, resolved on the same layout. Its worst port slacks may be"
-    puts $notes "tighter than the flow's, which credit the clock path that the reference"
-    puts $notes "register shares with the block's registers, but never looser:\n"
+    puts $notes "constraints, resolved on the same layout. Its worst slacks must equal"
+    puts $notes "the flow's, and none may be negative:\n"
     set verdicts {}
     foreach mode {func shift} {
         foreach corner {slow typical fast} {
             lappend verdicts {*}[matching $work/$level/sdc_check_${mode}_$corner.log {^(PASS|FAIL) sdc}]
             if {$mode eq "func" && $corner ne "typical"} {
-                lappend verdicts {*}[lmap line [matching $work/$level/sdc_check_${mode}_$corner.log {^Port slack}] { string cat "  $corner: " $line }]
+                lappend verdicts {*}[lmap line [matching $work/$level/sdc_check_${mode}_$corner.log {^Slack}] { string cat "  $corner: " $line }]
             }
         }
     }

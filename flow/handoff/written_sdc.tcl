@@ -39,39 +39,16 @@ proc pin_arrival {pin clock} {
     return [list $early $late]
 }
 
-# Return the port delay that counts from the clock port's edge, given the
-# budget that counts from a register's clock pin. A launch at the register
-# takes its late arrival for setup and its early one for hold, a capture
-# the other way round.
-proc port_delay {direction side budget early late} {
-    if {$direction eq "input"} {
-        return [expr {$budget + ($side eq "max" ? $late : $early)}]
-    }
-    return [expr {$budget - ($side eq "max" ? $early : $late)}]
-}
-
-# Return the worst slack of the paths from the inputs and to the outputs
-proc port_slacks {} {
+# Return the worst setup (max) and hold (min) slack of the paths from the
+# inputs, to the outputs and of all paths, or none where there is no path
+proc worst_slacks {} {
     set slacks {}
     foreach side {max min} {
-        foreach {name filter} [list in [list -from [all_inputs]] out [list -to [all_outputs]]] {
+        foreach {name filter} [list in [list -from [all_inputs]] out [list -to [all_outputs]] all {}] {
             set ends [find_timing_paths -path_delay $side {*}$filter -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
             set slack [expr {[llength $ends] ? [format %.2f [get_property [lindex $ends 0] slack]] : "none"}]
             dict set slacks "$side $name" $slack
         }
     }
     return $slacks
-}
-
-# Return {from to bound} for each bound between two clocks that ignores
-# clock latency
-proc crossing_bounds {others} {
-    set bounds {}
-    set pattern {^set_max_delay -ignore_clock_latency -from \[get_clocks \{([^\}]+)\}\] -to \[get_clocks \{([^\}]+)\}\] (\S+)$}
-    foreach line $others {
-        if {[regexp $pattern $line -> from to bound]} {
-            lappend bounds [list $from $to $bound]
-        }
-    }
-    return $bounds
 }

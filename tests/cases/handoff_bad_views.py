@@ -75,6 +75,15 @@ elif mode == "sdc-source":
     path = sys.argv[2]
     rewrite(path, lambda text: text.replace("\ncurrent_design", "\nsource /opt/signoff/sdc.tcl\ncurrent_design", 1))
 
+# Raise the setup uncertainty of clk past what the ports leave
+elif mode == "sdc-uncertainty":
+    path, value = sys.argv[2], float(sys.argv[3])
+
+    def uncertainty(text):
+        pattern = r"^set_clock_uncertainty -setup \S+ clk$"
+        return re.sub(pattern, f"set_clock_uncertainty -setup {value:.4f} clk", text, count=1, flags=re.M)
+    rewrite(path, uncertainty)
+
 # Copy a Liberty view under another library name
 elif mode == "liberty-corner":
     source, name, path = sys.argv[2:5]
