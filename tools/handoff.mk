@@ -19,10 +19,12 @@ HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_BUILD)/eco/powassan_esc.odb
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/results/asap7/powassan_esc/eco/6_final.def
 HANDOFF_TOP_LYT ?= $(HANDOFF_TOP_BUILD)/objects/asap7/powassan_esc/eco/klayout.lyt
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_BUILD)/eco/powassan_esc.v
+HANDOFF_ENGINE_SPEF ?= $(HANDOFF_ENGINE_BUILD)/final/esc_engine.spef
+HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_BUILD)/eco/powassan_esc.spef
 HANDOFF_ENGINE_RUN_1000 = engine-r7
-HANDOFF_TOP_RUN_1000 = top-r20
+HANDOFF_TOP_RUN_1000 = top-r23
 HANDOFF_ENGINE_RUN_1100 = engine-f1
-HANDOFF_TOP_RUN_1100 = top-f11
+HANDOFF_TOP_RUN_1100 = top-f14
 HANDOFF_ENGINE_RUN ?= $(HANDOFF_ENGINE_RUN_$(GRADE))
 HANDOFF_TOP_RUN ?= $(HANDOFF_TOP_RUN_$(GRADE))
 
@@ -70,6 +72,7 @@ handoff_engine: $(HANDOFF_ENGINE_ODB)
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "Engine views at $$corner"; \
 	  $(HANDOFF_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_ENGINE) VIEW_ODB=$(HANDOFF_ENGINE_ODB) VIEW_SDC=$(HANDOFF_ENGINE_SDC) \
+	  VIEW_SPEF=$(HANDOFF_ENGINE_SPEF) \
 	  $(HANDOFF_LAYPNR) $(CURDIR)/flow/esc_engine/views.tcl > $(HANDOFF_WORK)/esc_engine/views_$$corner.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/esc_engine/views_$$corner.log; exit 1; }; \
 	done
@@ -86,6 +89,7 @@ handoff_top: $(HANDOFF_TOP_ODB)
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "Top views at $$corner"; \
 	  $(HANDOFF_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_TOP) VIEW_ODB=$(HANDOFF_TOP_ODB) VIEW_SDC=$(HANDOFF_TOP_SDC) \
+	  VIEW_SPEF=$(HANDOFF_TOP_SPEF) \
 	  VIEW_ENGINE_DIR=$(HANDOFF_ENGINE) \
 	  $(HANDOFF_LAYPNR) $(HANDOFF_SCRIPTS)/top_views.tcl > $(HANDOFF_WORK)/powassan_esc/views_$$corner.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/powassan_esc/views_$$corner.log; exit 1; }; \
@@ -142,8 +146,9 @@ handoff_pins:
 	done; \
 	exit $$status
 
-# Read each stand-alone SDC alone and compare what it sets with the flow's
-# own constraints on the same layout
+# Read each stand-alone SDC alone, compare what it sets and its worst
+# slacks with the flow's own constraints on the same layout, and fail on
+# negative slack
 handoff_sdc_check:
 	status=0; \
 	for level in esc_engine powassan_esc; do \
@@ -232,10 +237,10 @@ HANDOFF_EXPECT = bash $(CURDIR)/flow/checks/expect_failure.sh
 
 handoff_bad_input:
 	rm -rf $(HANDOFF_BAD)
-	mkdir -p $(HANDOFF_BAD)/lef_moved $(HANDOFF_BAD)/lef_edge $(HANDOFF_BAD)/top_pin_moved $(HANDOFF_BAD)/liberty \
-	  $(HANDOFF_BAD)/sdc_value/esc_engine $(HANDOFF_BAD)/sdc_source/esc_engine
+	mkdir -p $(HANDOFF_BAD)/lef_moved $(HANDOFF_BAD)/lef_edge $(HANDOFF_BAD)/top_pin_moved $(HANDOFF_BAD)/liberty
 	passed=0; failed=0; \
-	for target in bad_lef_moved bad_lef_edge bad_top_pin_moved bad_sdc_value bad_sdc_source bad_liberty bad_budgets; do \
+	for target in bad_lef_moved bad_lef_edge bad_top_pin_moved bad_sdc_value bad_sdc_source bad_sdc_slack bad_liberty \
+	    bad_budgets; do \
 	  if $(HANDOFF_MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -267,12 +272,22 @@ bad_top_pin_moved:
 	  --gds $(HANDOFF_BAD)/top_pin_moved/powassan_esc.gds --lyt $(HANDOFF_LYT) --edges south,north \
 	  --tolerance $(HANDOFF_TOLERANCE) --table $(HANDOFF_PIN_TABLE)
 
-# A stand-alone SDC with one input budget 1 ps off, and one that sources the
-# sign-off installation's helper
-bad_sdc_value bad_sdc_source: bad_sdc_%:
+# A stand-alone SDC with one input budget 1 ps off, one that sources the
+# sign-off installation's helper, and one whose setup uncertainty on clk is
+# longer than the period
+BAD_SDC_EDIT_value = sdc-value
+BAD_SDC_EDIT_source = sdc-source
+BAD_SDC_EDIT_slack = sdc-uncertainty
+BAD_SDC_ARGS_slack = 1000
+BAD_SDC_FAILURE_value = max input delay on
+BAD_SDC_FAILURE_source = holds .source.
+BAD_SDC_FAILURE_slack = negative slack
+
+bad_sdc_value bad_sdc_source bad_sdc_slack: bad_sdc_%:
+	mkdir -p $(HANDOFF_BAD)/sdc_$*/esc_engine
 	cp $(HANDOFF_ENGINE)/esc_engine_func_slow.sdc $(HANDOFF_ENGINE)/esc_engine_slow.spef $(HANDOFF_BAD)/sdc_$*/esc_engine/
-	$(HANDOFF_EDIT) sdc-$* $(HANDOFF_BAD)/sdc_$*/esc_engine/esc_engine_func_slow.sdc
-	$(HANDOFF_EXPECT) sdc_$* "^FAIL sdc: .*($(if $(filter value,$*),max input delay on,holds .source.))" $(HANDOFF_BAD)/sdc_$*.log \
+	$(HANDOFF_EDIT) $(BAD_SDC_EDIT_$*) $(HANDOFF_BAD)/sdc_$*/esc_engine/esc_engine_func_slow.sdc $(BAD_SDC_ARGS_$*)
+	$(HANDOFF_EXPECT) sdc_$* "^FAIL sdc: .*($(BAD_SDC_FAILURE_$*))" $(HANDOFF_BAD)/sdc_$*.log \
 	  $(HANDOFF_MAKE) handoff_sdc_level HANDOFF_LEVEL=esc_engine \
 	  HANDOFF_MODES=func HANDOFF_CORNERS=slow HANDOFF_DIR=$(HANDOFF_BAD)/sdc_$* HANDOFF_WORK=$(HANDOFF_WORK) \
 	  HANDOFF_CHECK_LOGS=$(HANDOFF_BAD)/sdc_$*
