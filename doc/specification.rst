@@ -442,26 +442,33 @@ already set.
 The two clocks have no fixed ratio. Every synchronizer (``esc_sync``, two
 stages), every request and acknowledge of the row, BOUND, load enable and
 drained crossings, and every reset stage is counted in the cycles of its own
-clock. You can run ``ring_clk`` at 3 to 7.5 times the ``clk`` period. The
+clock. You can run ``ring_clk`` at 3.1 to 7.5 times the ``clk`` period. The
 lower end keeps the core's part of each handshake, at most three ``clk``
-cycles from a request edge to the acknowledge edge, within one ring cycle,
+cycles from a request edge to the acknowledge edge, inside one ring cycle,
 which the four ring cycles of the minimum ring reset count on. The upper end
 keeps the minimum core reset longer than the ring reset's way to the north
 node, with a ring cycle to spare for the first synchronizer edge
 (100 ``clk`` cycles against 13 ring cycles).
 
+The clock phase test (``make bench-phase``) runs the top with ``ring_clk``
+at 5.0 ns and the first ring edge at each of 8 phases of a ``clk`` cycle,
+and times every row and BOUND hand-off against the ring cycle. Every phase
+passes at ratios 3.1, 5, 5.5 and 7.5. The worst margin, the ring cycle less
+the core's part of a hand-off, is 0.161 ns at 3.1 (phases 0 and 4), 2.000 ns
+at 5, 2.273 ns at 5.5 and 3.000 ns at 7.5. At 3.0 the run at phase 0, where a
+ring edge and a ``clk`` edge fall together, takes exactly one ring cycle
+(margin 0), so the south node drops BOUND frames sent at the minimum
+spacing. The stated range therefore starts at 3.1, not 3. At 2.9 every
+phase fails. The simulation models no flip-flop delay or setup time, so the
+0.161 ns at 3.1 is the whole margin left for them.
+
 The testbench passes all five of its runs at ratios 3.0, 3.5, 4, 5, 5.5,
 6.5, 7.0 and 7.5 (``clk`` at 1.666666 to 0.666667 ns, ``ring_clk`` at
-5.0 ns), with the same doc_interval and threshold reach at each. The lower
-end has no margin: at ratio 2.9 four of the five runs fail, because the core
-acknowledges a BOUND write more than one ring cycle after the ring took it,
-and at ratio 3.0 the core's part of that handshake took 4.68 ns of the
-5.0 ns ring cycle at the one clock phase that the run reaches. The bench
-reaches one or two phases between the clocks at each ratio, not all of them,
-so at the worst phase a ratio of exactly 3 leaves only the flip-flops'
-delay and setup, which the simulation does not model. The upper end has
-room: the runs also pass at 8.5, and the core left reset at the north node
-71 ns after both resets fell at 7.5, against the ring reset's 58.5 ns.
+5.0 ns), with the same doc_interval and threshold reach at each, since it
+reaches only one or two phases between the clocks at each ratio. The upper
+end has room: the runs also pass at 8.5, and the core left reset at the
+north node 71 ns after both resets fell at 7.5, against the ring reset's
+58.5 ns.
 
 The minimum reset lengths hold at ratios 5 and 5.5 as follows.
 
