@@ -222,3 +222,61 @@ bench-drained-mutant: $(DRAINED_FILES) $(DRAINED_CELLS)
 	  fi; \
 	done; \
 	exit $$survived
+
+# Clock phase test, a directed testbench that sets the ratio of ring_clk to clk and the phase of
+# ring_clk against clk from plusargs and times every handshake crossing. Each ratio runs at
+# PHASE_COUNT phases of a clk cycle, PHASE_JOBS runs at a time, each on one thread. It builds in a
+# folder of its own. The ratios are the ends of the stated range and the grades' own; at 3.0 the
+# run at phase 0 fails, which the specification's clock section lists.
+PHASE_BUILD = $(CURDIR)/build/directed_phase
+PHASE_TOP = esc_phase_tb
+PHASE_RATIOS ?= 3.1 5 5.5 7.5
+PHASE_COUNT ?= 8
+PHASE_JOBS ?= 4
+PHASE_ARGS ?=
+PHASE_CELLS = $(CURDIR)/tb/cells/ICGx1_ASAP7_75t_R.v
+PHASE_FILES = $(addprefix $(CURDIR)/, model/esc_model.sv tb/esc_bench_if.sv tb/esc_bench_pkg.sv \
+  tb/directed/esc_phase_pkg.sv tb/directed/esc_phase_tb.sv)
+# Keep running past the first $error, so that every failing hand-off reports
+PHASE_RUN_ARGS = +verilator+error+limit+100000
+
+.PHONY: bench-phase
+
+$(PHASE_BUILD)/verilator/bench: $(BENCH_RTL) $(PHASE_FILES) $(PHASE_CELLS)
+	@echo "bench-phase: building $(PHASE_TOP)"
+	mkdir -p $(PHASE_BUILD)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(PHASE_TOP) --Mdir $(PHASE_BUILD)/verilator -o bench \
+	  $(BENCH_RTL) $(PHASE_CELLS) $(PHASE_FILES) > $(PHASE_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(PHASE_BUILD)/verilator.log; exit 1; }
+
+# Run every ratio at every phase, then print one line a run in order and stop unless every run ends
+# in BENCH PASS with a zero exit status
+bench-phase: $(PHASE_BUILD)/verilator/bench
+	@start=$$(date +%s); \
+	echo "bench-phase: ratios $(PHASE_RATIOS), $(PHASE_COUNT) phases each, $(PHASE_JOBS) at a time"; \
+	for ratio in $(PHASE_RATIOS); do \
+	  for phase in $$(seq 0 $$(( $(PHASE_COUNT) - 1 ))); do \
+	    rm -f $(PHASE_BUILD)/phase_$${ratio}_$$phase.log $(PHASE_BUILD)/phase_$${ratio}_$$phase.rc; \
+	    echo "$$ratio $$phase"; \
+	  done; \
+	done | xargs -P $(PHASE_JOBS) -n 2 sh -c '$(PHASE_BUILD)/verilator/bench $(PHASE_RUN_ARGS) +ratio=$$0 \
+	  +phases=$(PHASE_COUNT) +phase=$$1 $(PHASE_ARGS) > $(PHASE_BUILD)/phase_$$0_$$1.log 2>&1; \
+	  echo $$? > $(PHASE_BUILD)/phase_$$0_$$1.rc'; \
+	failed=0; \
+	for ratio in $(PHASE_RATIOS); do \
+	  for phase in $$(seq 0 $$(( $(PHASE_COUNT) - 1 ))); do \
+	    log=$(PHASE_BUILD)/phase_$${ratio}_$$phase.log; \
+	    rc=$$(cat $(PHASE_BUILD)/phase_$${ratio}_$$phase.rc 2>/dev/null || echo none); \
+	    line=$$(grep '^PHASE ' $$log | tail -1); \
+	    if grep -q 'BENCH FAIL' $$log || [ "$$(grep 'BENCH' $$log | tail -1)" != "BENCH PASS" ] || [ "$$rc" != 0 ]; then \
+	      failed=1; echo "  FAIL (exit $$rc) $${line:-ratio $$ratio phase $$phase: no result}"; \
+	      grep '^FAILURES' $$log | sed 's/^/    /'; grep -m 2 'MISMATCH' $$log | cut -c 1-240 | sed 's/^/    /'; \
+	      grep -m 1 '%Fatal\|%Error: [^e]' $$log | sed 's/^/    /'; echo "    log $$log"; \
+	    else \
+	      echo "  $$line"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench-phase: $$(( $$(date +%s) - start )) s for all runs"; \
+	exit $$failed
