@@ -351,6 +351,66 @@ on real tracks. Runs that decided something have a record beside this table.
      - 6 edges over, free tracks
      - 0
      - as top-r10
+   * - top-r21
+     - 1.0 GHz top, shared extraction, planned ring tree, taps trimmed with sizes
+     - da87574, before its commit
+     - GDS and ECO
+     - sign-off +47.5 (``--only slack``, as top-r23)
+     - 0
+     - sign-off +6.7
+     - 9 edges over, free tracks
+     - 0
+     - as top-r10
+   * - top-r22
+     - top-r21's ECO with the taps trimmed to the registers' mean
+     - uncommitted
+     - ECO, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - foretold 41.2 ps from the mean, stopped
+   * - top-r23
+     - top-r21's ECO again, at da87574
+     - da87574
+     - GDS and ECO
+     - sign-off +47.5 (``--only slack``)
+     - 0
+     - sign-off +6.7 (SS, shift)
+     - 9 edges over, free tracks
+     - 0
+     - as top-r10
+   * - top-f12
+     - 1.1 GHz top, as top-r21
+     - da87574, before its commit
+     - GDS and ECO
+     - sign-off +10.3 (``--only slack``, as top-f14)
+     - 0
+     - sign-off +1.1
+     - 15 edges over, free tracks
+     - 0
+     - as top-r10
+   * - top-f13
+     - top-f12's ECO with the taps trimmed to the registers' mean
+     - uncommitted
+     - ECO, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - foretold 61.1 ps from the mean, stopped
+   * - top-f14
+     - top-f12's ECO again, at da87574
+     - da87574
+     - GDS and ECO
+     - sign-off +10.3 (``--only slack``)
+     - 0
+     - sign-off +1.1 (SS, shift)
+     - 15 edges over, free tracks
+     - 0
+     - as top-r10
 
 Release 1.0.1 rebuilt engine-r7 and top-r10 in a clean clone at 8c57749,
 whose RTL, constraints and layout scripts are those of a949d91, with the
@@ -368,4 +428,5 @@ Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``signoff_top_r6.rst``, ``clock_ports.rst`` (engine-r5 to top-r10),
 ``fences.rst`` and ``pdn_drc.rst`` (the grid's drc faults), ``top_pins.rst``
 (top-r11a to top-r11), ``speed_grade.rst`` (engine-f1, top-f1 to top-f11,
-top-r12 to top-r20).
+top-r12 to top-r20), ``extraction.rst`` and ``ring_tree.rst`` (top-r21 to
+top-r23, top-f12 to top-f14).
