@@ -310,6 +310,107 @@ release, 1.1, whose ``make signoff`` builds and signs off all four levels.
      - ``make engine_place_check GRADE=1100`` on engine-f1: 47.2% in the
        window of 47 +/- 1% (specification, Floorplan)
 
+Review of correlation and hand-off
+----------------------------------
+
+The plan of release 1.1.1 (parasitics that agree with the sign-off, a
+planned ring tree, finer clock tap trims, hand-off SDCs that carry the
+flow's reference and a release run that exits 0) was reviewed in the same
+way before its work started. It changes no RTL, testbench, model, cycle
+count, limit, outline or pin. Release 1.1.1 itself is not recorded yet, so
+the rows below name the runs and tests that cover each finding so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Only the ECO was to move onto parasitics that agree with the
+       sign-off. The engine's views, the hand-off SPEF and Liberty, flat
+       timing, the clock report and the IR split kept the flow's own
+       extraction, so flat timing passed where the sign-off failed a scan
+       input by 5.9 ps.
+     - serious
+     - One extraction, set up as the sign-off's, in one script used by
+       every step that times or writes parasitics; the engine's views are
+       written again from it; the hand-off check compares the project's
+       worst slacks and the engines' clock pin arrivals with the sign-off's
+       report within 5 ps.
+     - The net-by-net comparison on release 1.1's layouts
+       (``runs/extraction.rst``: the shared extraction equals the
+       sign-off's SPEF, the router's gave 8.2% more capacitance);
+       ``make handoff_agreement`` at 1.0 GHz on those layouts (engine 24,
+       top 50 items within 5 ps) and its bad input ``bad_agreement``
+   * - C2
+     - Nothing judged the 50 ps ring target: the clock report held
+       ring_clk to the 200 ps allowance, so 191.1 ps passed.
+     - serious
+     - The clock report judges every ring register of the top and of the
+       engines, and each pair of adjacent ring nodes, against 50 ps at SS,
+       TT and FF, apart from the allowance.
+     - ``make clock_report`` on top-r23 and top-f14 (at most 33.7 ps, 1.1
+       GHz FF) and its bad input ``bad_ring`` (``runs/ring_tree.rst``)
+   * - C3
+     - The clk taps were trimmed in whole BUFx2 stages, which scale with
+       the corner while wire delay does not, so a rebuilt top could cross
+       30 ps at its port registers.
+     - serious
+     - The trim also chooses the tap buffer's size, a step of a few ps,
+       and is measured at SS and FF; the clock report runs on the new
+       parasitics at SS, TT and FF before a top is accepted.
+     - ``make clock_report`` on top-r23 and top-f14: 27.3 and 25.8 ps at
+       FF, the binding corner (``runs/ring_tree.rst``)
+   * - C4
+     - Only the two top sign-off runs took turns, so the release-bar runs
+       and CI could start beside them, which is how a top's sign-off was
+       killed for want of memory.
+     - serious
+     - ``make signoff``, ``make release`` and ``make ci`` take one lock;
+       ``make release`` runs the release bars on the ``make signoff``
+       build; each heavy step waits for its recorded peak memory.
+     - Shown with stand-in steps; the clean-clone ``make signoff`` and
+       ``make release`` of release 1.1.1 are still to run (README, What
+       is open)
+   * - c1
+     - The plan blamed one SPEF read into every corner, but the sign-off
+       has one RC set for every ASAP7 corner too.
+     - minor
+     - The cause is looked for in how the extraction is set up.
+     - ``runs/extraction.rst``: the via resistances already agreed; the
+       extractor itself differed, and OpenROAD's reproduces the
+       sign-off's SPEF
+   * - c2
+     - The plan let a block either carry the flow's reference in its SDC
+       or meet the SDC as written, which turns lost common-path credit
+       into port margins.
+     - minor
+     - The SDCs carry the reference as the flow does.
+     - ``make handoff_check`` on release 1.1's layouts: 24 of 24 mode,
+       corner and level cases give the flow's port slacks, no negative
+       slack; its bad input ``bad_sdc_slack``
+   * - c3
+     - 50 ps about the mean allows 100 ps between adjacent ring nodes.
+     - minor
+     - Adjacent nodes are held within 50 ps as well, and the hold buffers
+       on each hop are counted.
+     - ``make clock_report`` (17.4 and 15.9 ps at worst) and ``make
+       ring_hops``: hold-repair buffers on the hops 2 to 0 (1.0 GHz) and
+       32 to 1 (1.1 GHz)
+   * - c4
+     - The phase sweep may fail at ratio 3.0 while the README lists 3 to
+       7.5 as met.
+     - minor
+     - If a phase fails at 3.0, the stated range is narrowed to what
+       passes.
+     - ``make bench-phase``: phase 0 fails at 3.0, every phase passes at
+       3.1, 5, 5.5 and 7.5, so the specification states 3.1 to 7.5
+       (``runs/clock_phase.rst``)
+
 Station queue depths
 --------------------
 

@@ -44,6 +44,11 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach engine $engines {
     read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
 }
+
+# Apply the timer settings that the make rules give
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    eval $::env(TIMER_SETTINGS)
+}
 with_output_to_variable text {report_parasitic_annotation}
 puts [string trim $text]
 

@@ -22,6 +22,11 @@ if {$::env(HANDOFF_LEVEL) eq "esc_engine"} {
 # Read the final layout and its routed wires
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
+
+# Apply the timer settings that the make rules give
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    eval $::env(TIMER_SETTINGS)
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 

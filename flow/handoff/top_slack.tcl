@@ -16,6 +16,11 @@ read_liberty $::env(HANDOFF_ENGINE_LIB)
 read_verilog $::env(HANDOFF_NETLIST)
 link_design powassan_esc
 read_spef $::env(HANDOFF_SPEF)
+
+# Apply the timer settings that the make rules give
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    eval $::env(TIMER_SETTINGS)
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 read_sdc $::env(HANDOFF_FLOW_SDC)

@@ -34,6 +34,11 @@ source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/../extraction/session.tcl
 read_extracted $::env(ECO_DIR)/extracted $corners
 
+# Apply the timer settings that the make rules give
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    eval $::env(TIMER_SETTINGS)
+}
+
 # Read the mode's constraints after the tree, on the extracted wires, so
 # that the port delays count from the mean arrival of the routed clock
 set ::env(SIGNOFF_MODE) $::env(ECO_MODE)

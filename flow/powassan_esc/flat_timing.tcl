@@ -104,6 +104,11 @@ if {$model eq "netlist"} {
   }
 }
 set loaded [check_annotation "every SPEF"]
+# Apply the timer settings that the make rules give
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  eval $::env(TIMER_SETTINGS)
+}
+
 puts "Loaded drivers without full parasitics: [llength $loaded]"
 foreach pin [lrange $loaded 0 19] {
   puts "  $pin"

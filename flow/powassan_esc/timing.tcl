@@ -31,6 +31,11 @@ if {$stage in {route eco}} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+# Apply the timer settings that the make rules give
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  eval $::env(TIMER_SETTINGS)
+}
+
 puts "Timing of $stage at $corner in $::env(TIMING_MODE) mode"
 
 # Report setup, one path for each of the worst endpoints
