@@ -157,15 +157,16 @@ signoff_grade_1000 signoff_grade_1100: signoff_grade_%:
 	echo "signoff: grade $* exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# Build one grade's levels to GDS, sign off the engine, run the own checks
-# and sign off the top. Every step runs; the target fails if any of them did.
+# Build one grade's levels to GDS, sign off both levels, and run the own
+# checks, whose hand-off check compares the project's timing with both
+# sign-off runs. Every step runs; the target fails if any of them did.
 signoff_grade:
 	status=0; \
 	$(HEAVY) engine_views $(ENGINE_LEVEL) -- $(MAKE) --no-print-directory engine_views || exit 1; \
 	$(MAKE) --no-print-directory signoff_engine || status=1; \
 	$(HEAVY) top_eco $(TOP_LEVEL) -- $(MAKE) --no-print-directory top_eco || exit 1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory signoff_top || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
 # Run the release bars on the build that make signoff left, each level into
