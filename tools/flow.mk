@@ -20,6 +20,13 @@ EXTRACT_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
 EXTRACT_ENGINE_LEFS = $(EXTRACT_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
+# Time the inputs of a gate one by one in the sessions that time a routed
+# layout, as the sign-off's timer does. The router's timer takes inputs that
+# carry one signal as switching together, which read endpoint slacks up to
+# 30 ps worse than the sign-off on the same parasitics: the ECO left -3.4 ps
+# of hold on the 1.1 GHz top where the sign-off read +1.1 ps (top-f14).
+export TIMER_SETTINGS = set_joint_inputs 0
+
 # Cells the flow never places. The platform sets this list itself, so it
 # must come from the command line; DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -126,7 +126,7 @@ handoff_sdc:
 	done
 
 # Read every view back
-handoff_check: handoff_pins handoff_sdc_check handoff_liberty_check
+handoff_check: handoff_pins handoff_sdc_check handoff_liberty_check handoff_agreement
 
 # Hold each abstract's pins to its GDS, Liberty and netlist, the engine's
 # to its spine edge and the top's to its south and north edges and to the
@@ -240,7 +240,7 @@ handoff_bad_input:
 	mkdir -p $(HANDOFF_BAD)/lef_moved $(HANDOFF_BAD)/lef_edge $(HANDOFF_BAD)/top_pin_moved $(HANDOFF_BAD)/liberty
 	passed=0; failed=0; \
 	for target in bad_lef_moved bad_lef_edge bad_top_pin_moved bad_sdc_value bad_sdc_source bad_sdc_slack bad_liberty \
-	    bad_budgets; do \
+	    bad_budgets bad_agreement; do \
 	  if $(HANDOFF_MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
