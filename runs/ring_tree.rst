@@ -128,3 +128,38 @@ the top's registers instead of the latest tap (top-r22 and top-f13) foretold
 41.2 ps and 61.1 ps from the mean at worst and was stopped. The 30 ps
 allowance is met at every corner in both grades, with 2.7 ps to spare at
 1.0 GHz.
+
+Timer settings
+--------------
+
+On top-f14 the sign-off read +1.1 ps of hold at SS in scan shift, on
+``south_valid`` into ``u_south/ready_take``, where the ECO read -3.4 ps
+and had kept the path's setup. On the same parasitics the router's timer
+read endpoints up to 30 ps worse than the sign-off's, because it times the
+inputs of a gate that carry one signal as switching together; timed one by
+one, as the sign-off does, the two agree within 1 ps at every register
+endpoint. Every session that times a routed layout now does so
+(``TIMER_SETTINGS`` in ``tools/``). The ECO run again on the same routed
+tops (top-r24, top-f15) changed 606 and 923 cells in its first hold pass,
+where it had changed 673 and 1,143 (top-r23, top-f14), and the sign-off
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Setup (SS)
+     - Hold
+     - Release 1.1
+   * - 1.0 GHz, top-r24
+     - +47.6 ps
+     - +6.3 ps (SS, shift)
+     - +15.7 ps, +1.1 ps
+   * - 1.1 GHz, top-f15
+     - +11.3 ps
+     - +6.9 ps (FF, shift)
+     - +3.2 ps, +9.3 ps
+
+Both now read at least the ECO's 5 ps of hold. The clock report and the
+ring hops of top-r24 and top-f15 are within 0.4 ps of top-r23's and
+top-f14's figures above (clk port registers 27.4 and 25.7 ps at FF).

@@ -411,6 +411,26 @@ on real tracks. Runs that decided something have a record beside this table.
      - 15 edges over, free tracks
      - 0
      - as top-r10
+   * - top-r24
+     - top-r23's ECO with gate inputs timed one by one, as the sign-off
+     - fabb048
+     - GDS and ECO
+     - sign-off +47.6 (``--only slack``)
+     - 0
+     - sign-off +6.3 (SS, shift)
+     - 9 edges over, free tracks
+     - 0
+     - as top-r10
+   * - top-f15
+     - top-f14's ECO, as top-r24
+     - fabb048
+     - GDS and ECO
+     - sign-off +11.3 (``--only slack``)
+     - 0
+     - sign-off +6.9 (FF, shift)
+     - 15 edges over, free tracks
+     - 0
+     - as top-r10
 
 Release 1.0.1 rebuilt engine-r7 and top-r10 in a clean clone at 8c57749,
 whose RTL, constraints and layout scripts are those of a949d91, with the
@@ -429,4 +449,4 @@ Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``fences.rst`` and ``pdn_drc.rst`` (the grid's drc faults), ``top_pins.rst``
 (top-r11a to top-r11), ``speed_grade.rst`` (engine-f1, top-f1 to top-f11,
 top-r12 to top-r20), ``extraction.rst`` and ``ring_tree.rst`` (top-r21 to
-top-r23, top-f12 to top-f14).
+top-r24, top-f12 to top-f15).
