@@ -46,6 +46,17 @@ in both grades, so a chip takes the views of one grade only. The rule runs
 one timing session a corner, because with several corners loaded the fast
 views would get the slow clock to output.
 
+Every SPEF and every timing view comes from the project's one extraction
+(``flow/extraction/extract.tcl``), which extracts as the sign-off does, with
+the platform's one set of rules for every corner and the kit's via
+resistances. On the layouts of release 1.1 it equals the sign-off's SPEF
+net for net; the views of release 1.1 came from the router's own
+extraction, which gave about 8% more capacitance (``runs/extraction.rst``).
+``make handoff_check`` times each level again from its final netlist and
+SPEF, one session a mode and corner as the sign-off does, and fails if a
+worst setup or hold slack, a mean clock arrival or an engine's clock pin
+arrival differs from the level's sign-off run by more than 5 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -380,30 +391,34 @@ handoff`` measures them:
    :header-rows: 1
 
    * - Clock and corner
-     - 1.0 GHz (top-r20, ``make handoff``)
-     - 1.1 GHz (top-f11, ``make handoff GRADE=1100``)
+     - 1.0 GHz (top-r24, ``make clock_report``)
+     - 1.1 GHz (top-f15, ``make clock_report GRADE=1100``)
    * - ``clk``, SS
-     - 767.7 ps
-     - 752.2 ps
+     - 720.5 ps
+     - 747.5 ps
    * - ``clk``, TT
-     - 547.2 ps
-     - 535.6 ps
+     - 515.4 ps
+     - 533.9 ps
    * - ``clk``, FF
-     - 419.6 ps
-     - 410.5 ps
+     - 396.6 ps
+     - 410.1 ps
    * - ``ring_clk``, SS
-     - 685.7 ps
-     - 512.2 ps
+     - 649.2 ps
+     - 640.6 ps
    * - ``ring_clk``, TT
-     - 493.1 ps
-     - 358.8 ps
+     - 453.8 ps
+     - 448.3 ps
    * - ``ring_clk``, FF
-     - 381.7 ps
-     - 270.9 ps
+     - 340.9 ps
+     - 337.2 ps
 
-These arrivals moved in the 1.0 GHz grade. Release 1.0.2's top-r11 read
-730.2, 522.7 and 402.3 ps for ``clk`` and 537.7, 375.1 and 282.7 ps for
-``ring_clk`` at SS, TT and FF.
+These are the arrivals of the tops built with the planned ``ring_clk``
+tree and the shared extraction, which the next release carries. Release
+1.1's top-r20 and top-f11 read 767.7 and 752.2 ps for ``clk`` and 685.7
+and 512.2 ps for ``ring_clk`` at SS, and release 1.0.2's top-r11 730.2 ps
+and 537.7 ps. ``ring_clk`` now has a trunk in the spine with a tap for
+each band and for each pair's engines, delayed until every ring register
+of the top and of the engines lies within 50 ps of the top's ring mean.
 
 Every port is registered inside the block, and its budget counts from the
 mean arrival of its clock at the block's registers. Balance your clock
@@ -412,11 +427,11 @@ that mean arrival after the edge at the block's clock pin, taken from the
 column of your grade. The budgets then hold as written. ``make
 clock_report`` holds the port registers of both levels within 30 ps
 (``clk``) and 200 ps (``ring_clk``) of their clock's mean arrival, the
-allowances that the engine's budgets set aside. At SS the block's own port
-registers lie at most 13.0 ps (``clk``) and 9.2 ps (``ring_clk``) from the
-mean on top-r20, and at most 22.9 ps and 113.6 ps on top-f11 (``make
-clock_report GRADE=1100``). Release 1.0.2's top-r11 read 23.2 ps and
-53.2 ps.
+allowances that the engine's budgets set aside, and it holds every ring
+register of both levels within 50 ps of the top's ring mean. The block's
+own port registers lie at most 27.4 ps (``clk``, FF) and 17.2 ps
+(``ring_clk``, FF) from the mean on top-r24, and at most 25.7 ps and
+16.9 ps on top-f15. On top-f11 the ``ring_clk`` figure was 113.6 ps.
 
 The hand-off SDCs name the reference register instead (Hand-off views),
 and the Liberty views carry the arrival as numbers. For example, the
@@ -588,10 +603,13 @@ read 23.2, 8.3 and 21.3 ps (top's ``clk``), 53.2, 47.3 and 43.8 ps (top's
 ``ring_clk``), 7.4, 7.5 and 12.2 ps (engines' ``clk``) and 129.5, 109.8
 and 98.1 ps (engines' ``ring_clk``).
 
-The engines' ``ring_clk`` registers follow the top's ``ring_clk`` tree,
-which differs between the grades. At SS on top-r20 they lie from 49.1 ps
+The engines' ``ring_clk`` registers follow the top's ``ring_clk`` tree.
+On top-r24 and top-f15, built with the planned tree, every engine's ring
+registers lie within 29.6 ps and 33.6 ps of the top's ring mean at every
+corner, and adjacent ring nodes within 17.0 and 15.9 ps. Left to the tree
+builder, the tree differed between the grades. At SS on top-r20 they lay from 49.1 ps
 before the top's mean (pair 0) to 5.5 ps after it (pair 3). On top-f11
-they lie later the farther their pair is along the ring, from 28.9 ps
+they lay later the farther their pair was along the ring, from 28.9 ps
 before the mean in pair 0 to 191.1 ps after it in pair 2 and 178.7 ps in
 pair 3, which takes most of the 200 ps allowance. In release 1.0.2 they
 lay from 5.5 ps after the mean in pair 0 to 129.5 ps after it in pair 3.
