@@ -449,4 +449,5 @@ Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 ``fences.rst`` and ``pdn_drc.rst`` (the grid's drc faults), ``top_pins.rst``
 (top-r11a to top-r11), ``speed_grade.rst`` (engine-f1, top-f1 to top-f11,
 top-r12 to top-r20), ``extraction.rst`` and ``ring_tree.rst`` (top-r21 to
-top-r24, top-f12 to top-f15).
+top-r24, top-f12 to top-f15), ``signoff_r24.rst`` (the whole sign-off of
+esc_engine and top-r24).
