@@ -21,8 +21,16 @@ corner, mean clock arrivals and the engines' clock pin arrivals). ``make
 bad_agreement`` fails as made: ``FAIL hold func FF: project 0.0141 ns,
 sign-off 0.0200 ns, -5.9 ps``.
 
+``make own_checks`` on the same build passed 7 of 7 (netsim, flat timing,
+layout checks, IR split, top placement check, hand-off and its check, which
+now holds the sign-off comparison) in 8.3 minutes.
+
 The 1.1 GHz levels have had only ``--only slack,electrical`` on top-f15
-(setup +11.3 ps, hold +6.9 ps).
+(setup +11.3 ps, hold +6.9 ps). Their own checks passed 5 of 7: the
+hand-off and its check failed on the sign-off comparison alone, because
+esc_engine_1100 has no whole sign-off run in this build and top-f15's
+output hold at FF reads 9.1 ps worse in the project (README, What is
+open).
 
 The top's run, as printed::
 
