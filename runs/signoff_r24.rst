@@ -25,12 +25,15 @@ sign-off 0.0200 ns, -5.9 ps``.
 layout checks, IR split, top placement check, hand-off and its check, which
 now holds the sign-off comparison) in 8.3 minutes.
 
-The 1.1 GHz levels have had only ``--only slack,electrical`` on top-f15
-(setup +11.3 ps, hold +6.9 ps). Their own checks passed 5 of 7: the
-hand-off and its check failed on the sign-off comparison alone, because
-esc_engine_1100 has no whole sign-off run in this build and top-f15's
-output hold at FF reads 9.1 ps worse in the project (README, What is
-open).
+At 1.1 GHz, esc_engine_1100 (engine-f1's layout, views from the shared
+extraction) then passed its whole sign-off, SIGNOFF PASS with 29 checks,
+in 2,370 s at 22.0 GB, and top-f15 has had only ``--only
+slack,electrical`` (setup +11.3 ps, hold +6.9 ps). The sign-off comparison
+fails there on output ports alone: the engine's worst setup at FF, on
+``hand_score[21]``, reads 12.5 ps worse in the project (23 of 24 items
+pass), and the top's worst hold at FF, on ``south_ready``, 9.1 ps worse.
+The top's own checks passed 5 of 7 before the engine's run, the hand-off
+and its check failing on this comparison (README, What is open).
 
 The top's run, as printed::
 
