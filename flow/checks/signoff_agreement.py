@@ -12,6 +12,16 @@ from pathlib import Path
 CORNERS = ["SS", "TT", "FF"]
 ENGINE = "esc_engine"
 
+# Endpoints are judged in two parts. Inside the level (registers, SRAM and
+# clock gate pins) the two timers must agree within the tolerance either
+# way. At output ports the router's timer counts an output delay from its
+# reference pin's early arrival for setup (late for hold) less the clock
+# reconvergence credit, the sign-off's timer from the late arrival (early
+# for hold) with none, so the project reads these ports more pessimistically
+# by some ps to some tens of ps; there it must not read better than the
+# sign-off by more than the tolerance.
+KINDS = ("inside", "output")
+
 # Which arrival each part of a path shows: the launch clock is late in a
 # setup report and early in a hold report, the capture clock the other way
 SIDES = {("setup", "launch"): "max", ("setup", "capture"): "min",
@@ -68,10 +78,12 @@ def read_facts(path, level, mode, corner):
         raise ValueError(f"{path} is not of {level} {mode} {corner}")
     if lines[-1] != ["end"]:
         raise ValueError(f"{path} has no end line")
-    worst, means, arrivals = {}, {}, {}
+    worst, parts, means, arrivals = {}, {}, {}, {}
     for fields in lines[1:-1]:
         if fields[0] == "worst" and len(fields) == 4:
             worst[fields[1]] = (float(fields[2]), fields[3].replace("\\", ""))
+        elif fields[0] == "part" and len(fields) == 5 and fields[2] in KINDS:
+            parts[(fields[1], fields[2])] = (float(fields[3]), fields[4].replace("\\", ""))
         elif fields[0] == "mean" and len(fields) == 3:
             means[fields[1]] = float(fields[2])
         elif fields[0] == "arrival" and len(fields) == 4:
@@ -82,12 +94,15 @@ def read_facts(path, level, mode, corner):
         raise ValueError(f"{path} lacks a worst slack")
     if not means:
         raise ValueError(f"{path} lacks the mean clock arrivals")
-    return worst, means, arrivals
+    for side in ("max", "min"):
+        if (side, "inside") not in parts:
+            raise ValueError(f"{path} lacks the worst {side} slack inside the level")
+    return worst, parts, means, arrivals
 
 
 def read_worst(path):
     """The sign-off's worst setup and hold slack, and each endpoint's, from its facts file."""
-    worst, ends, engines = {}, {"max": {}, "min": {}}, []
+    worst, ends, parts, engines = {}, {"max": {}, "min": {}}, {}, []
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "worst":
@@ -95,12 +110,18 @@ def read_worst(path):
         elif fields[0] == "cell" and fields[1] == ENGINE:
             engines += fields[3:]
         elif fields[0] == "slack":
+            if fields[3] not in ("0", "1"):
+                raise ValueError(f"{path}: unread slack line {' '.join(fields[:6])}")
             slack = float(fields[4])
             known = ends[fields[1]].get(fields[5])
             ends[fields[1]][fields[5]] = slack if known is None else min(known, slack)
+            # The fourth field is 1 where the endpoint is a port of the level
+            key = (fields[1], "output" if fields[3] == "1" else "inside")
+            if key not in parts or slack < parts[key][0]:
+                parts[key] = (slack, fields[5])
     if set(worst) != {"max", "min"}:
         raise ValueError(f"{path} lacks a worst slack")
-    return worst, ends, engines
+    return worst, ends, parts, engines
 
 
 def references(path):
@@ -163,20 +184,20 @@ def compare(args):
     except (OSError, ValueError, KeyError) as error:
         findings.fail(f"figures: cannot read {signoff / 'report.json'} ({error})")
 
-    slack_rows, pin_rows = [], {}
+    slack_rows, pin_rows, rows_by_kind = [], {}, []
     for mode in modes:
         for corner in CORNERS:
             print(f"Comparing {args.level} in {mode} at {corner}")
             timing = signoff / "timing" / mode / corner
             try:
-                mine, means, arrivals = read_facts(project / mode / corner / "facts.tsv", args.level, mode, corner)
+                mine, parts, means, arrivals = read_facts(project / mode / corner / "facts.tsv", args.level, mode, corner)
             except (OSError, ValueError) as error:
                 findings.fail(f"{mode} {corner}: project session ({error})")
                 continue
 
             # Compare the worst slacks
             try:
-                listed, ends, engines = read_worst(timing / "sta.tsv")
+                listed, ends, their_parts, engines = read_worst(timing / "sta.tsv")
             except (OSError, ValueError, IndexError) as error:
                 findings.fail(f"{mode} {corner}: sign-off timing ({error})")
                 continue
@@ -192,13 +213,31 @@ def compare(args):
                     findings.fail(f"{check} {mode} {corner}: the sign-off's figure {theirs:.6f} ns and its "
                                   f"sta.tsv {listed[side]:.6f} ns differ")
                 slack, end = mine[side]
-                gap = slack - theirs
-                there = ends[side].get(end)
-                where = f"sign-off {there:.4f} ns there" if there is not None else "no sign-off slack there"
-                findings.judge(abs(gap) <= tolerance,
-                               f"{check} {mode} {corner}: project {slack:.4f} ns, sign-off {theirs:.4f} ns, "
-                               f"{gap * 1000:+.1f} ps (project's worst end {end}, {where})")
-                row += [slack, theirs, gap]
+                row += [slack, theirs, slack - theirs]
+
+                # Judge the endpoints inside the level both ways and the
+                # output ports one way
+                for kind in KINDS:
+                    label = f"{check} {mode} {corner} {kind}"
+                    if (side, kind) not in their_parts:
+                        if (side, kind) in parts:
+                            findings.fail(f"{label}: the sign-off timed no such endpoint, the project did")
+                        continue
+                    if (side, kind) not in parts:
+                        findings.fail(f"{label}: the project's session timed no such endpoint")
+                        continue
+                    slack, end = parts[(side, kind)]
+                    theirs, their_end = their_parts[(side, kind)]
+                    gap = slack - theirs
+                    there = ends[side].get(end)
+                    where = f"sign-off {there:.4f} ns there" if there is not None else "no sign-off slack there"
+                    text = (f"{label}: project {slack:.4f} ns, sign-off {theirs:.4f} ns, {gap * 1000:+.1f} ps "
+                            f"(project's worst end {end}, {where}; sign-off's {their_end})")
+                    if kind == "inside":
+                        findings.judge(abs(gap) <= tolerance, text)
+                    else:
+                        findings.judge(gap <= tolerance, text + (", project more pessimistic" if gap < -tolerance else ""))
+                    rows_by_kind.append([mode, corner, check, kind, slack, theirs, gap])
             slack_rows.append(row)
 
             # Compare the mean clock arrivals, which the port delays count from
@@ -290,11 +329,18 @@ def compare(args):
         return "-" if math.isnan(value) else f"{value * 1000:+.1f}"
 
     print()
-    print(f"Worst slack of {args.level} (ns; difference in ps, tolerance {args.tolerance:g} ps)")
+    print(f"Worst slack of {args.level}, every endpoint (ns; difference in ps; judged below by part, "
+          f"tolerance {args.tolerance:g} ps)")
     print(f"{'mode':6} {'corner':6} {'setup':>8} {'sign-off':>8} {'diff':>6} {'hold':>8} {'sign-off':>8} {'diff':>6}")
     for row in slack_rows:
         print(f"{row[0]:6} {row[1]:6} {ns(row[2]):>8} {ns(row[3]):>8} {ps(row[4]):>6} "
               f"{ns(row[5]):>8} {ns(row[6]):>8} {ps(row[7]):>6}")
+    print()
+    print(f"Worst slack inside the level (judged both ways) and at output ports (judged against an "
+          f"optimistic project figure) (ns; difference in ps)")
+    print(f"{'mode':6} {'corner':6} {'check':5} {'part':6} {'project':>8} {'sign-off':>8} {'diff':>6}")
+    for row in rows_by_kind:
+        print(f"{row[0]:6} {row[1]:6} {row[2]:5} {row[3]:6} {ns(row[4]):>8} {ns(row[5]):>8} {ps(row[6]):>6}")
     if merged:
         print()
         print("Engine clock pin arrival (ns; '-' where no reported path of the sign-off passes the pin)")
@@ -310,6 +356,54 @@ def compare(args):
     return 1 if findings.failed or not findings.passed else 0
 
 
+def bad(args):
+    """A copy of a sign-off run whose slacks of one part, mode, corner and check
+    are moved so that the comparison must fail there by 1 ps."""
+    signoff, out = Path(args.signoff), Path(args.out)
+    tolerance = args.tolerance / 1000.0
+    side = {"setup": "max", "hold": "min"}[args.check]
+    flag = "1" if args.kind == "output" else "0"
+    facts = Path(args.project) / args.mode / args.corner / "facts.tsv"
+    _, parts, _, _ = read_facts(facts, args.level, args.mode, args.corner)
+    source = signoff / "timing" / args.mode / args.corner / "sta.tsv"
+    _, _, their_parts, _ = read_worst(source)
+    if (side, args.kind) not in parts or (side, args.kind) not in their_parts:
+        raise ValueError(f"no {args.kind} {args.check} slack in {facts} or {source}")
+    mine, theirs = parts[(side, args.kind)][0], their_parts[(side, args.kind)][0]
+    # Inside, make the sign-off read better than the project; at outputs,
+    # make it read worse, so that the project is the optimistic one
+    shift = (mine - theirs) + (tolerance + 0.001) * (1 if args.kind == "inside" else -1)
+
+    # Link every file of the run but the moved sta.tsv and the report
+    for item in (signoff / "timing").rglob("*"):
+        target = out / "timing" / item.relative_to(signoff / "timing")
+        if item.is_dir():
+            target.mkdir(parents=True, exist_ok=True)
+        elif item != source:
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.symlink_to(item.resolve())
+    lines, lowest = [], None
+    for line in source.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and fields[1] == side and fields[3] == flag:
+            fields[4] = f"{float(fields[4]) + shift:.6f}"
+        if fields[0] == "slack" and fields[1] == side:
+            value = float(fields[4])
+            lowest = value if lowest is None else min(lowest, value)
+        lines.append(fields)
+    for fields in lines:
+        if fields[0] == "worst" and fields[1] == side:
+            fields[2] = f"{lowest:.6f}"
+    target = out / "timing" / args.mode / args.corner / "sta.tsv"
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("".join("\t".join(fields) + "\n" for fields in lines))
+    report = json.loads((signoff / "report.json").read_text())
+    report["figures"][f"{args.check}_slack_{args.mode}_{args.corner}_ns"] = lowest
+    (out / "report.json").write_text(json.dumps(report))
+    print(f"bad {args.kind} {args.check} {args.mode} {args.corner}: sign-off's slacks moved by {shift * 1000:+.1f} ps")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a level's own timing with its sign-off run")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -321,9 +415,19 @@ def main():
     check.add_argument("--signoff", required=True, help="run folder of the level's sign-off")
     check.add_argument("--project", required=True, help="folder of the project's sessions, MODE/CORNER/facts.tsv")
     check.add_argument("--tolerance", type=float, required=True, help="largest difference, ps")
+    broken = commands.add_parser("bad", help="write a sign-off copy on which the comparison fails")
+    broken.add_argument("--level", required=True)
+    broken.add_argument("--signoff", required=True)
+    broken.add_argument("--project", required=True)
+    broken.add_argument("--out", required=True)
+    broken.add_argument("--mode", required=True)
+    broken.add_argument("--corner", required=True, choices=CORNERS)
+    broken.add_argument("--check", required=True, choices=["setup", "hold"])
+    broken.add_argument("--kind", required=True, choices=KINDS)
+    broken.add_argument("--tolerance", type=float, required=True)
     args = parser.parse_args()
     try:
-        return sessions(args) if args.command == "sessions" else compare(args)
+        return {"sessions": sessions, "compare": compare, "bad": bad}[args.command](args)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL {args.command}: {error}")
         return 1

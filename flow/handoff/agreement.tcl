@@ -80,6 +80,28 @@ foreach side {max min} check {setup hold} {
     }
     set end [get_full_name [get_property [lindex $paths 0] endpoint]]
     puts $facts [join [list worst $side [format %.6f $slack] $end] \t]
+
+    # Write the worst output port and the worst of every other endpoint, which
+    # the comparison judges apart: the two timers count an output delay from
+    # its reference pin differently. No more than one path per output port
+    # can come ahead of the worst other endpoint in any path group.
+    set outputs [dict create]
+    foreach port [all_outputs] {
+        dict set outputs [get_full_name $port] 1
+    }
+    set count [expr {[dict size $outputs] + 1}]
+    foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![dict exists $outputs $name]} {
+            puts $facts [join [list part $side inside [format %.6f [get_property $path slack]] $name] \t]
+            break
+        }
+    }
+    set paths [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+        set name [get_full_name [get_property [lindex $paths 0] endpoint]]
+        puts $facts [join [list part $side output [format %.6f [get_property [lindex $paths 0] slack]] $name] \t]
+    }
     puts [format "Worst %s slack in %s at %s: %.4f ns" $check $mode $corner $slack]
     report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 4 > $out/$check.rpt
