@@ -32,7 +32,10 @@ AGREEMENT_OUT ?= $(CURDIR)/build/agreement$(GRADE_SUFFIX)
 # setting aligns paths to output ports: laypnr times an output delay against
 # the reference pin's early arrival for setup (late for hold) less the
 # reconvergence credit, the sign-off's timer against the late one (early for
-# hold) with none, so these paths read 3 to 113 ps worse here.
+# hold) with none, so these paths read up to 95 ps worse here (top-r24,
+# top-f15 and their engines). The comparison therefore judges endpoints inside a level
+# both ways and output ports only against a project figure that is better
+# than the sign-off's.
 AGREEMENT_TIMER_SETTINGS ?= $(TIMER_SETTINGS)
 
 AGREEMENT_CORNERS = SS:slow TT:typical FF:fast
@@ -81,18 +84,21 @@ agreement_level:
 	  | tee $(AGREEMENT_LEVEL_OUT)/compare.log; \
 	exit $${PIPESTATUS[0]}
 
-# Compare the top's sessions with a copy of its sign-off figures in which
-# the functional hold slack at FF is 1 ps beyond the tolerance
+# Compare the top's sessions with two copies of its sign-off run: one whose
+# functional hold slacks at FF inside the level read 1 ps beyond the
+# tolerance better than the project's, and one whose output hold slacks
+# there read the project 1 ps beyond the tolerance better than the sign-off
 AGREEMENT_BAD = $(AGREEMENT_OUT)/bad
 
 bad_agreement:
 	rm -rf $(AGREEMENT_BAD)
-	mkdir -p $(AGREEMENT_BAD)/signoff
-	ln -s $(AGREEMENT_TOP_SIGNOFF)/timing $(AGREEMENT_BAD)/signoff/timing
-	$(AGREEMENT_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  report["figures"]["hold_slack_func_FF_ns"] += ($(AGREEMENT_TOLERANCE) + 1) / 1000; \
-	  json.dump(report, open(sys.argv[2], "w"))' $(AGREEMENT_TOP_SIGNOFF)/report.json $(AGREEMENT_BAD)/signoff/report.json
-	bash $(CURDIR)/flow/checks/expect_failure.sh figure "^FAIL hold func FF: project .* sign-off .* ps" \
-	  $(AGREEMENT_BAD)/figure.log \
-	  $(AGREEMENT_CHECK) compare --level powassan_esc --config $(CURDIR)/signoff/$(TOP_LEVEL).toml \
-	  --signoff $(AGREEMENT_BAD)/signoff --project $(AGREEMENT_OUT)/powassan_esc --tolerance $(AGREEMENT_TOLERANCE)
+	for kind in inside output; do \
+	  $(AGREEMENT_CHECK) bad --level powassan_esc --signoff $(AGREEMENT_TOP_SIGNOFF) \
+	    --project $(AGREEMENT_OUT)/powassan_esc --out $(AGREEMENT_BAD)/$$kind --mode func --corner FF \
+	    --check hold --kind $$kind --tolerance $(AGREEMENT_TOLERANCE) || exit 1; \
+	  bash $(CURDIR)/flow/checks/expect_failure.sh $$kind "^FAIL hold func FF $$kind: project .* sign-off .* ps" \
+	    $(AGREEMENT_BAD)/$$kind.log \
+	    $(AGREEMENT_CHECK) compare --level powassan_esc --config $(CURDIR)/signoff/$(TOP_LEVEL).toml \
+	    --signoff $(AGREEMENT_BAD)/$$kind --project $(AGREEMENT_OUT)/powassan_esc \
+	    --tolerance $(AGREEMENT_TOLERANCE) || exit 1; \
+	done
