@@ -340,12 +340,17 @@ the rows below name the runs and tests that cover each finding so far.
        every step that times or writes parasitics; the engine's views are
        written again from it; the hand-off check compares the project's
        worst slacks and the engines' clock pin arrivals with the sign-off's
-       report within 5 ps.
+       report within 5 ps. Output ports are judged one way, against a
+       project figure more than 5 ps better than the sign-off's, because
+       the router's timer counts an output delay from its reference pin
+       more pessimistically than the sign-off's timer (up to 95.4 ps).
      - The net-by-net comparison on release 1.1's layouts
        (``runs/extraction.rst``: the shared extraction equals the
        sign-off's SPEF, the router's gave 8.2% more capacitance);
-       ``make handoff_agreement`` at 1.0 GHz on those layouts (engine 24,
-       top 50 items within 5 ps) and its bad input ``bad_agreement``
+       ``make handoff_agreement`` against the whole sign-off runs of
+       top-r24, esc_engine and esc_engine_1100 (62, 36 and 36 items;
+       inside the levels within 2.1 ps) and its two bad inputs in
+       ``bad_agreement``, inside a level and at the output ports
    * - C2
      - Nothing judged the 50 ps ring target: the clock report held
        ring_clk to the 200 ps allowance, so 191.1 ps passed.
