@@ -1,8 +1,9 @@
 step,level,peak_mb,date,commit,source
-engine_views,esc_engine,1603,2026-12-24,832ab64,"largest single process in the release 1.1 build's flow logs, not the whole tree"
-engine_views,esc_engine_1100,1500,2026-12-24,832ab64,"largest single process in the release 1.1 build's flow logs, not the whole tree"
-signoff,esc_engine,23216,2026-12-24,f4d2596,"measured, whole process tree"
-signoff,esc_engine_1100,21995,2026-12-24,f6f8fc6,"measured, whole process tree"
-signoff,powassan_esc,23544,2026-12-24,76f88a0,"measured, whole process tree; the run ended with the record check failing, so the script left it out and it was entered by hand"
-top_eco,powassan_esc,2088,2026-12-24,832ab64,"largest single process in the release 1.1 build's flow logs, not the whole tree"
-top_eco,powassan_esc_1100,2246,2026-12-24,832ab64,"largest single process in the release 1.1 build's flow logs, not the whole tree"
+engine_views,esc_engine,1609,2026-12-25,57df92c,"measured, whole process tree"
+engine_views,esc_engine_1100,1505,2026-12-25,57df92c,"measured, whole process tree"
+signoff,esc_engine,20044,2026-12-25,57df92c,"measured, whole process tree"
+signoff,esc_engine_1100,20169,2026-12-25,57df92c,"measured, whole process tree"
+signoff,powassan_esc,23223,2026-12-25,57df92c,"measured, whole process tree"
+signoff,powassan_esc_1100,23303,2026-12-25,57df92c,"measured, whole process tree"
+top_eco,powassan_esc,2243,2026-12-25,57df92c,"measured, whole process tree"
+top_eco,powassan_esc_1100,2251,2026-12-25,57df92c,"measured, whole process tree"

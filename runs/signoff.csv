@@ -40,36 +40,36 @@ powassan_esc,bench_load_ns,53901
 powassan_esc,bench_threshold_reach,238
 powassan_esc,bench_workload_from_ns,54590
 powassan_esc,bench_workload_to_ns,56766
-powassan_esc,cell_area_um2,4977.48
+powassan_esc,cell_area_um2,4967.14
 powassan_esc,core_area_um2,254828
 powassan_esc,die_area_um2,254828
 powassan_esc,die_aspect,1.31501
 powassan_esc,excepted_endpoints,512
 powassan_esc,exceptions,8
-powassan_esc,hold_slack_ns,0.001064
+powassan_esc,hold_slack_ns,0.006347
 powassan_esc,max_delays_ns,11.5
 powassan_esc,period_ns,1
-powassan_esc,power_mw,291.813
-powassan_esc,setup_slack_ns,0.015719
-powassan_esc,synth_cells,22931
+powassan_esc,power_mw,291.203
+powassan_esc,setup_slack_ns,0.047554
+powassan_esc,synth_cells,23346
 powassan_esc,timed_endpoints,27995
-powassan_esc,wire_length_um,459262
+powassan_esc,wire_length_um,452138
 powassan_esc_1100,bench_doc_interval,6.809
 powassan_esc_1100,bench_load_ns,53899
 powassan_esc_1100,bench_threshold_reach,238
 powassan_esc_1100,bench_workload_from_ns,54535
 powassan_esc_1100,bench_workload_to_ns,56512
-powassan_esc_1100,cell_area_um2,5035.1
+powassan_esc_1100,cell_area_um2,4973.76
 powassan_esc_1100,core_area_um2,254828
 powassan_esc_1100,die_area_um2,254828
 powassan_esc_1100,die_aspect,1.31501
 powassan_esc_1100,excepted_endpoints,512
 powassan_esc_1100,exceptions,8
-powassan_esc_1100,hold_slack_ns,0.009303
+powassan_esc_1100,hold_slack_ns,0.006881
 powassan_esc_1100,max_delays_ns,11.409
 powassan_esc_1100,period_ns,0.909
-powassan_esc_1100,power_mw,323.101
-powassan_esc_1100,setup_slack_ns,0.003208
-powassan_esc_1100,synth_cells,23392
+powassan_esc_1100,power_mw,322.413
+powassan_esc_1100,setup_slack_ns,0.011275
+powassan_esc_1100,synth_cells,23617
 powassan_esc_1100,timed_endpoints,27995
-powassan_esc_1100,wire_length_um,441255
+powassan_esc_1100,wire_length_um,460236
