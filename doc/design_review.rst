@@ -317,8 +317,9 @@ The plan of release 1.1.1 (parasitics that agree with the sign-off, a
 planned ring tree, finer clock tap trims, hand-off SDCs that carry the
 flow's reference and a release run that exits 0) was reviewed in the same
 way before its work started. It changes no RTL, testbench, model, cycle
-count, limit, outline or pin. Release 1.1.1 itself is not recorded yet, so
-the rows below name the runs and tests that cover each finding so far.
+count, limit, outline or pin. Release 1.1.1 is signed off by one ``make
+signoff`` but not yet judged under the release bars, so the rows below name
+the runs and tests that cover each finding so far.
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +379,10 @@ the rows below name the runs and tests that cover each finding so far.
      - ``make signoff``, ``make release`` and ``make ci`` take one lock;
        ``make release`` runs the release bars on the ``make signoff``
        build; each heavy step waits for its recorded peak memory.
-     - Shown with stand-in steps; the clean-clone ``make signoff`` and
-       ``make release`` of release 1.1.1 are still to run (README, What
-       is open)
+     - Release 1.1.1's ``make signoff`` in a clean clone at 57df92c:
+       exit 0 after 3 h 14 min, the four sign-off runs in turn at peaks of
+       20.0 to 23.3 GB (``runs/release_1_1_1.rst``); ``make release`` is
+       still to run in full (README, What is open)
    * - c1
      - The plan blamed one SPEF read into every corner, but the sign-off
        has one RC set for every ASAP7 corner too.
