@@ -74,3 +74,36 @@ DEFs and netlists those of top-r24 and top-f15, and the SPEFs differ from
 theirs in the date line only. Every figure measured on top-r24 and top-f15
 (``runs/ring_tree.rst``, ``runs/agreement.rst``) therefore holds for this
 build.
+
+Release bars
+------------
+
+``make release`` has not run in full. On the build above, with the
+``runs/signoff.csv`` that its runs recorded (committed at 0655d1e, which
+the clone then checked out), the two tops' release steps ran one after the
+other under the machine lock, each alone on the machine with ``-j 7``::
+
+    scripts/machine.py lock /tmp/powassan-esc.lock -- \
+        make release_powassan_esc release_powassan_esc_1100 SIGNOFF_JOBS=7
+
+These are the rules that ``make release`` runs for the tops, each into its
+own folder under ``build/release/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict under the release bars
+     - Time, peak memory
+   * - powassan_esc
+     - SIGNOFF PASS, 30 passed (record 21 of 21)
+     - 3,334 s, 26.3 GB
+   * - powassan_esc_1100
+     - SIGNOFF PASS, 30 passed (record 21 of 21)
+     - 2,980 s, 23.6 GB
+
+The 1.0 GHz top's release run peaked 3.1 GB above its sign-off run; both
+peaks are in ``runs/peak_memory.csv``, where ``make release`` reads them.
+The engines' release bars and one whole ``make release`` are still to run;
+with the recorded peaks (20.0 and 20.2 GB) the two engines may start side
+by side, and the whole run should take about 2.6 hours.
