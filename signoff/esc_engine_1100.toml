@@ -87,22 +87,22 @@ output_ns = [0.0, 0.25]
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func"]
-input_ns = [0.03, 0.45]
+input_ns = [-0.07, 0.6]
 
 [[timing.port]]
 name = "scan_in[1]"
 modes = ["func"]
-input_ns = [0.03, 0.45]
+input_ns = [-0.07, 0.6]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [-0.11, 0.55]
 
 [[timing.port]]
 name = "scan_out[1]"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [-0.11, 0.55]
 
 [[timing.port]]
 name = "*"
@@ -117,6 +117,27 @@ input_ns = [0.03, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12
+
+# The ring ports and chain 1 keep their functional least delays in scan shift
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [-0.07, 2.5]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["shift"]
+input_ns = [-0.07, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [-0.11, 2.5]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["shift"]
+output_ns = [-0.11, 2.5]
 
 # Ring-to-core hand-off of a memory row
 [[crossing]]

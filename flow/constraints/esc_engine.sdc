@@ -25,9 +25,17 @@
 #     out: 240 repeaters + 50 wire + 41 setup + 200 skew + 17 OCV = 548 -> 550 ps
 #   Scan shift (10 ns): the top gives its pins 2.0 ns, and the spine adds up
 #     to 0.5 ns of repeated wire across the block, so 2.5 ns in and out.
-#   Hold: the fastest station register (36 ps at FF) with its BUFx4 (29 ps)
-#     less 30 ps of skew leaves 35 ps, so inputs take 30 ps as their least
-#     delay and outputs 0.
+#   Hold on clk: the fastest station register (36 ps at FF) with its BUFx4
+#     (29 ps) less 30 ps of skew leaves 35 ps, so the clk inputs take 30 ps
+#     as their least delay and the clk outputs 0.
+#   Hold on the ring and chain 1 (FF): the top's clock report holds every
+#     ring register of the top and of the engines within 50 ps of the top's
+#     ring mean, so the register at the far end of a hop lies within 100 ps
+#     of the engine's mean arrival. The 200 ps allowance stays for setup,
+#     where the budgets above take it. No repeater on the hop is counted:
+#     in:  36 register (the fastest, at FF) - 100 skew = -64 -> -70 ps
+#     out: -(100 skew + 6 hold of the far register) = -106 -> -110 ps
+#     The least delays are rounded down to the next 10 ps.
 #
 # The 12 fF load is 60 um of M4 and the pin of a register or repeater.
 #
@@ -124,18 +132,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Set port delays for scan shift. The least input delay is the functional
-# one, because the same station and ring registers drive the pins in both
-# modes.
+# Least delays of the ring ports and chain 1, derived above
+set ring_in_min -70
+set ring_out_min -110
+
+# Set port delays for scan shift. The least delays are the functional ones,
+# because the same station and ring registers drive and take the pins in
+# both modes.
 if {$mode eq "shift"} {
     set_input_delay {*}$core -max 2500 $core_in
     set_input_delay {*}$core -min 30 $core_in
     set_output_delay {*}$core -max 2500 [concat $core_out $hand]
     set_output_delay {*}$core -min 0 [concat $core_out $hand]
     set_input_delay {*}$ring -max 2500 [concat $ring_in [get_ports scan_in[1]]]
-    set_input_delay {*}$ring -min 30 [concat $ring_in [get_ports scan_in[1]]]
+    set_input_delay {*}$ring -min $ring_in_min [concat $ring_in [get_ports scan_in[1]]]
     set_output_delay {*}$ring -max 2500 [concat $ring_out [get_ports scan_out[1]]]
-    set_output_delay {*}$ring -min 0 [concat $ring_out [get_ports scan_out[1]]]
+    set_output_delay {*}$ring -min $ring_out_min [concat $ring_out [get_ports scan_out[1]]]
 }
 
 # Set station interface delays
@@ -151,9 +163,9 @@ if {$mode ne "shift"} {
 # Set ring interface delays
 if {$mode ne "shift"} {
     set_input_delay {*}$ring -max 600 [concat $ring_in [get_ports scan_in[1]]]
-    set_input_delay {*}$ring -min 30 [concat $ring_in [get_ports scan_in[1]]]
+    set_input_delay {*}$ring -min $ring_in_min [concat $ring_in [get_ports scan_in[1]]]
     set_output_delay {*}$ring -max 550 [concat $ring_out [get_ports scan_out[1]]]
-    set_output_delay {*}$ring -min 0 [concat $ring_out [get_ports scan_out[1]]]
+    set_output_delay {*}$ring -min $ring_out_min [concat $ring_out [get_ports scan_out[1]]]
 }
 
 # Bound the ring-to-core crossings. Each enters a two-stage synchronizer or
