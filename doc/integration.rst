@@ -678,14 +678,15 @@ resets and modes), and they are the same in both grades.
   for at least 4 ``ring_clk`` cycles.
 - At power-up, ``ring_rst_n`` must fall no later than ``rst_n``, so that
   load enable is set in the north node before the core copies it.
-- ``south_ready`` is low from the fourth ``clk`` cycle after ``rst_n``
-  falls, ``north_valid`` from the eighth, and ``south_ready`` stays low
-  for 16 cycles after the reset is released. The engines of pair k leave
-  reset k+3 cycles after the south band.
-- ``ring_out_valid`` is defined from the thirteenth ``ring_clk`` cycle
+- Counting the rising ``clk`` edges after ``rst_n`` falls,
+  ``south_ready`` is sampled low from the fourth and ``north_valid`` from
+  the ninth, and ``south_ready`` stays low for 16 cycles after the reset
+  is released. The engines of pair k leave reset k+3 cycles after the
+  south band.
+- ``ring_out_valid`` is sampled low from the thirteenth ``ring_clk`` edge
   after ``ring_rst_n`` falls, when the ring reset has passed ten nodes.
-  The ring takes words from the fourth ring cycle after ``ring_rst_n``
-  rises.
+  Counting the rising ``ring_clk`` edges after ``ring_rst_n`` rises, a
+  word sampled at the fourth edge or later is taken.
 
 No reset splits a row write of the ring between the engines of a pair. A
 ring reset starts no write, and a row whose request the core has seen is
@@ -758,7 +759,7 @@ Three of its rules change in a chain:
   frame rejected, and the mark stays set, so the frame is written in no
   later scorer either. BOUND, SET_LOAD, CLEAR_LOAD and CLEAR_ERRORS frames
   act on every scorer that they pass, each scorer taking or refusing a
-  BOUND by its own state.
+  BOUND by its own state and passing a refused one on unchanged.
 - The north node of each scorer writes its own drained and load bits into
   a passing STATUS word, the engines shift their error bits through bits 8
   to 1, and each south node ORs its error into bit 0. A STATUS word at the

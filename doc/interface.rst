@@ -162,7 +162,9 @@ dropped or reached the list. It holds the query's best documents, at most
 documents with equal score and equal ID are indistinguishable in the record,
 so their order is free. The list of one query is streamed whole before the
 other tag's list starts. If both lists become ready in the same cycle, tag 0
-streams first. ``north_valid`` stays high and ``north_data`` stays unchanged
+streams first. A query's first record is offered on the north edge 4
+cycles after its last document enters the list, when the other list is not
+streaming. ``north_valid`` stays high and ``north_data`` stays unchanged
 while ``north_ready`` is low.
 
 Early exit never changes a list: a document is dropped only when its score
@@ -198,12 +200,13 @@ word with ``ring_in_valid`` high is taken in every cycle.
 Each word passes ten ring nodes in order: the south node, the engines P0W,
 P0E, P1W, P1E, P2W, P2E, P3W, P3E, and the north node. Each node holds it
 for one ``ring_clk`` cycle, so a word leaves on ``ring_out`` exactly ten
-cycles after it entered, and in the same order. After ``ring_rst_n`` rises,
-the ring takes words from the fourth ring cycle on. Words in the first three
-cycles can be lost while the south node leaves reset. At power-up, ``ring_out_valid``
-is defined from 13 ring cycles after ``ring_rst_n`` falls, when the ring
-reset has reached the north node. Nodes change only the words
-named below. A frame is a header word followed by its data words in the next
+cycles after it entered, and in the same order. Counting the rising
+``ring_clk`` edges after ``ring_rst_n`` rises, a word sampled at the fourth
+edge or later is taken. Words sampled at the first three edges can be lost
+while the south node leaves reset. At power-up, ``ring_out_valid`` is
+sampled low from the thirteenth ``ring_clk`` edge after ``ring_rst_n``
+falls, when the ring reset has reached the north node. Nodes change only
+the words named below. A frame is a header word followed by its data words in the next
 cycles; invalid cycles may not fall inside a frame.
 
 .. list-table:: Ring frames
@@ -242,8 +245,9 @@ cycles; invalid cycles may not fall inside a frame.
      - 27:24 hop, 23:22 memory (0 to 3), 21:16 row, 15 reject
      - eight: word j holds row bits 32j+31 to 32j
 
-Other opcodes are passed on unchanged and have no effect. Unused header bits
-must be sent as 0.
+A word with another opcode is passed on unchanged, whatever its other bits
+hold, and has no effect. Unused header bits must be sent as 0. Bits 31:28
+of a NODE data word are ignored.
 
 Memory writes
 ~~~~~~~~~~~~~
@@ -300,10 +304,11 @@ load enable has been set for at least 16 ``clk`` cycles in the core, the
 input stage holds no document, every engine is idle and no document of either
 tag is in flight.
 
-The south node marks a NODE, LEAF or BOUND frame rejected, and sets its
-error bit, unless it has seen SET_LOAD (or a ring reset) more recently than
-CLEAR_LOAD and the drained status that it receives from the core is high. A
-rejected BOUND frame writes nothing. You must follow these rules as the
+The south node rejects a NODE, LEAF or BOUND frame, and sets its error bit,
+unless it has seen SET_LOAD (or a ring reset) more recently than CLEAR_LOAD
+and the drained status that it receives from the core is high. It marks a
+rejected NODE or LEAF frame by setting the frame's reject bit. A rejected
+BOUND frame is passed on unchanged and writes nothing. You must follow these rules as the
 loader:
 
 1. Send SET_LOAD, then send STATUS until it returns with drained set.
@@ -313,12 +318,16 @@ loader:
 4. After CLEAR_LOAD, wait at least 32 ring cycles before the next SET_LOAD.
    After a ring reset, wait for drained as in step 1.
 
+A query can stay open over a load. Documents taken after CLEAR_LOAD are
+scored with the new rows and tested with the new BOUND.
+
 Two NODE or LEAF frames for one pair must be spaced so that the header of
 the second arrives at least 6 ring cycles after the last word of the first.
 Frames closer than this are dropped by both engines of the pair, which set
-their error bits. Two BOUND frames must likewise be at least 6 ring cycles
-apart, or the second is dropped and the south node's error bit is set. At
-the minimum spacing every write lands.
+their error bits. For rows every frame counts, one that was dropped or
+arrived rejected too. A BOUND frame that arrives less than 6 ring cycles
+after the last BOUND frame that the south node took is dropped, and the
+south node's error bit is set. At the minimum spacing every write lands.
 
 STATUS
 ~~~~~~
@@ -369,8 +378,9 @@ enable is set until the ring's value has been synchronized again. The SRAM
 contents are kept. A row that the ring domain hands to the core while the
 core is in reset is written all the same, in both engines of the pair,
 because the core's side of the hand-off follows the ring's request alone.
-The ring domain keeps running, and its error bits and
-load enable are kept. After the reset you must restart each query with new
+A BOUND write that a core reset meets leaves BOUND[b] at its new value or
+at 0x7FFFFF. The ring domain keeps running, and its error bits and load
+enable are kept. After the reset you must restart each query with new
 documents, because a query that was open is forgotten.
 
 A ring reset alone (``ring_rst_n``) empties every ring node, discards any
@@ -379,17 +389,19 @@ ring cycles of ``ring_rst_n`` falling. A row whose
 hand-off to the core had begun is written whole or not at all. Documents
 already taken continue and their lists stream as usual, but no new document
 is taken until the loader clears load enable again. The SRAM contents and
-BOUND are kept.
+BOUND are kept. A BOUND write that a ring reset meets leaves BOUND[b] at
+its old or its new value.
 
 When both resets are asserted together, each must still meet its own
 minimum length.
 
-At power-up the outputs are unknown until the resets reach them. After
-``rst_n`` falls, ``south_ready`` is low from the fourth ``clk`` cycle and
-``north_valid`` from the eighth, when the core reset has passed its
-synchronizer, the south band and the stations to the north band.
-``ring_out_valid`` is low from the thirteenth ``ring_clk`` cycle after
-``ring_rst_n`` falls, as the ring section says. The scan outputs are low
+At power-up the outputs are unknown until the resets reach them. Counting
+the rising ``clk`` edges after ``rst_n`` falls, ``south_ready`` is sampled
+low from the fourth and ``north_valid`` from the ninth, once the core
+reset has passed two synchronizer stages, the south band's register, the
+four stations and the north band's own output register. ``ring_out_valid`` is
+sampled low from the thirteenth ``ring_clk`` edge after ``ring_rst_n``
+falls. The scan outputs are low
 whenever ``scan_en`` is low.
 
 Engine ports (esc_engine)

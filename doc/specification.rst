@@ -128,9 +128,13 @@ later step by the same amount.
      - 77
 
 The new document's beat 0 can be written at the end of cycle 67, in the same
-edge that copies the old features to the exit buffer, so a lane takes a
-document every 67 cycles. A pair of 2 x 5 lanes then takes one document every
-67 / 10 = 6.7 cycles, against the requirement of 8.5.
+edge that copies the old features to the exit buffer, so a lane's shortest
+loop is 67 cycles. Under sustained load in which the documents run all four
+blocks, the lanes settle at 68 cycles: at station 2 a credit from pair 3
+arrives one cycle before the survivor from pair 2, so pair 3's loop from
+credit to beat 0 takes 9 cycles, and the lanes of pairs 0 to 2 wait for an
+exit buffer. A pair of 2 x 5 lanes then takes one document every
+68 / 10 = 6.8 cycles into pair 0, against the requirement of 8.5.
 
 ``LANES`` is 5 because the first synthesis gave 22,469 cells an engine at five
 lanes and 19,323 at four, and five is nearer the plan's 27,000. Three lanes
@@ -201,9 +205,9 @@ score from its copy until its exit test has been answered and, for a
 survivor, its four beats have left. Without contention it is held from its
 reservation in cycle 59 until its last beat leaves the hand-off output
 register in cycle 78, which is 20 cycles. An engine finishes one document
-every 67 / 5 = 13.4 cycles under sustained load, so 20 / 13.4 = 1.5 buffers
+every 68 / 5 = 13.6 cycles under sustained load, so 20 / 13.6 = 1.5 buffers
 are busy on average, and two buffers (``EXITS`` = 2) leave a margin of
-2 x 13.4 - 20 = 6.8 cycles a buffer for waits on the next pair. A survivor that finds no credit
+2 x 13.6 - 20 = 7.2 cycles a buffer for waits on the next pair. A survivor that finds no credit
 for the next pair waits in its buffer, and the lanes of that engine then wait
 for a buffer in turn. This is the back-pressure that reaches the south edge.
 
@@ -224,9 +228,9 @@ stations 1 to 3 from the hand-off outputs of the previous pair's engines.
 Station b (b = 0 to 2) tests each score from pair b. With the query's list
 full (32 entries), it drops the document when
 ``score + BOUND[b] < threshold``, in 25 signed bits, where threshold is the
-32nd score of the list. The station computes ``threshold - BOUND[b]`` as the
-threshold arrives and registers it beside the threshold, so the test itself is
-one compare. A tie is kept, because the list ranks equal scores by
+32nd score of the list. The station computes ``threshold - BOUND[b]`` in
+every cycle and registers it beside the threshold, so the test itself is one
+compare. A tie is kept, because the list ranks equal scores by
 ID. A dropped document frees its exit buffer at once and sends a decrement
 for its tag to the list. A survivor takes a credit from the pool of pair b+1
 that station b keeps; if the pool is empty it waits in a queue of at most
