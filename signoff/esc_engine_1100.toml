@@ -87,22 +87,22 @@ output_ns = [0.0, 0.25]
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func"]
-input_ns = [-0.07, 0.6]
+input_ns = [-0.08, 0.6]
 
 [[timing.port]]
 name = "scan_in[1]"
 modes = ["func"]
-input_ns = [-0.07, 0.6]
+input_ns = [-0.08, 0.6]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
-output_ns = [-0.11, 0.55]
+output_ns = [-0.14, 0.55]
 
 [[timing.port]]
 name = "scan_out[1]"
 modes = ["func"]
-output_ns = [-0.11, 0.55]
+output_ns = [-0.14, 0.55]
 
 [[timing.port]]
 name = "*"
@@ -122,22 +122,22 @@ load_ff = 12
 [[timing.port]]
 name = "ring_in_*"
 modes = ["shift"]
-input_ns = [-0.07, 2.5]
+input_ns = [-0.08, 2.5]
 
 [[timing.port]]
 name = "scan_in[1]"
 modes = ["shift"]
-input_ns = [-0.07, 2.5]
+input_ns = [-0.08, 2.5]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["shift"]
-output_ns = [-0.11, 2.5]
+output_ns = [-0.14, 2.5]
 
 [[timing.port]]
 name = "scan_out[1]"
 modes = ["shift"]
-output_ns = [-0.11, 2.5]
+output_ns = [-0.14, 2.5]
 
 # Ring-to-core hand-off of a memory row
 [[crossing]]

@@ -32,9 +32,11 @@
 #     ring register of the top and of the engines within 50 ps of the top's
 #     ring mean, so the register at the far end of a hop lies within 100 ps
 #     of the engine's mean arrival. The 200 ps allowance stays for setup,
-#     where the budgets above take it. No repeater on the hop is counted:
-#     in:  36 register (the fastest, at FF) - 100 skew = -64 -> -70 ps
-#     out: -(100 skew + 6 hold of the far register) = -106 -> -110 ps
+#     where the budgets above take it. No repeater on the hop is counted,
+#     and the register figures are the extremes of the kit's FF tables of
+#     DFFHQN and SDFH in every Vt:
+#     in:  22 clock to output (the least) - 100 skew = -78 -> -80 ps
+#     out: -(100 skew + 38 hold of the far register (the most)) = -138 -> -140 ps
 #     The least delays are rounded down to the next 10 ps.
 #
 # The 12 fF load is 60 um of M4 and the pin of a register or repeater.
@@ -133,8 +135,8 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Least delays of the ring ports and chain 1, derived above
-set ring_in_min -70
-set ring_out_min -110
+set ring_in_min -80
+set ring_out_min -140
 
 # Set port delays for scan shift. The least delays are the functional ones,
 # because the same station and ring registers drive and take the pins in
