@@ -32,8 +32,8 @@ AGREEMENT_OUT ?= $(CURDIR)/build/agreement$(GRADE_SUFFIX)
 # setting aligns paths to output ports: laypnr times an output delay against
 # the reference pin's early arrival for setup (late for hold) less the
 # reconvergence credit, the sign-off's timer against the late one (early for
-# hold) with none, so these paths read up to 95 ps worse here (top-r24,
-# top-f15 and their engines). The comparison therefore judges endpoints inside a level
+# hold) with none, so these paths read up to 102 ps worse here (top-r25,
+# top-f16 and their engines). The comparison therefore judges endpoints inside a level
 # both ways and output ports only against a project figure that is better
 # than the sign-off's.
 AGREEMENT_TIMER_SETTINGS ?= $(TIMER_SETTINGS)
