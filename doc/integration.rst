@@ -25,6 +25,13 @@ top after its clock tap trim and hold ECO, with ``GRADE=1100`` for the
 page quotes no sign-off run of these layouts. The README's Sign-off
 section gives the last recorded one.
 
+The current build differs in the engines' ring ports. ``make signoff`` at
+f8d2484 built engine-r8 and top-r25 (1.0 GHz) and engine-f2 and top-f16
+(1.1 GHz), whose engines meet the ring ports' least delays derived under
+Engine budgets, and signed off all four levels. The sections Clocks and
+Engine budgets give the figures of these layouts; the other sections keep
+those of release 1.1 unless they name another layout.
+
 The engine of the 1.0 GHz grade is unchanged since release 1.0.1
 (engine-r7). Its top has changed since release 1.0.2, which shipped
 top-r11, a top whose netlist and parasitics equal those of top-r10. In
@@ -391,30 +398,32 @@ handoff`` measures them:
    :header-rows: 1
 
    * - Clock and corner
-     - 1.0 GHz (top-r24, ``make clock_report``)
-     - 1.1 GHz (top-f15, ``make clock_report GRADE=1100``)
+     - 1.0 GHz (top-r25, ``make clock_report``)
+     - 1.1 GHz (top-f16, ``make clock_report GRADE=1100``)
    * - ``clk``, SS
-     - 720.5 ps
-     - 747.5 ps
+     - 717.4 ps
+     - 694.1 ps
    * - ``clk``, TT
-     - 515.4 ps
-     - 533.9 ps
+     - 512.5 ps
+     - 497.4 ps
    * - ``clk``, FF
-     - 396.6 ps
-     - 410.1 ps
+     - 393.9 ps
+     - 383.5 ps
    * - ``ring_clk``, SS
-     - 649.2 ps
-     - 640.6 ps
+     - 693.2 ps
+     - 604.0 ps
    * - ``ring_clk``, TT
-     - 453.8 ps
-     - 448.3 ps
+     - 483.7 ps
+     - 422.9 ps
    * - ``ring_clk``, FF
-     - 340.9 ps
-     - 337.2 ps
+     - 362.5 ps
+     - 318.4 ps
 
-These are the arrivals of the tops built with the planned ``ring_clk``
-tree and the shared extraction, which the next release carries. Release
-1.1's top-r20 and top-f11 read 767.7 and 752.2 ps for ``clk`` and 685.7
+These are the arrivals of the tops of ``make signoff`` at f8d2484, built
+with the planned ``ring_clk`` tree, the shared extraction and the engines'
+derived ring budgets. top-r24 and top-f15, the tops of release 1.1.1, read
+720.5 and 747.5 ps for ``clk`` and 649.2 and 640.6 ps for ``ring_clk`` at
+SS. Release 1.1's top-r20 and top-f11 read 767.7 and 752.2 ps for ``clk`` and 685.7
 and 512.2 ps for ``ring_clk`` at SS, and release 1.0.2's top-r11 730.2 ps
 and 537.7 ps. ``ring_clk`` now has a trunk in the spine with a tap for
 each band and for each pair's engines, delayed until every ring register
@@ -429,9 +438,9 @@ clock_report`` holds the port registers of both levels within 30 ps
 (``clk``) and 200 ps (``ring_clk``) of their clock's mean arrival, the
 allowances that the engine's budgets set aside, and it holds every ring
 register of both levels within 50 ps of the top's ring mean. The block's
-own port registers lie at most 27.4 ps (``clk``, FF) and 17.2 ps
-(``ring_clk``, FF) from the mean on top-r24, and at most 25.7 ps and
-16.9 ps on top-f15. On top-f11 the ``ring_clk`` figure was 113.6 ps.
+own port registers lie at most 25.5 ps (``clk``, FF) and 17.2 ps
+(``ring_clk``, FF) from the mean on top-r25, and at most 24.0 ps and
+18.6 ps on top-f16. On top-f11 the ``ring_clk`` figure was 113.6 ps.
 
 The hand-off SDCs name the reference register instead (Hand-off views),
 and the Liberty views carry the arrival as numbers. For example, the
@@ -604,9 +613,11 @@ read 23.2, 8.3 and 21.3 ps (top's ``clk``), 53.2, 47.3 and 43.8 ps (top's
 and 98.1 ps (engines' ``ring_clk``).
 
 The engines' ``ring_clk`` registers follow the top's ``ring_clk`` tree.
-On top-r24 and top-f15, built with the planned tree, every engine's ring
-registers lie within 29.6 ps and 33.6 ps of the top's ring mean at every
-corner, and adjacent ring nodes within 17.0 and 15.9 ps. Left to the tree
+On top-r25 and top-f16, built with the planned tree, every engine's ring
+registers lie within 29.2 ps and 29.9 ps of the top's ring mean at every
+corner, and adjacent ring nodes within 14.5 and 15.9 ps (``make
+clock_report``). The engines' ring budgets take their least delays from
+these targets (Engine budgets). Left to the tree
 builder, the tree differed between the grades. At SS on top-r20 they lay from 49.1 ps
 before the top's mean (pair 0) to 5.5 ps after it (pair 3). On top-f11
 they lay later the farther their pair was along the ring, from 28.9 ps
@@ -830,9 +841,9 @@ Engine budgets
 
 Inside the block, each engine is timed against port budgets that count
 from the mean clock arrival at its registers (``make handoff``). At SS
-these are 379.7 ps for ``clk`` and 300.3 ps for ``ring_clk`` on engine-r7
-and 392.4 ps and 303.9 ps on engine-f1, and at FF 210.7 ps and 169.0 ps on
-engine-r7 and 220.3 ps and 172.4 ps on engine-f1. Every engine port is
+these are 383.4 ps for ``clk`` and 348.4 ps for ``ring_clk`` on engine-r8
+and 355.4 ps and 266.0 ps on engine-f2, and at FF 214.0 ps and 192.7 ps on
+engine-r8 and 203.1 ps and 152.3 ps on engine-f2. Every engine port is
 registered on both sides. The derivations take SS figures of RVT cells
 (flip-flop clock to output 80 ps, setup 41 ps, a BUFx4 65 ps into 12 fF
 and 90 ps into 23 fF), M4 and M5 wires of about 20 ohm/um and 0.18 fF/um,
@@ -846,72 +857,87 @@ different times along the ring, up to 191.1 ps after the top's mean at SS
 on top-f11 and 5.5 ps after it on top-r20 (``make clock_report``). The
 engine's constraints give the same derivation in their header. In scan
 shift every group has 2,500 ps in and out, the top's 2.0 ns and up to
-0.5 ns of repeated wire across the block. Every input takes 30 ps and
-every output 0 ps as its least delay.
+0.5 ns of repeated wire across the block.
+
+The least delays are the same in both modes. The ``clk`` inputs take 30 ps
+and the ``clk`` outputs 0 ps: the fastest station register (36 ps at FF)
+with its BUFx4 (29 ps), less the 30 ps allowance, leaves 35 ps. The ring
+inputs and ``scan_in[1]`` take -80 ps, and the ring outputs and
+``scan_out[1]`` -140 ps. Their skew is bounded by the ring targets, not by
+the 200 ps allowance, which the setup budgets take: ``make clock_report``
+holds every ring register of the top and of the engines within 50 ps of
+the top's ring mean, so the register at the far end of a ring hop lies
+within 100 ps of the engine's mean arrival. No repeater on the hop is
+counted, and the register figures are the extremes of the kit's FF tables
+for DFFHQN and SDFH cells of every Vt: the least clock to output, 22 ps,
+less 100 ps gives -78 ps in, and 100 ps of skew with the largest hold
+time, 38 ps, gives -138 ps out, each rounded down to the next 10 ps. The
+sign-off configurations of both engine levels hold the same budgets and
+least delays.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Ports
-     - Budget, functional
+     - Budget, functional (least delay, both modes)
      - Derivation (ps)
      - Left in the engine, 1.0 GHz (1,000 ps)
      - Left in the engine, 1.1 GHz (909 ps)
    * - Dispatch
      - ``disp_*`` in
-     - 200 ps in
+     - 200 ps in (30 ps)
      - 80 register + 65 BUFx4 on 60 um + 7 wire + 30 skew + 8 OCV = 190
      - 770 ps
      - 679 ps
    * - Exit result
      - ``exit_result_*`` in
-     - 200 ps in
+     - 200 ps in (30 ps)
      - as dispatch
      - 770 ps
      - 679 ps
    * - Reset and scan
      - ``rst_n``, ``scan_en``, ``scan_in[0]`` in
-     - 200 ps in
+     - 200 ps in (30 ps)
      - as dispatch
      - 770 ps
      - 679 ps
    * - Credit
      - ``credit_*``, ``idle`` out
-     - 100 ps out
+     - 100 ps out (0 ps)
      - 7 wire + 41 setup + 30 skew + 2 OCV = 80
      - 870 ps
      - 779 ps
    * - Exit message
      - ``exit_valid``, ``exit_buf``, ``exit_score``, ``exit_id``,
        ``exit_tag`` out
-     - 100 ps out
+     - 100 ps out (0 ps)
      - as credit
      - 870 ps
      - 779 ps
    * - Scan out
      - ``scan_out[0]`` out
-     - 100 ps out
+     - 100 ps out (0 ps)
      - as credit
      - 870 ps
      - 779 ps
    * - Hand-off
      - ``hand_*`` out
-     - 250 ps out
+     - 250 ps out (0 ps)
      - 7 wire + 90 repeater on 130 um M5 + 28 wire + 41 setup + 30 skew +
        8 OCV = 204
      - 720 ps
      - 629 ps
    * - Ring in
      - ``ring_in_*``, ``scan_in[1]`` in
-     - 600 ps in
+     - 600 ps in (-80 ps)
      - 80 register + 240 for three repeaters + 50 wire + 200 skew + 19 OCV
        = 589, over the longest hop of about 290 um
      - the same in both, on the 5.0 ns ring clock
      - the same in both, on the 5.0 ns ring clock
    * - Ring out
      - ``ring_out_*``, ``scan_out[1]`` out
-     - 550 ps out
+     - 550 ps out (-140 ps)
      - 240 repeaters + 50 wire + 41 setup + 200 skew + 17 OCV = 548
      - the same in both, on the 5.0 ns ring clock
      - the same in both, on the 5.0 ns ring clock
@@ -921,39 +947,53 @@ setup uncertainty. The 30 ps ``clk`` allowance is the tighter of the
 clock rule (5% of the period, 50 ps at 1.0 GHz and 45.5 ps at 1.1 GHz)
 and the top's.
 
-The slack of each group was not measured on the current builds, because
-``make budget_slack`` was not run on top-r20 or top-f11. Flat timing gives
-the worst over every group, on the paths through the engines' pins
-(``make flat_timing_all``, as under Flat timing), and none is negative.
+``make budget_slack`` times the top flat, with the engines' routed
+netlists and parasitics, and reports each group's budgets, read from the
+engine's own constraints, and its worst slack through the engines' pins,
+at SS and FF in both modes. On the layouts of ``make signoff`` at f8d2484
+every group meets both, and the least hold below is the least over both
+modes and corners:
 
-.. list-table:: Worst slack through the engines' pins in flat timing
+.. list-table:: Slack through the engines' pins by group, flat (``make budget_slack``)
    :header-rows: 1
 
-   * - Corner, mode and check
-     - 1.0 GHz (engine-r7, top-r20)
-     - 1.1 GHz (engine-f1, top-f11)
-   * - SS, functional, setup
-     - +65.4 ps (``u_p2e`` hand-off into station 3's dispatch register)
-     - +44.8 ps (``u_p1e`` hand-off into station 2's dispatch register)
-   * - SS, functional, hold
-     - +38.0 ps (exit message into station 0)
-     - +81.2 ps (exit message into station 1)
-   * - SS, scan shift, setup
-     - +5,755.4 ps (``scan_en`` into ``u_p3w``)
-     - +6,028.9 ps (``scan_en`` into ``u_p3e``)
-   * - SS, scan shift, hold
-     - +38.0 ps
-     - +81.2 ps
-   * - FF, functional and scan shift, hold
-     - +9.5 ps (station 3 into ``u_p3w``'s dispatch register)
-     - +26.0 ps (station 3 into ``u_p3w``'s dispatch register)
+   * - Group
+     - 1.0 GHz (engine-r8, top-r25): setup at SS, least hold
+     - 1.1 GHz (engine-f2, top-f16): setup at SS, least hold
+   * - Dispatch
+     - +427.2 ps, +29.4 ps
+     - +349.4 ps, +24.6 ps
+   * - Exit result
+     - +416.0 ps, +28.4 ps
+     - +370.3 ps, +30.1 ps
+   * - Reset and scan
+     - +208.8 ps, +16.7 ps (FF, shift)
+     - +161.7 ps, +9.9 ps (FF, shift)
+   * - Credit
+     - +419.7 ps, +27.6 ps
+     - +302.5 ps, +62.1 ps
+   * - Exit message
+     - +307.4 ps, +20.9 ps
+     - +283.8 ps, +7.8 ps (SS)
+   * - Scan out
+     - no functional path, +112.1 ps (FF, shift)
+     - no functional path, +140.2 ps (FF, shift)
+   * - Hand-off
+     - +81.4 ps, +42.3 ps
+     - +40.8 ps, +41.3 ps
+   * - Ring in
+     - +2,798.8 ps, +110.6 ps (FF, shift)
+     - +3,018.0 ps, +97.5 ps (FF, shift)
+   * - Ring out
+     - +2,798.8 ps, +202.5 ps
+     - +3,018.0 ps, +190.4 ps
 
-These moved in the 1.0 GHz grade. By group, release 1.0.2's top-r11 read
-the least setup slack at SS in the hand-off group (+62.9 ps) and the least
-hold slack in the exit message group (+14.7 ps at SS, +15.5 ps at FF),
-with +32.2 ps of hold at FF in the dispatch group. ``scan_out[0]`` carries
-no timing path in the functional mode, because the top gates it with
-``scan_en``.
+Least holds are at FF in the functional mode unless marked. The ring
+groups' hold slack is large because each side of a hop is held to its own
+least delay: the engine's hold repair delays its ring inputs and outputs
+against -80 ps and -140 ps, so a hop between two engines carries the
+delay that both of them added. ``scan_out[0]`` carries no timing path in the functional mode,
+because the top gates it with ``scan_en``.
 
 Estimates and open items
 ------------------------

@@ -431,6 +431,47 @@ on real tracks. Runs that decided something have a record beside this table.
      - 15 edges over, free tracks
      - 0
      - as top-r10
+   * - engine-r8
+     - engine with the ring ports' least delays of -80 ps in and -140 ps
+       out
+     - f8d2484
+     - GDS
+     - +68.8 (flow's mode); sign-off +78.7
+     - 0
+     - sign-off +14.8 (FF)
+     - 1,675 edges over, free tracks
+     - 0
+     - 200.0 x 121.0 um; 5,201 hold buffers (engine-r7: 3,826)
+   * - engine-f2
+     - engine-f1 with the same least delays
+     - f8d2484
+     - GDS
+     - +66.0 (flow's mode); sign-off +87.8
+     - 0
+     - sign-off +6.4 (FF, ``ring_in_data[24]``)
+     - 327 edges over, free tracks
+     - 0
+     - as engine-r8; 6,180 hold buffers (engine-f1: 4,100)
+   * - top-r25
+     - top on engine-r8's views, as top-r24
+     - f8d2484
+     - GDS and ECO
+     - sign-off +35.4
+     - 0
+     - sign-off +3.8 (FF, shift, ``north_ready``)
+     - 16 edges over, free tracks
+     - 0
+     - as top-r10
+   * - top-f16
+     - top on engine-f2's views, as top-f15
+     - f8d2484
+     - GDS and ECO
+     - sign-off +7.1
+     - 0
+     - sign-off +6.0 (FF, shift, ``ring_in_data[26]``)
+     - 10 edges over, free tracks
+     - 0
+     - as top-r10
 
 Release 1.0.1 rebuilt engine-r7 and top-r10 in a clean clone at 8c57749,
 whose RTL, constraints and layout scripts are those of a949d91, with the
@@ -450,4 +491,5 @@ Records: ``lanes.rst`` (engine-l4-p1 and the lane count), ``engine_r1.rst``,
 (top-r11a to top-r11), ``speed_grade.rst`` (engine-f1, top-f1 to top-f11,
 top-r12 to top-r20), ``extraction.rst`` and ``ring_tree.rst`` (top-r21 to
 top-r24, top-f12 to top-f15), ``signoff_r24.rst`` (the whole sign-off of
-esc_engine and top-r24).
+esc_engine and top-r24), ``ring_budgets.rst`` (engine-r8, engine-f2,
+top-r25 and top-f16).
